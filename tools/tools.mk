@@ -93,6 +93,23 @@ $(EQ_DIR)/pass: $(EQ_DIR)/inputs.sha
 	cd $$(realpath $(EQ_WORK)) && $(EQ_RUN) > run.log 2>&1 || { tail -n 20 run.log; exit 1; }
 	@grep -h 'Verdict' $(EQ_WORK)/run.log | tee $@
 
+# The final netlist against the placed one, register by register: the clock
+# tree copies clock gates, which the job against the RTL, with its registers
+# free, finds no partner for. The proof of the placed netlist comes first.
+EQ_LAYOUT_INPUTS := tools/eqcheck_layout.yaml
+EQ_LAYOUT_WORK   := $(EQ_LAYOUT_DIR)/work
+
+$(EQ_LAYOUT_DIR)/pass: $(EQ_LAYOUT_DIR)/inputs.sha
+	rm -rf $@ $(EQ_LAYOUT_WORK)
+	mkdir -p $(EQ_LAYOUT_WORK)/in
+	cp $(EQ_PLACED) $(EQ_LAYOUT_WORK)/in/placed.v
+	cp $(EQ_FINAL) $(EQ_LAYOUT_WORK)/in/final.v
+	sed -e 's|@DESIGN@|$(DESIGN)|' -e 's|@THREADS@|$(THREADS)|' \
+	    -e "s|@LIBERTY@|$(foreach lib,$(CELL_LIB) $(SRAM_LIBS),'$(lib)',)|" -e 's|,\]|]|' \
+	    tools/eqcheck_layout.yaml > $(EQ_LAYOUT_WORK)/job.yaml
+	cd $$(realpath $(EQ_LAYOUT_WORK)) && $(EQ_RUN) > run.log 2>&1 || { tail -n 20 run.log; exit 1; }
+	@grep -h 'Verdict' $(EQ_LAYOUT_WORK)/run.log | tee $@
+
 #------------------------------------------------------------------------------
 # Simulation
 #------------------------------------------------------------------------------
