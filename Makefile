@@ -8,6 +8,7 @@ BUILD      := build
 SYNTH_DIR  := $(BUILD)/synth
 LAYOUT_DIR := $(BUILD)/layout
 EQ_DIR     := $(BUILD)/eq
+EQ_LAYOUT_DIR := $(BUILD)/eq_layout
 
 #------------------------------------------------------------------------------
 # Sources
@@ -57,6 +58,11 @@ STAGE_SOURCES := $(SYNTH_NETLIST) $(patsubst %,$(LAYOUT_DIR)/%.odb,$(LAYOUT_STAG
 
 # CI proves the netlist of its last stage, the placed design.
 EQ_NETLIST ?= $(LAYOUT_DIR)/$(PLACE_STAGE).v
+
+# The final netlist is proved equal to the placed one, which is proved equal
+# to the RTL.
+EQ_PLACED := $(LAYOUT_DIR)/$(PLACE_STAGE).v
+EQ_FINAL  := $(LAYOUT_DIR)/$(FINISH_STAGE).v
 
 # Hand-off views of the final layout, and sign-off's report that their
 # read-back is held to
@@ -112,6 +118,9 @@ $(VIEWS_DIR)/inputs.sha: $(LAYOUT_DIR)/$(FINISH_STAGE).odb FORCE
 $(EQ_DIR)/inputs.sha: $(EQ_NETLIST) $(SYNTH_NETLIST) FORCE
 	$(call stamp,$(RTL_FILES) $(EQ_NETLIST) $(EQ_INPUTS),$(EQ_RUN))
 
+$(EQ_LAYOUT_DIR)/inputs.sha: $(EQ_PLACED) $(EQ_FINAL) FORCE
+	$(call stamp,$(EQ_PLACED) $(EQ_FINAL) $(EQ_LAYOUT_INPUTS),$(EQ_RUN))
+
 #------------------------------------------------------------------------------
 # SRAM views
 #------------------------------------------------------------------------------
@@ -159,7 +168,7 @@ $(VIEWS_DIR)/$(DESIGN).gds: $(LAYOUT_DIR)/final.gds
 #------------------------------------------------------------------------------
 .PHONY: synth count floorplan place cts route gds eq picture sim scan-sim xcheck
 .PHONY: signoff early early-synth floorplan-check clock-report latency-report latency-sweep ci clean FORCE
-.PHONY: views view-files views-check lane-report
+.PHONY: views view-files views-check lane-report eq-final
 
 synth: $(SYNTH_NETLIST)
 
@@ -173,6 +182,11 @@ route:     $(LAYOUT_DIR)/$(ROUTE_STAGE).odb
 gds:       $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.def
 
 eq: $(EQ_DIR)/pass
+
+# The final netlist against the RTL, in two proofs: the placed netlist
+# against the RTL, then the final netlist against the placed one
+eq-final: $(EQ_DIR)/pass $(EQ_LAYOUT_DIR)/pass
+	@test "$(EQ_NETLIST)" = "$(EQ_PLACED)" || { echo "eq-final: EQ_NETLIST must be $(EQ_PLACED)"; exit 1; }
 
 picture: $(LAYOUT_DIR)/$(PICTURE_STAGE).odb
 	RESULTS_DIR=$(abspath $(LAYOUT_DIR)) PICTURE_STAGE=$(PICTURE_STAGE) QT_QPA_PLATFORM=offscreen \
@@ -200,7 +214,8 @@ signoff: gds $(FINAL_NETLIST)
 	  $(call run_check,floorplan-check,$(MAKE) floorplan-check CHECK_DEF=$(abspath $(LAYOUT_DIR)/$(FINISH_STAGE).def)); \
 	  $(call run_check,clock-report,$(MAKE) clock-report CLOCK_STAGE=$(FINISH_STAGE)); \
 	  $(call run_check,latency-report,$(MAKE) latency-report); \
-	  $(call run_check,lane-report,$(MAKE) lane-report RUN='$(RUN)'); }; \
+	  $(call run_check,lane-report,$(MAKE) lane-report RUN='$(RUN)'); \
+	  $(call run_check,eq-final,$(MAKE) eq-final); }; \
 	wait
 	@tail -n 1 $(CHECKS_DIR)/signoff.log
 	@$(call run_check,views-check,$(MAKE) views-check)
@@ -275,4 +290,4 @@ ci:
 	$(MAKE) early
 
 clean:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(EQ_DIR) $(VIEWS_DIR)
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(EQ_DIR) $(EQ_LAYOUT_DIR) $(VIEWS_DIR)
