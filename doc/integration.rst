@@ -430,27 +430,21 @@ constraints hold those pins to 0.75 ns instead.
 9  Open items
 =============
 
-The block is not signed off. Run 010, the whole sign-off run of the release
-layout (commit efed4e8), ended ``SIGNOFF FAIL`` on the record check alone.
-Every other check of the sign-off command passed, among them DRC with no
-marker and the clock limits, with core_clk at 3.257 ns of insertion and
-0.477 ns of skew at ss. The project's scan shift and four-state simulations,
-floorplan check and clock, latency and lane reports passed as well. The record
-check failed on its own stale pending row, which stood for the figure record
-that run 010 itself wrote. The record has since been committed and the row
-removed (commit de25568), but no whole run has been made since. The items
-below stand open after run 010.
+The block is signed off. Run 012, the whole sign-off run of release 1.1
+(commit 8559d1b, ``make signoff`` from a clean clone), ended ``SIGNOFF PASS``
+with every project script passing, and so did the sign-off release run of
+that commit, which compares the figures with the committed record. The final
+DEF is the one of release 1.0 (commit efed4e8, run 010), whose figures this
+document quotes. The netlist of the final layout is proved equal to the RTL
+in two steps (``make eq-final``): the placed netlist against the RTL, then
+the final netlist against the placed one, register by register, with the
+clock tree's copies of clock gates allowed.
 
-=========================================  =====================================  ==============
-Item                                       Run 010                                Needed
-=========================================  =====================================  ==============
-Whole sign-off run                         SIGNOFF FAIL, record check only        SIGNOFF PASS
-Equivalence of the routed netlist          ``make eq`` undecided, 314 clock gate  proved
-(pending row eq.routed_netlist)            copies without a partner
-=========================================  =====================================  ==============
+These remain open for the level above:
 
-Sign-off's equiv and rtl checks pass on the routed netlist of run 010, so
-only the project's own equivalence job is open there. DRC across the notch
-boundary with the TDC macro in place, and a chip-level check of the met5 grid
-over the block, have not been run, because the TDC macro's views are not
-part of this repository.
+* DRC across the notch boundary with the TDC macro in place, and a
+  chip-level check of the met5 grid over the block, have not been run,
+  because the TDC macro's views are not part of this repository.
+* The SRAMs have a typical view only, so the timing of their paths and the
+  block's power and IR drop are estimates (section 6).
+* The known limitations of the specification, section 12, stand.

@@ -765,9 +765,11 @@ finishing stuck at 1                     from the unmatched list, which does not
                                          it gets the same value
 =======================================  ==========================================================
 
-The whole sign-off run 010 (``make signoff`` from a clean clone) passed
-every check of the command but record, whose failure was its own stale
-pending row, and every project script. Coverage reached 99.2% of lines and
+The whole sign-off run 012 (``make signoff`` from a clean clone of commit
+8559d1b) gave SIGNOFF PASS, and every project script passed, as in run 011
+on the same layout; the sign-off release run of that commit gave SIGNOFF PASS
+as well. Run 010, on the same layout, had failed only on the record check's
+own stale pending row. Coverage reached 99.2% of lines and
 96.4% of branches, and gate-level simulation, crossings, DRC and LVS passed.
 On the final netlist the scan shift simulation passed through all 20 chains
 (four lane chains of 301 flops, the hclk chain of 94 and fifteen core chains

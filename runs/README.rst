@@ -23,6 +23,7 @@ Run  What                         Stage      WNS     TNS    Hold    Overflow  DR
 009  views and lane report, 006   views      +0.301  --     --      --        --         46,859
 010  whole sign-off and release   sign-off   +0.436  0.00   +0.108  0         0          50,275
 011  whole sign-off, PASS         sign-off   +0.436  0.00   +0.108  0         0          50,275
+012  whole sign-off, release 1.1  sign-off   +0.436  0.00   +0.108  0         0          50,275
 ===  ===========================  =========  ======  =====  ======  ========  =========  ===============
 
 \* synthesis's own layout estimate, not a placed figure.
