@@ -21,9 +21,10 @@ supplied by one pair of nets, VPWR and VGND.
 All coordinates in this document are in um from the south-west corner of the
 bounding box. They are read from the routed layout of run 010
 (``build/layout/11_eco.def``, the DEF that sign-off read), and the figures
-name the run that measured them. The pins and supply straps stand where they
-stood in run 006. The block is not signed off. Section 9 lists what is still
-open.
+name the run that measured them. Runs 011 and 012 rebuilt the same DEF, and
+run 012 signed it off as release 1.1. The pins and supply straps stand where
+they stood in run 006. Section 9 lists what is still open for the level
+above.
 
 2  Pins
 =======
