@@ -29,6 +29,14 @@ $(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha
 	rm -rf $(SYNTH_DIR)/stages $@
 	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
 
+# The ECO's read data patch, a module of its own, at the slow corner
+$(ECO_READ): eco/eco1_read.v eco/eco1_read.sdc
+	@mkdir -p $(@D)
+	$(SYNTH_TOOL) --top eco1_read --lib $(CELL_LIB) --sdc eco/eco1_read.sdc --threads $(THREADS) \
+	    --dont-use 'sky130_fd_sc_hd__probe_*' --dont-use 'sky130_fd_sc_hd__probec_*' \
+	    --dont-use 'sky130_fd_sc_hd__lpflow_*' --lef $(TECH_LEF) --lef $(CELL_LEF) --same-polarity \
+	    -o $@ eco/eco1_read.v > $(@D)/synth.log 2>&1 || { tail -n 20 $(@D)/synth.log; exit 1; }
+
 #------------------------------------------------------------------------------
 # Layout
 #------------------------------------------------------------------------------
