@@ -77,6 +77,38 @@ VIEWS := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .v _pg.v .lef) \
          $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
 
 #------------------------------------------------------------------------------
+# ECO 1
+#------------------------------------------------------------------------------
+# The ECO's RTL and bench changes are a patch that is applied to a copy of the
+# sources, so that rtl/ and tb/ still build release 1.1.
+ECO_NAME          := eco1
+ECO_DIR           := $(BUILD)/$(ECO_NAME)
+ECO_SRC           := $(ECO_DIR)/src
+ECO_PATCH         := eco/$(ECO_NAME).patch
+ECO_DESIGN        := $(ECO_DIR)/design.json
+ECO_COPY          := rtl tb model design.json
+ECO_RTL_FILES     := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_SYNTH_DIR     := $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN).v
+
+# The stage starts from release 1.1's routed database and reads its SRAM
+# views. These paths are spelt out, so that a sub-make that sets LAYOUT_DIR
+# leaves them alone.
+ECO_STAGE         := 12_eco1
+ECO_LAYOUT_DIR    := $(ECO_DIR)/layout
+ECO_START_DB      := $(BUILD)/layout/11_eco.odb
+ECO_START_SYNTH   := $(BUILD)/synth/$(DESIGN).v
+ECO_START_VIEWS   := $(BUILD)/layout/views
+ECO_CONE          := $(ECO_DIR)/cone.tcl
+ECO_READ          := $(ECO_DIR)/read/eco1_read.v
+ECO_FINAL_NETLIST := $(ECO_LAYOUT_DIR)/$(ECO_STAGE).v
+ECO_VIEWS_DIR     := $(ECO_DIR)/views
+ECO_CHECKS_DIR    := $(ECO_DIR)/checks
+ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_$(ECO_NAME).toml
+ECO_EQ_DIR        := $(ECO_DIR)/eq
+ECO_EQ_LAYOUT_DIR := $(ECO_DIR)/eq_layout
+
+#------------------------------------------------------------------------------
 # Content stamps
 #------------------------------------------------------------------------------
 # Every step depends on a stamp that holds the checksums of its inputs and
@@ -120,6 +152,71 @@ $(EQ_DIR)/inputs.sha: $(EQ_NETLIST) $(SYNTH_NETLIST) FORCE
 
 $(EQ_LAYOUT_DIR)/inputs.sha: $(EQ_PLACED) $(EQ_FINAL) FORCE
 	$(call stamp,$(EQ_PLACED) $(EQ_FINAL) $(EQ_LAYOUT_INPUTS),$(EQ_RUN))
+
+#------------------------------------------------------------------------------
+# ECO 1: patched copy of the sources
+#------------------------------------------------------------------------------
+# The copy's design file names the copy's sources, so that simulation and
+# sign-off read the patched RTL and bench.
+$(ECO_DESIGN): $(ECO_PATCH) design.json $(RTL_FILES) $(BENCH_FILES) $(wildcard tb/*.sv tb/models/*.v)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPY) $(ECO_SRC)/
+	patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH)
+	jq --arg src $(ECO_SRC)/ '.files |= map($$src + .) | .bench.files |= map($$src + .) | .model = $$src + .model' \
+	    $(ECO_SRC)/design.json > $@
+
+$(ECO_SYNTH_DIR)/inputs.sha: $(ECO_DESIGN) FORCE
+	$(call stamp,$(filter-out rtl/%,$(SYNTH_INPUTS)) $(ECO_RTL_FILES),$(SYNTH_RUN))
+
+.PHONY: eco-src eco-synth
+
+eco-src:   $(ECO_DESIGN)
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+# Cones of the changed registers, from the two synthesized netlists
+ECO_LEFS := $(CELL_LEF) $(foreach sram,$(SRAMS),$(KIT)/sky130_sram_macros/lef/$(sram).lef)
+
+$(ECO_CONE): $(ECO_START_SYNTH) $(ECO_SYNTH_NETLIST) $(BUILD)/layout/final.def $(ECO_READ) eco/eco1_read.map \
+             scripts/eco_cone.py
+	python3 scripts/eco_cone.py $(ECO_START_SYNTH) $(ECO_SYNTH_NETLIST) --layout $(BUILD)/layout/final.def \
+	    $(foreach lef,$(ECO_LEFS),--lef $(lef)) $(foreach sram,$(SRAMS),--macro $(sram)) \
+	    --patch $(ECO_READ) --patch-map eco/eco1_read.map --output $@ | tee $(ECO_DIR)/cone.log
+
+$(ECO_LAYOUT_DIR)/$(ECO_STAGE).sha: $(ECO_START_DB) $(ECO_CONE) FORCE
+	$(call stamp,$(ECO_START_DB) $(ECO_CONE) flow/$(ECO_NAME).tcl $(FLOW_SHARED) $(FUNC_SDC) \
+	    $(wildcard $(ECO_START_VIEWS)/*),$(ECO_LAYOUT_RUN))
+
+$(ECO_LAYOUT_DIR)/final.def: $(ECO_LAYOUT_DIR)/$(ECO_STAGE).odb
+	@test -s $@
+
+ECO_GDS_RUN = QT_QPA_PLATFORM=offscreen klayout -zz -rd def=$(ECO_LAYOUT_DIR)/final.def \
+              -rd gds=$(ECO_LAYOUT_DIR)/final.gds -r $(GDS_SCRIPT)
+
+$(ECO_LAYOUT_DIR)/gds.sha: $(ECO_LAYOUT_DIR)/final.def FORCE
+	$(call stamp,$(ECO_LAYOUT_DIR)/final.def $(GDS_SCRIPT),$(ECO_GDS_RUN))
+
+$(ECO_LAYOUT_DIR)/final.gds: $(ECO_LAYOUT_DIR)/gds.sha
+	$(ECO_GDS_RUN) > $(ECO_LAYOUT_DIR)/gds.log 2>&1 || { tail -n 20 $(ECO_LAYOUT_DIR)/gds.log; exit 1; }
+
+.PHONY: eco-cone eco-layout eco-gds eco-views eco-eq eco-lef-check eco-signoff
+
+eco-cone:   $(ECO_CONE)
+eco-layout: $(ECO_LAYOUT_DIR)/$(ECO_STAGE).odb
+eco-gds:    $(ECO_LAYOUT_DIR)/final.gds $(ECO_LAYOUT_DIR)/final.def
+
+# Hand-off views of the ECO's layout, by the rules of release 1.1's views
+ECO_VIEW_ARGS := LAYOUT_DIR=$(ECO_LAYOUT_DIR) FINISH_STAGE=$(ECO_STAGE) VIEWS_DIR=$(ECO_VIEWS_DIR)
+
+eco-views: eco-layout
+	$(MAKE) --no-print-directory views $(ECO_VIEW_ARGS)
+
+# The abstract must not change, or the chip floorplan would have to be
+# reopened: the ECO's LEF equals release 1.1's.
+eco-lef-check: eco-views
+	$(MAKE) --no-print-directory views
+	diff $(VIEWS_DIR)/$(DESIGN).lef $(ECO_VIEWS_DIR)/$(DESIGN).lef
+	@echo "LEF PASS  $(ECO_VIEWS_DIR)/$(DESIGN).lef equals $(VIEWS_DIR)/$(DESIGN).lef"
 
 #------------------------------------------------------------------------------
 # SRAM views
@@ -222,6 +319,41 @@ signoff: gds $(FINAL_NETLIST)
 	@if [ -s $(CHECKS_DIR)/failed ]; then echo "make signoff: failed: $$(tr '\n' ' ' < $(CHECKS_DIR)/failed)"; exit 1; fi
 	@echo "make signoff: every check passed"
 
+# ECO 1: release 1.1 rebuilt, the ECO applied, and the sign-off command on
+# the ECO's configuration beside every project check on the ECO's layout.
+# The views are built and read back once the command has ended, and the
+# ECO's LEF is compared with release 1.1's.
+ECO_BENCH_FILES := $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
+ECO_LANE_TABLE  ?= doc/lane_capture_eco1.rst
+
+eco_check = if { $(2); } > $(ECO_CHECKS_DIR)/$(1).log 2>&1; then echo "PASS  $(1)"; \
+            else echo "FAIL  $(1) (see $(ECO_CHECKS_DIR)/$(1).log)"; echo $(1) >> $(ECO_CHECKS_DIR)/failed; fi
+
+eco-eq: $(ECO_EQ_DIR)/pass $(ECO_EQ_LAYOUT_DIR)/pass
+
+eco-signoff: gds eco-gds $(ECO_FINAL_NETLIST) $(ECO_SYNTH_NETLIST)
+	rm -rf $(ECO_CHECKS_DIR)
+	mkdir -p $(ECO_CHECKS_DIR)
+	@echo "release 1.1 rebuilt: final DEF sha256 $$(sha256sum $(LAYOUT_DIR)/final.def | cut -c1-12)"
+	@echo "ECO 1: final DEF sha256 $$(sha256sum $(ECO_LAYOUT_DIR)/final.def | cut -c1-12)"
+	@{ $(call eco_check,signoff,signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS)); } & \
+	{ $(call eco_check,scan-sim,$(MAKE) scan-sim SCAN_NETLIST=$(ECO_FINAL_NETLIST)); \
+	  $(call eco_check,xcheck,$(MAKE) xcheck RTL_FILES='$(ECO_RTL_FILES)'); \
+	  $(call eco_check,floorplan-check,$(MAKE) floorplan-check CHECK_DEF=$(abspath $(ECO_LAYOUT_DIR)/$(ECO_STAGE).def)); \
+	  $(call eco_check,clock-report,$(MAKE) clock-report LAYOUT_DIR=$(ECO_LAYOUT_DIR) CLOCK_STAGE=$(ECO_STAGE)); \
+	  $(call eco_check,latency-report,$(MAKE) latency-report LAYOUT_DIR=$(ECO_LAYOUT_DIR) LATENCY_DIR=$(ECO_DIR)/latency \
+	      RTL_FILES='$(ECO_RTL_FILES)' BENCH_FILES='$(ECO_BENCH_FILES)'); \
+	  $(call eco_check,lane-report,$(MAKE) lane-report LAYOUT_DIR=$(ECO_LAYOUT_DIR) FINISH_STAGE=$(ECO_STAGE) \
+	      LANE_TABLE=$(ECO_LANE_TABLE) RUN='$(RUN)'); \
+	  $(call eco_check,eq-final,$(MAKE) eco-eq); }; \
+	wait
+	@tail -n 1 $(ECO_CHECKS_DIR)/signoff.log
+	@$(call eco_check,views-check,$(MAKE) views-check $(ECO_VIEW_ARGS) \
+	    VIEWS_REFERENCE=$(BUILD)/signoff/$(DESIGN)_$(ECO_NAME)/report.json)
+	@$(call eco_check,lef-check,$(MAKE) eco-lef-check)
+	@if [ -s $(ECO_CHECKS_DIR)/failed ]; then echo "make eco-signoff: failed: $$(tr '\n' ' ' < $(ECO_CHECKS_DIR)/failed)"; exit 1; fi
+	@echo "make eco-signoff: every check passed"
+
 # constraints on the placed design, or on the netlist before there is one
 early: $(LAYOUT_DIR)/$(PLACE_STAGE).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/$(PLACE_STAGE).def
@@ -255,12 +387,13 @@ lane-report: $(LAYOUT_DIR)/$(FINISH_STAGE).odb
 # The worst latency of the sustained-load runs plus the clock report's static
 # terms, against 125 ns
 LATENCY_RUNS := workload worst
+LATENCY_DIR  ?= $(BUILD)/latency
 
-latency-report: $(foreach run,$(LATENCY_RUNS),$(BUILD)/latency/$(run).log)
+latency-report: $(foreach run,$(LATENCY_RUNS),$(LATENCY_DIR)/$(run).log)
 	python3 scripts/latency_report.py $(foreach log,$^,--simulation $(log)) \
 	    --timing $(LAYOUT_DIR)/clock_figures.txt
 
-latency-sweep: $(BUILD)/latency/sweep.log
+latency-sweep: $(LATENCY_DIR)/sweep.log
 	@grep -E '^(FIGURE|BENCH)' $<
 
 floorplan-check: $(LAYOUT_DIR)/$(PLACE_STAGE).odb

@@ -116,3 +116,104 @@ listed below.
      - Low
      - Record of run 007 added to ``runs/``.
      - None needed
+
+2  ECO 1
+========
+
+ECO 1 adds the STALL_PASS counter to each detector. Its change request, the
+requirements, the specification's sections 3.1, 3.3 and 12, the interface's
+sections 6.1, 6.2, 7 and 8, the RTL patch and the ECO plan of run 013 were
+reviewed before the ECO stage was run, by working concrete cases cycle by
+cycle through the patched RTL and the documents. The figures come from the
+RTL, the flow settings and the records of runs 005, 006 and 012, not from a
+run of the ECO. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 7 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Coverage
+   * - E1-1
+     - A stall that ends in the gather's first cycle. A lane quiet by the stall rule has no valid head, so it cannot pop in the launch cycle. If its head becomes valid in the launch cycle, quiet falls in that cycle and the launch waits for a pop past the window's end, with no count. If the head becomes valid one cycle after the launch, the gather is counted and its word reaches the ring above the captured write pointer, which is the case the counter is for. A lane whose 4-cycle quiet flag rises in the launch cycle is quiet by that rule, so the gather is not counted.
+     - None
+     - None needed
+     - to be run: +test=stallcount
+   * - E1-2
+     - Both gatherers launch stall-passed gathers in the same cycle. Each drives its own cnt_stall bit into its own counter (indices 38 and 39, words 0x08B and 0x09B) with its own halves and carry, so both count once. A read or clear of one leaves the other alone.
+     - None
+     - None needed
+     - to be run: +test=stallcount (31 events on both detectors)
+   * - E1-3
+     - A write to 0x022C in the cycle of an increment loads the low half with the event, so the counter reads 1, as section 8 of the interface gives for every counter. The pulse comes one cycle after the launch, so a gather launched in the cycle of the clear or the one before counts after it. A read in the cycle of an increment returns the count before it.
+     - None
+     - None needed
+     - to be run: +test=stallcount. The same counter code is covered by +test=regs
+   * - E1-4
+     - core_rst_n alone during a stall-passed gather clears the gatherer, the pulse flop and both STALL_PASS counters at once, like the other eleven. The stall flags restart, so no gather can be counted within 64 cycles of the release, and a lane still in reset reads quiet by the 4-cycle rule and is not counted. An access to 0x022C cut off by the reset ends with ERROR and is never performed later.
+     - None
+     - None needed
+     - to be run: +test=stallcount (count 0 after core_rst_n), +test=midreset
+   * - E1-5
+     - hresetn alone during a stall-passed gather leaves the gatherer and the counters running, and the counts are kept. A write to 0x022C cut off by the reset may have cleared it if it reached the core first, as for every counter. A read has no side effect, so an interrupted read loses nothing.
+     - None
+     - None needed
+     - to be run: +test=stallcount (counts kept after hresetn), +test=dr5
+   * - E1-6
+     - The definition. A launch needs each lane passed or quiet, where quiet is lane_quiet or a stall flag with an empty head. A launch with a lane neither passed nor lane_quiet therefore has that lane quiet by the stall rule alone, which is the request's definition. A launch aborted at once (launch_lap) has passed step 1 and is counted, as the interface says. Such a gather is also counted in MCP_EXPIRED and needs the ring to have lapped to its start. No existing counter ties the stall rule to a gather (FILTERED and FRAMING count the words, not the gathers), so no smaller definition gives the same information, and the added logic is two gates and a flop per detector.
+     - None
+     - None needed
+     - to be run: +test=stallcount
+   * - E1-7
+     - The request asks for a "read-clear" counter that clears on read and saturates "as the other eleven". The other eleven wrap at 2^32 and are cleared by a write of any value, and a read has no side effect (interface, sections 6.1 and 6.2). A test written to the request's words would fail against a correct design. A clear on read would also lose counts on a read that core_rst_n or hresetn cuts off after the core performed it.
+     - Low
+     - The block follows the other counters, because the request asks for their behaviour and software clears every counter the same way. The ECO record and the integration notes say that STALL_PASS wraps, is cleared by a write and is not cleared by a read. The patched test already checks a second read and a write of 5.
+     - to be run: +test=stallcount
+   * - E1-8
+     - The register map. STALL_PASS takes indices 38 and 39, at words 0x08B and 0x09B (bytes 0x022C and 0x026C). The addresses of indices 0 to 37 and the case list of the other registers are unchanged, and 0x0230 to 0x023C and 0x0270 to 0x027C still answer ERROR. Release 1.1 answers 0x022C and 0x026C with ERROR.
+     - None
+     - None needed
+     - to be run: +test=stallcount on release 1.1 (fails, address unmapped) and on the patched copy, +test=regs
+   * - E1-9
+     - The count at either end. A launch pops the head, and the next launch needs a new head settled for two cycles, so one gather gives exactly one pulse. The counter starts at 0 after core_rst_n and counts the pulse of a launch in the cycle before a clear after that clear. A gather whose pulse is cut off by core_rst_n is cleared with the counter. No case was found in which the count is one off.
+     - None
+     - None needed
+     - to be run: +test=stallcount
+   * - E1-10
+     - The specification's section 12 said that a gather launched under the stall rule is not counted, against section 6.2 of the interface. Its new text says that STALL_PASS counts these gathers from release 1.2, that the missed hit is still not counted and that a counted gather may have missed nothing (a lane whose 4-cycle flag rises one cycle after the launch is counted and can miss nothing). Its last clause says that STALL_PASS bounds from above the events that can lack a hit, but an event of a gather that was not counted can still lack a hit through a full candidate array (CAND_OVERFLOW).
+     - Low
+     - The bound is stated for the hits that this rule lets a gather miss.
+     - None needed
+   * - E1-11
+     - Step 5 hangs each new flop on the clock net of the nearest old register, with no limit per leaf. The 33 flops of one new counter are placed around its logic in the register block, so their nearest peers are a few old counter flops on one or two leaves. A leaf that already drives 24 flops then drives up to 57, against the specification's limit of 24 flops within 130 um per leaf (section 10.2), which was set after run 006 found leaves of 32 flops reaching 208 ps against 150 ps at tt. The scan_en leaves (16 sinks each) take the new flops the same way.
+     - High
+     - Each new flop takes the nearest leaf of its own family with fewer than 24 sinks within 130 um, and scan_en the nearest leaf below 16 sinks. If none is left, a leaf buffer is added at the nearest tap and listed under the frozen check's exceptions. The record gives the sinks of every leaf that was changed.
+     - to be run: clock report on the ECO database (insertion, skew and leaf sinks at ss and ff), sign-off slew and capacitance
+   * - E1-12
+     - The ECO's sign-off configuration holds no [frozen] table and no goals, and the plan names no exceptions. Step 3 removes the old read multiplexer cells that lose their loads when ack_rdata takes its new cone, and the placement check fails on any removed start cell. The 68 new flops are new sinks, which fail the clock_tree check. Ports, pins, pin order and outline are not touched by the stage.
+     - High
+     - The configuration gets a [frozen] table against release 1.1's routed database (11_eco) with ports, pins, pin_order, outline, placement and clock_tree, and an except list of the removed cells and the added flops with their reason, taken from the stage's report. Its goals are cells_moved 0 and the two bounds. The record gives the number of removed cells before the sign-off run.
+     - to be run: ECO sign-off, frozen check
+   * - E1-13
+     - The stage notes the cells before the change after it has removed the fill, and counts the cells after the refill. Its "cells added" figure is therefore the new cells plus every fill cell of the refill, not the 1,784 cone cells and diodes that the bound of 1,900 was derived from. The bound does not say whether the refill counts either.
+     - Medium
+     - The stage notes the cells before removing the fill and counts fill apart from logic. The record says how the sign-off figure treats the refill, as seen on the first run, and derives the bound again if it counts.
+     - to be run: ECO stage, figures against ECO sign-off figures
+   * - E1-14
+     - The stage has no setup or hold repair. Release 1.1 closed hold only after repair (3,712 cells, mostly hold buffers, in run 005) and signed off with +0.108 ns of hold at ff. The new flops' short paths (the pulse flop to the low half, the carry to the high half) and a rebuilt read multiplexer placed at the mean of its pins are left as synthesized. A path that ends below 0 has no step to fix it, and the bounds leave no room for hold buffers or resized cells. The nets_rerouted bound of 4,000 leaves 130 nets above the derived 3,870.
+     - Medium
+     - Setup and hold repair with release 1.1's margins is run after legalization, with every old cell locked, and its buffers and resized cells are placed like the new cells. The bounds are derived again with an allowance for them, and the record gives slack before and after at ss, tt and ff in both modes.
+     - to be run: ECO sign-off timing, func and shift, ss, tt and ff
+   * - E1-15
+     - The cone method replaces the whole read multiplexer of 40 counters (1,716 new cells), because synthesis rebuilt it. The function of ack_rdata changes only at two addresses, so its new data is the old data net unless 0x08B or 0x09B is read, and ack_error changes likewise. That change is about 200 cells and removes no old cell.
+     - Low
+     - None needed for ECO 1 if E1-12 and E1-14 are fixed, because the request asks for the synthesized cones. The record gives the cone size and its cause.
+     - to be run: ECO stage, cone report
+   * - E1-16
+     - The scan chains. The fifteen core chains hold 1,039 to 1,040 flops (run 012), which leaves about 900 places below 1,100. The stage takes only chains below 1,100, and a chain of 1,100 against one of 1,039 stays within the balance of 10%. The stage traces chains from Q to SCD, which holds because the flow repairs timing in func mode only, where no buffer goes on a scan link.
+     - None
+     - None needed
+     - to be run: floorplan check and scan shift simulation on the ECO netlist

@@ -241,7 +241,7 @@ Address               Name          Access  Reset         Fields
 0x0014                PARAM         RO      0x00008446    [3:0] D, [7:4] M, [11:8] U, [15:12] Q
 0x0020 + 4L           LAYER L       RW      0x00800008    [3:0] SHIFT, [25:16] OFFSET (signed)
 0x0100 + 0x20l        Lane l        RC      0             Four counters, section 6.2
-0x0200 + 0x40d        Detector d    RC      0             Eleven counters, section 6.2
+0x0200 + 0x40d        Detector d    RC      0             Twelve counters, section 6.2
 0x1000 + 0x400L + 4k  MAP L word k  RW      none          Map word, section 6.3
 ====================  ============  ======  ============  =================================================
 
@@ -282,9 +282,17 @@ Offset  Name              Counts
 0x20    CLASS2            Words emitted with class 2
 0x24    CLASS3            Words emitted with class 3
 0x28    NO_POSITION       Events without any combination
+0x2C    STALL_PASS        Gathers that passed step 1 with a lane quiet by the stall rule alone
 ======  ================  ==================================================================
 
-The first four are lane counters and the rest detector counters. Lane events
+The first four are lane counters and the rest detector counters. STALL_PASS
+counts each gather that the gatherer takes from the queue (step 1 of the
+Kariba-DLR block specification, section 3.3) while one of its lanes has not
+popped a word past the window's end and is not quiet by the 4-cycle rule, so
+that only the 64-cycle rule of section 3.1 of that specification let it pass.
+A gather that is then aborted at once because its start address is being
+written is counted too. STALL_PASS was added by ECO 1 in release 1.2. Release
+1.1 leaves offset 0x2C unmapped and answers an access to it with ERROR. Lane events
 reach the core through Gray-coded counts, a few core cycles after they happen.
 With the lanes idle, a detector drained and its counters cleared together,
 these sums hold:

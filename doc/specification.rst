@@ -790,9 +790,14 @@ The block as built has these limitations:
   changes nothing.
 * A lane that sends only untimed words or framing errors for 64 core cycles is
   treated as quiet (section 3.1). An in-window hit that it sends after such a
-  run can miss a gather that was launched meanwhile, and nothing counts it.
-  A gather launched under this rule is not counted either, because a new
-  counter would change the register map of the Kariba-DLR interface.
+  run can miss a gather that was launched meanwhile. Release 1.1 counts
+  neither the gather nor the hit. From release 1.2 (ECO 1), STALL_PASS
+  (Kariba-DLR interface, section 6.2) counts each gather that passed step 1
+  of section 3.3 with a lane that only this rule let through. The missed hit
+  itself is still not counted, and a counted gather may have missed nothing,
+  so STALL_PASS bounds from above the gathers that this rule can make miss a
+  hit. Hits lost in other ways, such as at a full candidate array, are
+  counted by their own counters.
 
 13  RTL freeze
 ==============
