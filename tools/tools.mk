@@ -194,17 +194,20 @@ sim:
 #------------------------------------------------------------------------------
 # UNIT names a bench in tests/unit/. The gather and layer benches have the
 # top module tb. UNIT_RTL runs the bench against another copy of rtl/, such
-# as the frozen RTL unpacked into a scratch folder.
+# as the frozen RTL unpacked into a scratch folder, and UNIT_SRC takes the
+# benches from another copy too, such as the ECO's patched one.
 UNIT     ?= comb_tb
 UNIT_TOP ?= $(if $(filter gather_tb layer_tb,$(UNIT)),tb,$(UNIT))
 UNIT_RTL ?= .
+UNIT_SRC ?= .
 
 .PHONY: unit
 
 unit:
 	$(SIM_TOOL) sim --threads $(THREADS) --top $(UNIT_TOP) --timescale 1ns/1ps \
-	    model/kdl_model_pkg.sv tests/unit/layer_gate_cell.v tests/unit/lane_driver.sv \
-	    $(wildcard tb/models/*.v) $(addprefix $(UNIT_RTL)/,$(RTL_FILES)) tests/unit/$(UNIT).sv $(UNIT_ARGS)
+	    $(UNIT_SRC)/model/kdl_model_pkg.sv $(UNIT_SRC)/tests/unit/layer_gate_cell.v \
+	    $(UNIT_SRC)/tests/unit/lane_driver.sv $(wildcard tb/models/*.v) \
+	    $(addprefix $(UNIT_RTL)/,$(RTL_FILES)) $(UNIT_SRC)/tests/unit/$(UNIT).sv $(UNIT_ARGS)
 
 #------------------------------------------------------------------------------
 # Scan shift and four-state checks
