@@ -9,6 +9,7 @@ SYNTH_DIR  := $(BUILD)/synth
 LAYOUT_DIR := $(BUILD)/layout
 EQ_DIR     := $(BUILD)/eq
 EQ_LAYOUT_DIR := $(BUILD)/eq_layout
+LATENCY_DIR ?= $(BUILD)/latency
 
 #------------------------------------------------------------------------------
 # Sources
@@ -97,7 +98,7 @@ ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN).v
 ECO_STAGE         := 12_eco1
 ECO_LAYOUT_DIR    := $(ECO_DIR)/layout
 ECO_START_DB      := $(BUILD)/layout/11_eco.odb
-ECO_START_SYNTH   := $(BUILD)/synth/$(DESIGN).v
+ECO_START_NETLIST := $(BUILD)/layout/11_eco.v
 ECO_START_VIEWS   := $(BUILD)/layout/views
 ECO_CONE          := $(ECO_DIR)/cone.tcl
 ECO_READ          := $(ECO_DIR)/read/eco1_read.v
@@ -174,12 +175,12 @@ $(ECO_SYNTH_DIR)/inputs.sha: $(ECO_DESIGN) FORCE
 eco-src:   $(ECO_DESIGN)
 eco-synth: $(ECO_SYNTH_NETLIST)
 
-# Cones of the changed registers, from the two synthesized netlists
+# Cones of the new registers, from release 1.1's final netlist and the
+# patched copy's synthesized one
 ECO_LEFS := $(CELL_LEF) $(foreach sram,$(SRAMS),$(KIT)/sky130_sram_macros/lef/$(sram).lef)
 
-$(ECO_CONE): $(ECO_START_SYNTH) $(ECO_SYNTH_NETLIST) $(BUILD)/layout/final.def $(ECO_READ) eco/eco1_read.map \
-             scripts/eco_cone.py
-	python3 scripts/eco_cone.py $(ECO_START_SYNTH) $(ECO_SYNTH_NETLIST) --layout $(BUILD)/layout/final.def \
+$(ECO_CONE): $(ECO_START_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_READ) eco/eco1_read.map scripts/eco_cone.py
+	python3 scripts/eco_cone.py $(ECO_START_NETLIST) $(ECO_SYNTH_NETLIST) \
 	    $(foreach lef,$(ECO_LEFS),--lef $(lef)) $(foreach sram,$(SRAMS),--macro $(sram)) \
 	    --patch $(ECO_READ) --patch-map eco/eco1_read.map --output $@ | tee $(ECO_DIR)/cone.log
 
@@ -187,23 +188,25 @@ $(ECO_LAYOUT_DIR)/$(ECO_STAGE).sha: $(ECO_START_DB) $(ECO_CONE) FORCE
 	$(call stamp,$(ECO_START_DB) $(ECO_CONE) flow/$(ECO_NAME).tcl $(FLOW_SHARED) $(FUNC_SDC) \
 	    $(wildcard $(ECO_START_VIEWS)/*),$(ECO_LAYOUT_RUN))
 
-$(ECO_LAYOUT_DIR)/final.def: $(ECO_LAYOUT_DIR)/$(ECO_STAGE).odb
-	@test -s $@
+# The ECO's final DEF and GDS lie beside its layout folder, so that their
+# rules never meet those of a sub-make that points LAYOUT_DIR at it.
+$(ECO_DIR)/final.def: $(ECO_LAYOUT_DIR)/$(ECO_STAGE).odb
+	cp $(ECO_LAYOUT_DIR)/$(ECO_STAGE).def $@
 
-ECO_GDS_RUN = QT_QPA_PLATFORM=offscreen klayout -zz -rd def=$(ECO_LAYOUT_DIR)/final.def \
-              -rd gds=$(ECO_LAYOUT_DIR)/final.gds -r $(GDS_SCRIPT)
+ECO_GDS_RUN = QT_QPA_PLATFORM=offscreen klayout -zz -rd def=$(ECO_DIR)/final.def \
+              -rd gds=$(ECO_DIR)/final.gds -r $(GDS_SCRIPT)
 
-$(ECO_LAYOUT_DIR)/gds.sha: $(ECO_LAYOUT_DIR)/final.def FORCE
-	$(call stamp,$(ECO_LAYOUT_DIR)/final.def $(GDS_SCRIPT),$(ECO_GDS_RUN))
+$(ECO_DIR)/gds.sha: $(ECO_DIR)/final.def FORCE
+	$(call stamp,$(ECO_DIR)/final.def $(GDS_SCRIPT),$(ECO_GDS_RUN))
 
-$(ECO_LAYOUT_DIR)/final.gds: $(ECO_LAYOUT_DIR)/gds.sha
-	$(ECO_GDS_RUN) > $(ECO_LAYOUT_DIR)/gds.log 2>&1 || { tail -n 20 $(ECO_LAYOUT_DIR)/gds.log; exit 1; }
+$(ECO_DIR)/final.gds: $(ECO_DIR)/gds.sha
+	$(ECO_GDS_RUN) > $(ECO_DIR)/gds.log 2>&1 || { tail -n 20 $(ECO_DIR)/gds.log; exit 1; }
 
 .PHONY: eco-cone eco-layout eco-gds eco-views eco-eq eco-lef-check eco-signoff
 
 eco-cone:   $(ECO_CONE)
 eco-layout: $(ECO_LAYOUT_DIR)/$(ECO_STAGE).odb
-eco-gds:    $(ECO_LAYOUT_DIR)/final.gds $(ECO_LAYOUT_DIR)/final.def
+eco-gds:    $(ECO_DIR)/final.gds $(ECO_DIR)/final.def
 
 # Hand-off views of the ECO's layout, by the rules of release 1.1's views
 ECO_VIEW_ARGS := LAYOUT_DIR=$(ECO_LAYOUT_DIR) FINISH_STAGE=$(ECO_STAGE) VIEWS_DIR=$(ECO_VIEWS_DIR)
@@ -335,7 +338,7 @@ eco-signoff: gds eco-gds $(ECO_FINAL_NETLIST) $(ECO_SYNTH_NETLIST)
 	rm -rf $(ECO_CHECKS_DIR)
 	mkdir -p $(ECO_CHECKS_DIR)
 	@echo "release 1.1 rebuilt: final DEF sha256 $$(sha256sum $(LAYOUT_DIR)/final.def | cut -c1-12)"
-	@echo "ECO 1: final DEF sha256 $$(sha256sum $(ECO_LAYOUT_DIR)/final.def | cut -c1-12)"
+	@echo "ECO 1: final DEF sha256 $$(sha256sum $(ECO_DIR)/final.def | cut -c1-12)"
 	@{ $(call eco_check,signoff,signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS)); } & \
 	{ $(call eco_check,scan-sim,$(MAKE) scan-sim SCAN_NETLIST=$(ECO_FINAL_NETLIST)); \
 	  $(call eco_check,xcheck,$(MAKE) xcheck RTL_FILES='$(ECO_RTL_FILES)'); \
@@ -387,7 +390,6 @@ lane-report: $(LAYOUT_DIR)/$(FINISH_STAGE).odb
 # The worst latency of the sustained-load runs plus the clock report's static
 # terms, against 125 ns
 LATENCY_RUNS := workload worst
-LATENCY_DIR  ?= $(BUILD)/latency
 
 latency-report: $(foreach run,$(LATENCY_RUNS),$(LATENCY_DIR)/$(run).log)
 	python3 scripts/latency_report.py $(foreach log,$^,--simulation $(log)) \
@@ -417,6 +419,8 @@ views-check: views
 # empties its folder first.
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/ci
+	$(MAKE) eco-src
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j 6 --out $(BUILD)/signoff/ci_$(ECO_NAME)
 	$(MAKE) place
 	$(MAKE) floorplan-check
 	$(MAKE) eq

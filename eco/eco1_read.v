@@ -21,12 +21,12 @@ module eco1_read (
     wire electron = (req_addr == 12'h09B);
     wire selected = ion | electron;
 
-    wire [15:0] low   = ion ? ion_low : electron_low;
-    wire [15:0] high  = ion ? ion_high : electron_high;
-    wire        carry = ion ? ion_carry : electron_carry;
-
-    // A pending carry is added, as for every counter read
-    wire [31:0] value = {high + {15'd0, carry}, low};
+    // A pending carry is added, as for every counter read. Each counter
+    // gets its own adder ahead of the address select, so that the address
+    // passes two gates and no carry chain.
+    wire [15:0] ion_upper      = ion_high + {15'd0, ion_carry};
+    wire [15:0] electron_upper = electron_high + {15'd0, electron_carry};
+    wire [31:0] value          = ion ? {ion_upper, ion_low} : {electron_upper, electron_low};
 
     assign rdata_next = (start & selected) ? value : rdata_d;
     assign error_next = selected ? 1'b0 : error_d;

@@ -385,11 +385,20 @@ proc sink_count {net} {
 set leaf_limit [dict create CLK $clock_leaf_sinks RESET_B $clock_leaf_sinks SET_B $clock_leaf_sinks \
     SCE $enable_fanout]
 
+# A clock leaf is a net that a leaf buffer drives. Balance delay chains also
+# end at registers, whose clock is later than a leaf's by design: in a trial,
+# flops hung on them took core_clk's skew at ss from 0.477 to 0.966 ns.
+proc is_clock_leaf {net} {
+    set driver [net_driver $net]
+    return [expr {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq $::clock_leaf_cell}]
+}
+
 proc hang {inst pin candidates} {
     set limit [dict get $::leaf_limit $pin]
     set open {}
     foreach peer $candidates {
-        if {[sink_count [[$peer findITerm $pin] getNet]] < $limit} {
+        set net [[$peer findITerm $pin] getNet]
+        if {[sink_count $net] < $limit && ($pin ne "CLK" || [is_clock_leaf $net])} {
             lappend open $peer
         }
     }

@@ -2,15 +2,18 @@
 #------------------------------------------------------------------------------
 # eco_cone.py : logic cones that a functional ECO adds
 #------------------------------------------------------------------------------
-"""Compare the synthesized netlists before and after an RTL patch and write
-the cells that the layout must gain, as a Tcl dict for the ECO stage.
+"""Compare the netlist of a layout with the synthesized netlist of the
+patched RTL and write the cells that the layout must gain, as a Tcl dict for
+the ECO stage.
 
 The registers that the patch adds are built with the logic in front of their
 data pins. Each net is named by its structure: a port, a register or macro
 output, or a gate type over the names of its inputs, through buffers and
-inverter pairs. A net of the new netlist whose structure the old one has, on
-a cell that the layout still holds, is taken from that cell, so only logic
-that is really new is copied. A patch module, synthesized apart, can join
+inverter pairs. A net of the new netlist whose structure the layout has is
+taken from the layout's cell, so only logic that is really new is copied.
+The layout's own netlist is read, not the synthesized one that it started
+from, because repair renames nothing but may turn a cell's output over (an
+inverter that drives the copy of its input after a rebuffering). A patch module, synthesized apart, can join
 given pins of the layout, such as the data pins of registers whose function
 the RTL patch changes."""
 
@@ -20,14 +23,19 @@ import sys
 from collections import defaultdict
 
 SEQUENTIAL = re.compile(r"__(s?e?df[a-z]*|dl[a-z]*|sdl[a-z]*)_[0-9]+$")
+CLOCK_GATE = re.compile(r"__s?dlclkp_[0-9]+$")
 TIE = re.compile(r"__conb_[0-9]+$")
 BUFFER = re.compile(r"__(buf|clkbuf|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+)_[0-9]+$")
 INVERTER = re.compile(r"__(inv|clkinv|clkinvlp)_[0-9]+$")
+# AND-OR gates, whose inputs A1, A2, ... and B1, B2, ... are alike within
+# each group. A multiplexer's A0 and A1 are not.
+AND_OR = re.compile(r"__[ao][0-9][0-9a-z]*_[0-9]+$")
 SYMMETRIC = re.compile(r"__(and|or|nand|nor|xor|xnor)[2-4]_[0-9]+$")
 CLOCK_PINS = {"CLK", "CLK_N", "GATE", "GATE_N"}
 PEER_PINS = CLOCK_PINS | {"RESET_B", "SET_B"}
-INSTANCE = re.compile(r"^\s*(\S+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\($")
-CONNECTION = re.compile(r"^\s*\.(\w+)\((.*)\),?$")
+PORT = re.compile(r"^\s*(input|output)\s+([^;]*);", re.M)
+STATEMENT = re.compile(r"^\s*(\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.M | re.S)
+CONNECTION = re.compile(r"\.(\w+)\(\s*(\{[^}]*\}|[^()]*?)\s*\)")
 
 
 def net_name(text):
@@ -58,49 +66,40 @@ def read_lef_outputs(paths):
 
 
 class Netlist:
+    """A flat structural netlist, as synthesis or the layout writes it"""
+
     def __init__(self, path, outputs):
         self.cells = {}
         self.inputs = set()
         self.outputs = set()
         self.driver = {}
-        self.loads = defaultdict(list)
-        current = None
         with open(path) as handle:
-            for line in handle:
-                if current is None:
-                    words = line.split()
-                    if words and words[0] in ("input", "output"):
-                        ports = self.inputs if words[0] == "input" else self.outputs
-                        for name in self.port_bits(words[1:]):
-                            ports.add(name)
-                        continue
-                    match = INSTANCE.match(line)
-                    if match and match.group(1) not in ("module", "input", "output", "wire"):
-                        current = (net_name(match.group(2)), match.group(1), {})
+            text = handle.read()
+        for match in PORT.finditer(text):
+            ports = self.inputs if match.group(1) == "input" else self.outputs
+            ports.update(self.port_bits(match.group(2).split()))
+        for match in STATEMENT.finditer(text):
+            master = match.group(1)
+            if master in ("module", "input", "output", "wire", "assign"):
+                continue
+            pins = {}
+            for connection in CONNECTION.finditer(match.group(3)):
+                value = connection.group(2).strip()
+                if not value:
                     continue
-                if line.strip() == ");":
-                    name, master, pins = current
-                    self.cells[name] = (master, pins)
-                    current = None
-                    continue
-                match = CONNECTION.match(line)
-                if not match or not match.group(2).strip():
-                    continue
-                value = match.group(2).strip()
                 if value.startswith("{"):
                     bits = [net_name(bit) for bit in value.strip("{} ").split(",")]
                     for index, bit in enumerate(bits):
-                        current[2][f"{match.group(1)}[{len(bits) - 1 - index}]"] = bit
+                        pins[f"{connection.group(1)}[{len(bits) - 1 - index}]"] = bit
                 else:
-                    current[2][match.group(1)] = net_name(value)
+                    pins[connection.group(1)] = net_name(value)
+            self.cells[net_name(match.group(2))] = (master, pins)
         for name, (master, pins) in self.cells.items():
             for pin, net in pins.items():
                 if pin in outputs.get(master, ()):
                     if net in self.driver:
                         sys.exit(f"eco_cone: net {net} has two drivers")
                     self.driver[net] = (name, pin)
-                else:
-                    self.loads[net].append((name, pin))
 
     @staticmethod
     def port_bits(words):
@@ -175,6 +174,8 @@ class Structure:
         names = [(p, self.memo[n]) for p, n in inputs]
         if SYMMETRIC.search(master):
             names = sorted(self.memo[n] for _, n in inputs)
+        elif not AND_OR.search(master):
+            names = tuple(names)
         else:
             groups = defaultdict(list)
             for p, name in names:
@@ -186,26 +187,6 @@ class Structure:
     def output_pins(self, cell):
         master, pins = self.netlist.cells[cell]
         return {(cell, p) for p in pins if self.netlist.driver.get(pins[p]) == (cell, p)}
-
-
-def read_def_cells(path):
-    """Instance names of a DEF's COMPONENTS section, without escapes"""
-    cells = set()
-    inside = False
-    with open(path) as handle:
-        for line in handle:
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "COMPONENTS":
-                inside = True
-            elif words[0] == "END" and len(words) > 1 and words[1] == "COMPONENTS":
-                break
-            elif inside and words[0] == "-":
-                cells.add(words[1].replace("\\", ""))
-    if not cells:
-        sys.exit(f"eco_cone: {path} has no components")
-    return cells
 
 
 def read_patch(netlist, map_path, prefix):
@@ -272,12 +253,11 @@ def data_pins(pins):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("old")
-    parser.add_argument("new")
+    parser.add_argument("old", help="netlist of the layout that the ECO changes")
+    parser.add_argument("new", help="synthesized netlist of the patched RTL")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--macro", action="append", default=[])
     parser.add_argument("--prefix", default="eco1_")
-    parser.add_argument("--layout", required=True, help="DEF of the layout that the ECO changes")
     parser.add_argument("--patch", help="synthesized patch module, placed between layout pins")
     parser.add_argument("--patch-map", help="layout pins of the patch module's ports")
     parser.add_argument("--output", required=True)
@@ -292,13 +272,11 @@ def main():
     old_structure = Structure(old, macros, table, names)
     new_structure = Structure(new, macros, table, names)
 
-    # every net of the old netlist by its structure, from cells that the
-    # layout still holds
-    layout_cells = read_def_cells(args.layout)
+    # every net of the layout by its structure
     old_by_name = defaultdict(list)
     for net, (cell, pin) in old.driver.items():
         master = old.cells[cell][0]
-        if TIE.search(master) or cell not in layout_cells:
+        if TIE.search(master):
             continue
         old_by_name[old_structure.of(net)].append([cell, pin])
     for net in old.inputs:
@@ -308,8 +286,9 @@ def main():
     # the patch module
     added = sorted(cell for cell, (master, _) in new.cells.items()
                    if SEQUENTIAL.search(master) and cell not in old.cells)
+    # copies of clock gates are the clock tree's, not the RTL's
     removed = sorted(cell for cell, (master, _) in old.cells.items()
-                     if SEQUENTIAL.search(master) and cell not in new.cells)
+                     if SEQUENTIAL.search(master) and not CLOCK_GATE.search(master) and cell not in new.cells)
     if removed:
         sys.exit(f"eco_cone: the patch removes registers, such as {removed[:3]}")
 

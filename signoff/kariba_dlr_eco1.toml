@@ -7,15 +7,19 @@ patience = 3
 
 [files]
 synth = "build/eco1/synth/kariba_dlr.v"
-def   = "build/eco1/layout/final.def"
-gds   = "build/eco1/layout/final.gds"
+def   = "build/eco1/final.def"
+gds   = "build/eco1/final.gds"
 
 #------------------------------------------------------------------------------
 # Frozen against release 1.1
 #------------------------------------------------------------------------------
 [frozen]
-start = "build/layout/final.def"
-keep  = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+start  = "build/layout/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_regs.g_count[38].*", "u_regs.g_count[39].*",
+          "g_detector[0].u_detector.u_gatherer.cnt_stall_pass*",
+          "g_detector[1].u_detector.u_gatherer.cnt_stall_pass*"]
+reason = "ECO 1 adds the two STALL_PASS counters and the event register of each gatherer, 68 flops that hang on existing leaves of the core_clk tree"
 
 #------------------------------------------------------------------------------
 # Targets of the ECO
