@@ -126,7 +126,10 @@ sections 6.1, 6.2, 7 and 8, the RTL patch and the ECO plan of run 013 were
 reviewed before the ECO stage was run, by working concrete cases cycle by
 cycle through the patched RTL and the documents. The figures come from the
 RTL, the flow settings and the records of runs 005, 006 and 012, not from a
-run of the ECO. The findings are listed below.
+run of the ECO. The changed plan, in which the response registers keep their
+cones of release 1.1 behind a read data patch, was reviewed again in the same
+way (rows E1-17 to E1-24), with figures from the netlists of release 1.1 and
+the trial runs of the ECO stage. The findings are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -214,6 +217,46 @@ run of the ECO. The findings are listed below.
      - to be run: ECO stage, cone report
    * - E1-16
      - The scan chains. The fifteen core chains hold 1,039 to 1,040 flops (run 012), which leaves about 900 places below 1,100. The stage takes only chains below 1,100, and a chain of 1,100 against one of 1,039 stays within the balance of 10%. The stage traces chains from Q to SCD, which holds because the flow repairs timing in func mode only, where no buffer goes on a scan link.
+     - None
+     - None needed
+     - to be run: floorplan check and scan shift simulation on the ECO netlist
+   * - E1-17
+     - ack_rdata[i] with the read data patch, every register taken as a free cut point. The layout flop loads when DE is start or a map answer in MAP, and release 1.1 has its D equal to read_value under start and map_value otherwise. The patch changes D only when start is 1 and req_addr is 0x08B or 0x09B, where it gives {high + carry, low} of counter 38 or 39 with a 16-bit sum, as the patched multiplexer does with one select set. At every other address the patched read_value is that of release 1.1, because count_select[38] and [39] are 0 and no other select changes. In MAP with map_answer and ~map_we, start is 0 by its own decode (state == IDLE), so D is map_value whatever req_addr holds, 0x08B included. hresetn or core_rst_n clear state and req_seen at once, so start falls and both designs hold. No held address or other invariant is needed.
+     - None
+     - None needed
+     - to be run: equivalence of the ECO netlist (sign-off equiv, make eco-eq). The stage does not itself check that ack_rdata and ack_error are the only registers whose function changes, so only these runs would find another
+   * - E1-18
+     - ack_error with the patch. A start at 0x08B or 0x09B loads ~read_hit, which is 0 in the patched RTL (register space, the new select hits) and was 1 in release 1.1. The patch gives 0 when either address is selected and the old D otherwise. It has no start term, which does no harm because the flop's DE is start, and at DE = 0 the patched RTL's own D expression is 0 at these addresses as well. A map space address (blocks 4 to 9) never matches, so ~map_open passes unchanged.
+     - None
+     - None needed
+     - to be run: equivalence of the ECO netlist (sign-off equiv, make eco-eq), +test=stallcount on the patched copy
+   * - E1-19
+     - The start input of the map. In the synthesized netlist of release 1.1 the DE pin of ack_error is the inverse of or3b(state[0], state[1], ~req_seen), which is (state == IDLE) & req_seen, exactly start, and it is shared with map_we, map_addr and map_wdata. In the routed netlist of release 1.1 the pin is on net4800, driven by an inverter that repair added on the same or3b output. Synthesis could have built another enable for the same next state (start or a term under which D returns Q), and the map would then join a wrong net without an error. The patch adds a load to that net, which step 7 may not touch.
+     - None
+     - None needed
+     - to be run: equivalence of the ECO netlist (sign-off equiv, make eco-eq), ECO sign-off slew and capacitance
+   * - E1-20
+     - Bit orders of the map. The cone script expands each [*] over the patch port's bits and puts the same index into the cell name, so ion_low[i] joins Q of g_count[38].low[i] and rdata_next[i] drives D of ack_rdata[i]. cnt_stall[det] gives index 38 to detector 0 (ion, block 0x0200) at word 0x08B (byte 0x022C) and index 39 to detector 1 (electron) at 0x09B (byte 0x026C). The Q pins of the new counters have nets only once the stage has built the registers, which it does before it joins the patch, so the map's "net before the change" holds for them in that order.
+     - None
+     - None needed
+     - to be run: +test=stallcount on the patched copy, equivalence of the ECO netlist (make eco-eq)
+   * - E1-21
+     - Timing of the patch. The budget gives the old data 10.9 ns of the 12.5 ns bound and the registers 1.0 ns, so the last multiplexer from rdata_d has 0.6 ns, while the address decode and the increment of the high half start at 2.0 ns and have 9.5 ns. The form is sound, since only the old data arrives late. The 10.9 ns is not tied to a report of run 012, and the same D pins also end core_clk paths (counters, configuration, map_rdata from the SRAMs with their 10% derate) that are timed to the core period with 0.375 ns of uncertainty, which the 1.0 ns must hold beside the scan flop's setup. Synthesis of the patch reports its clock missed by 0.12 ns on rdata_d[30] to rdata_next[30]. In the trial ECO run ack_rdata[31]/D ended at -0.329 ns after the slew repair and reached +0.157 ns only by upsizing 3 patch cells (worst setup slack +0.24 ns at the end), so the patch now holds the worst setup path of the block, and its margin rests on step 7, which may touch only the ECO's cells.
+     - Low
+     - The record gives the arrival at the ack_rdata and ack_error D pins in release 1.1 per path class and corner from run 012's timing, takes the budget from the worst of them, and states that the patch misses its own budget in synthesis and is closed by step 7, with the slack of ack_rdata[31] before and after.
+     - to be run: ECO sign-off timing, func and shift, ss, tt and ff
+   * - E1-22
+     - The frozen check with the changed plan. The released data nets keep their drivers on the patch inputs, so no old cell loses its loads and none is removed (0 in the trial run), and the placement concern of E1-12 about removed read multiplexer cells is gone. The patch adds no port or pin and changes no outline. The 68 new flops are still new clock sinks, and the ECO configuration still has no except list, so the clock_tree item fails as E1-12 found. The stage also removes the fill and fills again (343,629 fill cells before and 342,914 after in the trial run), while the frozen start is release 1.1's final DEF, which holds the fill. If the placement item counts fill cells as start cells, it fails on the removed ones.
+     - High
+     - As E1-12: an except list of the 68 added flops with their reason. If the first frozen check lists removed fill cells, their names go under except with the reason that the ECO's cells take their sites. The record gives the frozen check's lines.
+     - to be run: ECO sign-off, frozen check
+   * - E1-23
+     - Bounds with the changed plan. Section 1.3 of run 013 derives cells_added and nets_rerouted from the first plan (1,716 cone cells of a rebuilt read multiplexer and 66 released data nets). The cone script now gives 416 logic cells, 125 patch cells and 68 registers, and 33 data nets are released. The trial run added 697 cells, moved none and routed 913 nets again, well inside 1,900 and 4,000. The bounds still hold, since they only grew looser, but their derivation no longer describes the plan that is run.
+     - Low
+     - The bounds stay as set before the first run. The record says that they were derived for the first plan and gives the changed plan's size (609 cells and 33 released nets, before repair) beside them.
+     - to be run: ECO stage figures against ECO sign-off figures
+   * - E1-24
+     - Scan chains with the changed plan. The patch holds no register, so the chains take only the 68 new flops. The trial run gave chain 10 1,092 flops and chain 9 1,054, with the others at 1,039 to 1,041 and every chain at or below 1,100.
      - None
      - None needed
      - to be run: floorplan check and scan shift simulation on the ECO netlist

@@ -101,3 +101,57 @@ nets_rerouted         <= 4000  1,784 new nets, 1,748 old nets read, 66 released 
 
 The cone is large because the read data register's cone is the whole read
 multiplexer of 40 counters, and synthesis built it afresh.
+
+The method of section 1.2 is the second plan. The first took the whole
+fan-in cone of the read data and error registers from the new netlist, and
+the bounds above were derived from it, before the first run of the stage.
+They were kept, not derived again, when the plan changed (review row E1-23).
+The adopted method needs 415 logic cells, 125 patch cells and 68 registers.
+
+2  Trials
+---------
+
+The stage was run on the working tree while it was written. The runs that
+decided something are listed below, with the stage's own figures (setup and
+hold from its extraction at ss and ff, before sign-off's OCV).
+
+===  ==============================================  ======================================================
+Try  Stage                                           Outcome
+===  ==============================================  ======================================================
+1    Whole cones of ack_rdata and ack_error,         1,716 cone cells replaced 1,667 old ones. The new cells
+     mean places, legalization only                  crowded the register block: global routing overflowed
+                                                     by 2,217 and detailed routing stalled at 11,000 shorts.
+                                                     Stopped.
+2    As 1, with global placement of the new cells    Routed clean, but the raw cone missed setup by 8.7 ns
+                                                     with 2,495 slew violations. The repair added 801 cells
+                                                     and left -0.060 ns on the crossing path from req_addr.
+                                                     Sign-off counted 2,473 cells added, 7,649 nets rerouted
+                                                     and 1 cell moved, against bounds of 1,900 and 4,000.
+3    Read data patch module built for area           Cells and nets within the bounds, but the patch put two
+                                                     gates behind the old read multiplexer, and ack_rdata[31]
+                                                     missed the 12.5 ns crossing bound by 0.53 ns.
+4    Patch under eco1_read.sdc, legalization only    1,100 tracks of global routing overflow where the new
+                                                     cells met, 5,500 shorts in detailed routing. Stopped.
+5    As 4, with global placement                     697 cells added, 0 moved, setup +0.243 ns, hold
+                                                     +0.143 ns, no DRC violation. Sign-off's equiv check and
+                                                     the project's proof both failed on
+                                                     g_detector[1].u_detector.u_gatherer.cnt_stall_pass.
+6    Cones matched against the layout's netlist      The adopted stage, section 3.
+===  ==============================================  ======================================================
+
+The moved cell of try 2 was u_regs._12353_, shifted by one site. The old
+cells were locked only during legalization, and the antenna repair's diode
+placement later pushed it aside. The stage now keeps every old cell locked
+until the database is refilled.
+
+The failure of try 5 was a false match. The cone script had named the nets of
+release 1.1's synthesized netlist by structure. In the layout, repair had
+rebuffered the net _0849_ of the electron detector's gatherer with an
+inverter (rebuffer1764) and turned the old inverter
+g_detector[1].u_detector.u_gatherer._1144_ into the second inverter of the
+pair, so its output carried _0849_ and no longer its complement. Its name was
+kept, and the cone took its output for the inverted signal. A random
+simulation of both cones (65,536 patterns, by a scratch script that is not
+part of the project) differed in 4 patterns. The
+script now reads the layout's own netlist, in which the inverter pair is
+seen as a buffer, and the simulation and both proofs agree.
