@@ -184,7 +184,14 @@ $(ECO_CONE): $(ECO_START_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_READ) eco/eco1_read
 	    $(foreach lef,$(ECO_LEFS),--lef $(lef)) $(foreach sram,$(SRAMS),--macro $(sram)) \
 	    --patch $(ECO_READ) --patch-map eco/eco1_read.map --output $@ | tee $(ECO_DIR)/cone.log
 
-$(ECO_LAYOUT_DIR)/$(ECO_STAGE).sha: $(ECO_START_DB) $(ECO_CONE) FORCE
+# The hand-off views read the SRAM views from the layout's folder.
+ECO_VIEW_COPIES := $(foreach sram,$(SRAMS),$(ECO_LAYOUT_DIR)/views/$(sram).lib $(ECO_LAYOUT_DIR)/views/$(sram).lef)
+
+$(ECO_LAYOUT_DIR)/views/%: $(ECO_START_VIEWS)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_LAYOUT_DIR)/$(ECO_STAGE).sha: $(ECO_START_DB) $(ECO_CONE) $(ECO_VIEW_COPIES) FORCE
 	$(call stamp,$(ECO_START_DB) $(ECO_CONE) flow/$(ECO_NAME).tcl $(FLOW_SHARED) $(FUNC_SDC) \
 	    $(wildcard $(ECO_START_VIEWS)/*),$(ECO_LAYOUT_RUN))
 

@@ -573,10 +573,20 @@ global_route -end_incremental
 note "$rerouted nets routed again, of $routed_nets routed before"
 
 # Rerouted long nets can break the antenna rule again, so repair and route
-# once more while check_antennas still finds a net. Returns the router's
-# violations.
+# once more while check_antennas still finds a net. The antenna repair keeps
+# to the touched nets: every other net is untouchable meanwhile. In a trial
+# it put a load gate on hwdata[15], whose ratio lay within the repair margin
+# though not over the rule, and that changed the pin's antenna figures in
+# the abstract. Returns the router's violations.
 proc route_changes {} {
-    repair_antennas $::diode_cell -ratio_margin $::antenna_margin
+    set held {}
+    foreach net [$::block getNets] {
+        if {![dict exists $::touched [$net getName]] && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend held $net
+        }
+    }
+    repair_antennas $::diode_cell -ratio_margin $::antenna_margin -spare_given
     global_connect
     set drc_report [stage_file $::eco_name drc]
     detailed_route -output_drc $drc_report -verbose 1
@@ -586,9 +596,12 @@ proc route_changes {} {
         if {$antenna_nets == 0} {
             break
         }
-        repair_antennas $::diode_cell -ratio_margin $::antenna_margin
+        repair_antennas $::diode_cell -ratio_margin $::antenna_margin -spare_given
         global_connect
         detailed_route -output_drc $drc_report -verbose 1
+    }
+    foreach net $held {
+        $net setDoNotTouch 0
     }
     set violations 0
     if {[file exists $drc_report]} {
