@@ -209,11 +209,15 @@ $(ECO_DIR)/gds.sha: $(ECO_DIR)/final.def FORCE
 $(ECO_DIR)/final.gds: $(ECO_DIR)/gds.sha
 	$(ECO_GDS_RUN) > $(ECO_DIR)/gds.log 2>&1 || { tail -n 20 $(ECO_DIR)/gds.log; exit 1; }
 
-.PHONY: eco-cone eco-layout eco-gds eco-views eco-eq eco-lef-check eco-signoff
+.PHONY: eco-cone eco-layout eco-gds eco-picture eco-views eco-eq eco-lef-check eco-signoff
 
 eco-cone:   $(ECO_CONE)
 eco-layout: $(ECO_LAYOUT_DIR)/$(ECO_STAGE).odb
 eco-gds:    $(ECO_DIR)/final.gds $(ECO_DIR)/final.def
+
+# The ECO's cells among the macros
+eco-picture: eco-layout
+	RESULTS_DIR=$(abspath $(ECO_LAYOUT_DIR)) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture_eco1.tcl
 
 # Hand-off views of the ECO's layout, by the rules of release 1.1's views
 ECO_VIEW_ARGS := LAYOUT_DIR=$(ECO_LAYOUT_DIR) FINISH_STAGE=$(ECO_STAGE) VIEWS_DIR=$(ECO_VIEWS_DIR)

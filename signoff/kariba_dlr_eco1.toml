@@ -35,3 +35,12 @@ max    = 1900
 [[goal]]
 figure = "nets_rerouted"
 max    = 4000
+
+#------------------------------------------------------------------------------
+# Faults
+#------------------------------------------------------------------------------
+# A mutant of the new counter's event, planted in the ECO's patch
+[[fault]]
+patch = "tests/faults/eco1_every_gather.patch"
+build = "make eco-src"
+fails = "bench"
