@@ -119,16 +119,21 @@ if {[string match timing:* $part]} {
     close $handle
 
     # The reference must be sign-off's run on the layout that the views
-    # come from
+    # come from. A run with a frozen table reads its start DEF too, so the
+    # layout must be one of the DEFs that the run read.
     set layout_hash [lindex [exec sha256sum $def_file] 0]
-    set signed_hash ""
+    set signed {}
+    set match ""
     dict for {name hash} [dict get $report inputs] {
         if {[string match *.def $name]} {
-            set signed_hash $hash
+            lappend signed [string range $hash 0 11]
+            if {$hash eq $layout_hash} {
+                set match $name
+            }
         }
     }
-    verdict [expr {$signed_hash eq $layout_hash}] "reference $mode" \
-        "sign-off's DEF [string range $signed_hash 0 11], the views' [string range $layout_hash 0 11]"
+    verdict [expr {$match ne ""}] "reference $mode" \
+        "sign-off's DEFs [join $signed {, }], the views' [string range $layout_hash 0 11]"
 
     read_liberty [corner_lib $corner]
     foreach master $sram_masters {

@@ -5,6 +5,7 @@
 import argparse
 import hashlib
 import math
+import os
 import sys
 import textwrap
 
@@ -132,7 +133,7 @@ def main():
     registers = figures["ss"].get("lane0_port_registers", 0)
     lines = [
         ".. " + "-" * 77,
-        ".. lane_capture.rst : lane capture slack and skew by corner",
+        f".. {os.path.basename(args.output)} : lane capture slack and skew by corner",
         ".. " + "-" * 77,
         "",
         "Lane capture report",
