@@ -144,47 +144,47 @@ the trial runs of the ECO stage. The findings are listed below.
      - A stall that ends in the gather's first cycle. A lane quiet by the stall rule has no valid head, so it cannot pop in the launch cycle. If its head becomes valid in the launch cycle, quiet falls in that cycle and the launch waits for a pop past the window's end, with no count. If the head becomes valid one cycle after the launch, the gather is counted and its word reaches the ring above the captured write pointer, which is the case the counter is for. A lane whose 4-cycle quiet flag rises in the launch cycle is quiet by that rule, so the gather is not counted.
      - None
      - None needed
-     - to be run: +test=stallcount
+     - +test=stallcount, 909 checks, pass on the patched copy and 86 failed on release 1.1's RTL (run 013). Gatherer unit bench, tests 8 and 9, pass
    * - E1-2
      - Both gatherers launch stall-passed gathers in the same cycle. Each drives its own cnt_stall bit into its own counter (indices 38 and 39, words 0x08B and 0x09B) with its own halves and carry, so both count once. A read or clear of one leaves the other alone.
      - None
      - None needed
-     - to be run: +test=stallcount (31 events on both detectors)
+     - +test=stallcount, 909 checks, pass on the patched copy and 86 failed on release 1.1's RTL (run 013), 31 events on both detectors at once
    * - E1-3
      - A write to 0x022C in the cycle of an increment loads the low half with the event, so the counter reads 1, as section 8 of the interface gives for every counter. The pulse comes one cycle after the launch, so a gather launched in the cycle of the clear or the one before counts after it. A read in the cycle of an increment returns the count before it.
      - None
      - None needed
-     - to be run: +test=stallcount. The same counter code is covered by +test=regs
+     - +test=stallcount, 909 checks, pass on the patched copy and 86 failed on release 1.1's RTL (run 013). The clear and event in one cycle is not reached at the ports, for this counter as for the other eleven (listed weakness)
    * - E1-4
      - core_rst_n alone during a stall-passed gather clears the gatherer, the pulse flop and both STALL_PASS counters at once, like the other eleven. The stall flags restart, so no gather can be counted within 64 cycles of the release, and a lane still in reset reads quiet by the 4-cycle rule and is not counted. An access to 0x022C cut off by the reset ends with ERROR and is never performed later.
      - None
      - None needed
-     - to be run: +test=stallcount (count 0 after core_rst_n), +test=midreset
+     - +test=stallcount, 909 checks, pass on the patched copy and 86 failed on release 1.1's RTL (run 013), count 0 after core_rst_n. +test=midreset, pass
    * - E1-5
      - hresetn alone during a stall-passed gather leaves the gatherer and the counters running, and the counts are kept. A write to 0x022C cut off by the reset may have cleared it if it reached the core first, as for every counter. A read has no side effect, so an interrupted read loses nothing.
      - None
      - None needed
-     - to be run: +test=stallcount (counts kept after hresetn), +test=dr5
+     - +test=stallcount, 909 checks, pass on the patched copy and 86 failed on release 1.1's RTL (run 013), counts kept after hresetn. +test=dr5, pass
    * - E1-6
      - The definition. A launch needs each lane passed or quiet, where quiet is lane_quiet or a stall flag with an empty head. A launch with a lane neither passed nor lane_quiet therefore has that lane quiet by the stall rule alone, which is the request's definition. A launch aborted at once (launch_lap) has passed step 1 and is counted, as the interface says. Such a gather is also counted in MCP_EXPIRED and needs the ring to have lapped to its start. No existing counter ties the stall rule to a gather (FILTERED and FRAMING count the words, not the gathers), so no smaller definition gives the same information, and the added logic is two gates and a flop per detector.
      - None
      - None needed
-     - to be run: +test=stallcount
+     - +test=stallcount, 909 checks, pass on the patched copy and 86 failed on release 1.1's RTL (run 013). Gatherer unit bench test 9 counts gathers aborted at once; a mutant that leaves them out passes the top-level bench and fails the unit bench
    * - E1-7
      - The request asks for a "read-clear" counter that clears on read and saturates "as the other eleven". The other eleven wrap at 2^32 and are cleared by a write of any value, and a read has no side effect (interface, sections 6.1 and 6.2). A test written to the request's words would fail against a correct design. A clear on read would also lose counts on a read that core_rst_n or hresetn cuts off after the core performed it.
      - Low
      - The block follows the other counters, because the request asks for their behaviour and software clears every counter the same way. The ECO record and the integration notes say that STALL_PASS wraps, is cleared by a write and is not cleared by a read. The patched test already checks a second read and a write of 5.
-     - to be run: +test=stallcount
+     - +test=stallcount, 909 checks, pass on the patched copy and 86 failed on release 1.1's RTL (run 013): a second read keeps the count and a write clears it
    * - E1-8
      - The register map. STALL_PASS takes indices 38 and 39, at words 0x08B and 0x09B (bytes 0x022C and 0x026C). The addresses of indices 0 to 37 and the case list of the other registers are unchanged, and 0x0230 to 0x023C and 0x0270 to 0x027C still answer ERROR. Release 1.1 answers 0x022C and 0x026C with ERROR.
      - None
      - None needed
-     - to be run: +test=stallcount on release 1.1 (fails, address unmapped) and on the patched copy, +test=regs
+     - +test=stallcount, 909 checks, pass on the patched copy and 86 failed on release 1.1's RTL (run 013). +test=regs, pass, with 0x0230 and 0x0270 as unmapped addresses
    * - E1-9
      - The count at either end. A launch pops the head, and the next launch needs a new head settled for two cycles, so one gather gives exactly one pulse. The counter starts at 0 after core_rst_n and counts the pulse of a launch in the cycle before a clear after that clear. A gather whose pulse is cut off by core_rst_n is cleared with the counter. No case was found in which the count is one off.
      - None
      - None needed
-     - to be run: +test=stallcount
+     - +test=stallcount, 909 checks, pass on the patched copy and 86 failed on release 1.1's RTL (run 013)
    * - E1-10
      - The specification's section 12 said that a gather launched under the stall rule is not counted, against section 6.2 of the interface. Its new text says that STALL_PASS counts these gathers from release 1.2, that the missed hit is still not counted and that a counted gather may have missed nothing (a lane whose 4-cycle flag rises one cycle after the launch is counted and can miss nothing). Its last clause says that STALL_PASS bounds from above the events that can lack a hit, but an event of a gather that was not counted can still lack a hit through a full candidate array (CAND_OVERFLOW).
      - Low
@@ -193,70 +193,70 @@ the trial runs of the ECO stage. The findings are listed below.
    * - E1-11
      - Step 5 hangs each new flop on the clock net of the nearest old register, with no limit per leaf. The 33 flops of one new counter are placed around its logic in the register block, so their nearest peers are a few old counter flops on one or two leaves. A leaf that already drives 24 flops then drives up to 57, against the specification's limit of 24 flops within 130 um per leaf (section 10.2), which was set after run 006 found leaves of 32 flops reaching 208 ps against 150 ps at tt. The scan_en leaves (16 sinks each) take the new flops the same way.
      - High
-     - Each new flop takes the nearest leaf of its own family with fewer than 24 sinks within 130 um, and scan_en the nearest leaf below 16 sinks. If none is left, a leaf buffer is added at the nearest tap and listed under the frozen check's exceptions. The record gives the sinks of every leaf that was changed.
-     - to be run: clock report on the ECO database (insertion, skew and leaf sinks at ss and ff), sign-off slew and capacitance
+     - Each new flop takes the nearest leaf-buffer net with fewer than 24 sinks, and scan_en the nearest leaf with fewer than 16. A trial that also took nets of the balance delay chains raised core_clk's skew at ss to 0.966 ns, so only nets driven by the leaf cell qualify. The farthest new flop is 66 um from the register whose leaf it took (run 013), and no leaf buffer was needed.
+     - Clock report of run 013, core_clk skew within 0.6 ns at ss and ff; sign-off clocks and electrical, pass (run 013)
    * - E1-12
      - The ECO's sign-off configuration holds no [frozen] table and no goals, and the plan names no exceptions. Step 3 removes the old read multiplexer cells that lose their loads when ack_rdata takes its new cone, and the placement check fails on any removed start cell. The 68 new flops are new sinks, which fail the clock_tree check. Ports, pins, pin order and outline are not touched by the stage.
      - High
      - The configuration gets a [frozen] table against release 1.1's routed database (11_eco) with ports, pins, pin_order, outline, placement and clock_tree, and an except list of the removed cells and the added flops with their reason, taken from the stage's report. Its goals are cells_moved 0 and the two bounds. The record gives the number of removed cells before the sign-off run.
-     - to be run: ECO sign-off, frozen check
+     - Sign-off frozen check of run 013, pass, with the 68 flops excepted
    * - E1-13
      - The stage notes the cells before the change after it has removed the fill, and counts the cells after the refill. Its "cells added" figure is therefore the new cells plus every fill cell of the refill, not the 1,784 cone cells and diodes that the bound of 1,900 was derived from. The bound does not say whether the refill counts either.
      - Medium
-     - The stage notes the cells before removing the fill and counts fill apart from logic. The record says how the sign-off figure treats the refill, as seen on the first run, and derives the bound again if it counts.
-     - to be run: ECO stage, figures against ECO sign-off figures
+     - The stage notes every cell before it removes the fill and counts fill apart. Sign-off's cells_added does not count fill.
+     - Run 013: the stage and sign-off both count 710 cells added, fill apart
    * - E1-14
      - The stage has no setup or hold repair. Release 1.1 closed hold only after repair (3,712 cells, mostly hold buffers, in run 005) and signed off with +0.108 ns of hold at ff. The new flops' short paths (the pulse flop to the low half, the carry to the high half) and a rebuilt read multiplexer placed at the mean of its pins are left as synthesized. A path that ends below 0 has no step to fix it, and the bounds leave no room for hold buffers or resized cells. The nets_rerouted bound of 4,000 leaves 130 nets above the derived 3,870.
      - Medium
-     - Setup and hold repair with release 1.1's margins is run after legalization, with every old cell locked, and its buffers and resized cells are placed like the new cells. The bounds are derived again with an allowance for them, and the record gives slack before and after at ss, tt and ff in both modes.
-     - to be run: ECO sign-off timing, func and shift, ss, tt and ff
+     - After routing, the stage extracts and times the layout, and repairs the ECO's own cells and nets with release 1.1's margins while every old cell and net is untouchable, then routes the changes again. The bounds were not derived again (E1-23), and the repair's cells fit inside them.
+     - Sign-off slack, every mode and corner, pass (run 013)
    * - E1-15
      - The cone method replaces the whole read multiplexer of 40 counters (1,716 new cells), because synthesis rebuilt it. The function of ack_rdata changes only at two addresses, so its new data is the old data net unless 0x08B or 0x09B is read, and ack_error changes likewise. That change is about 200 cells and removes no old cell.
      - Low
      - None needed for ECO 1 if E1-12 and E1-14 are fixed, because the request asks for the synthesized cones. The record gives the cone size and its cause.
-     - to be run: ECO stage, cone report
+     - Adopted with the read data patch (E1-17 to E1-24); the cone report of run 013 gives 415 logic cells, 129 patch cells and 68 registers
    * - E1-16
      - The scan chains. The fifteen core chains hold 1,039 to 1,040 flops (run 012), which leaves about 900 places below 1,100. The stage takes only chains below 1,100, and a chain of 1,100 against one of 1,039 stays within the balance of 10%. The stage traces chains from Q to SCD, which holds because the flow repairs timing in func mode only, where no buffer goes on a scan link.
      - None
      - None needed
-     - to be run: floorplan check and scan shift simulation on the ECO netlist
+     - Floorplan check and scan shift simulation on the ECO netlist, pass (run 013)
    * - E1-17
      - ack_rdata[i] with the read data patch, every register taken as a free cut point. The layout flop loads when DE is start or a map answer in MAP, and release 1.1 has its D equal to read_value under start and map_value otherwise. The patch changes D only when start is 1 and req_addr is 0x08B or 0x09B, where it gives {high + carry, low} of counter 38 or 39 with a 16-bit sum, as the patched multiplexer does with one select set. At every other address the patched read_value is that of release 1.1, because count_select[38] and [39] are 0 and no other select changes. In MAP with map_answer and ~map_we, start is 0 by its own decode (state == IDLE), so D is map_value whatever req_addr holds, 0x08B included. hresetn or core_rst_n clear state and req_seen at once, so start falls and both designs hold. No held address or other invariant is needed.
      - None
      - None needed
-     - to be run: equivalence of the ECO netlist (sign-off equiv, make eco-eq). The stage does not itself check that ack_rdata and ack_error are the only registers whose function changes, so only these runs would find another
+     - Sign-off equiv and rtl, pass; make eco-eq, pass (run 013)
    * - E1-18
      - ack_error with the patch. A start at 0x08B or 0x09B loads ~read_hit, which is 0 in the patched RTL (register space, the new select hits) and was 1 in release 1.1. The patch gives 0 when either address is selected and the old D otherwise. It has no start term, which does no harm because the flop's DE is start, and at DE = 0 the patched RTL's own D expression is 0 at these addresses as well. A map space address (blocks 4 to 9) never matches, so ~map_open passes unchanged.
      - None
      - None needed
-     - to be run: equivalence of the ECO netlist (sign-off equiv, make eco-eq), +test=stallcount on the patched copy
+     - Sign-off equiv and rtl, pass; make eco-eq, pass; +test=stallcount, 909 checks, pass on the patched copy and 86 failed on release 1.1's RTL (run 013)
    * - E1-19
      - The start input of the map. In the synthesized netlist of release 1.1 the DE pin of ack_error is the inverse of or3b(state[0], state[1], ~req_seen), which is (state == IDLE) & req_seen, exactly start, and it is shared with map_we, map_addr and map_wdata. In the routed netlist of release 1.1 the pin is on net4800, driven by an inverter that repair added on the same or3b output. Synthesis could have built another enable for the same next state (start or a term under which D returns Q), and the map would then join a wrong net without an error. The patch adds a load to that net, which step 7 may not touch.
      - None
      - None needed
-     - to be run: equivalence of the ECO netlist (sign-off equiv, make eco-eq), ECO sign-off slew and capacitance
+     - Sign-off equiv, pass; make eco-eq, pass; sign-off electrical, pass (run 013)
    * - E1-20
      - Bit orders of the map. The cone script expands each [*] over the patch port's bits and puts the same index into the cell name, so ion_low[i] joins Q of g_count[38].low[i] and rdata_next[i] drives D of ack_rdata[i]. cnt_stall[det] gives index 38 to detector 0 (ion, block 0x0200) at word 0x08B (byte 0x022C) and index 39 to detector 1 (electron) at 0x09B (byte 0x026C). The Q pins of the new counters have nets only once the stage has built the registers, which it does before it joins the patch, so the map's "net before the change" holds for them in that order.
      - None
      - None needed
-     - to be run: +test=stallcount on the patched copy, equivalence of the ECO netlist (make eco-eq)
+     - +test=stallcount, 909 checks, pass on the patched copy and 86 failed on release 1.1's RTL (run 013); make eco-eq, pass (run 013)
    * - E1-21
      - Timing of the patch. The budget gives the old data 10.9 ns of the 12.5 ns bound and the registers 1.0 ns, so the last multiplexer from rdata_d has 0.6 ns, while the address decode and the increment of the high half start at 2.0 ns and have 9.5 ns. The form is sound, since only the old data arrives late. The 10.9 ns is not tied to a report of run 012, and the same D pins also end core_clk paths (counters, configuration, map_rdata from the SRAMs with their 10% derate) that are timed to the core period with 0.375 ns of uncertainty, which the 1.0 ns must hold beside the scan flop's setup. Synthesis of the patch reports its clock missed by 0.12 ns on rdata_d[30] to rdata_next[30]. In the trial ECO run ack_rdata[31]/D ended at -0.329 ns after the slew repair and reached +0.157 ns only by upsizing 3 patch cells (worst setup slack +0.24 ns at the end), so the patch now holds the worst setup path of the block, and its margin rests on step 7, which may touch only the ECO's cells.
      - Low
-     - The record gives the arrival at the ack_rdata and ack_error D pins in release 1.1 per path class and corner from run 012's timing, takes the budget from the worst of them, and states that the patch misses its own budget in synthesis and is closed by step 7, with the slack of ack_rdata[31] before and after.
-     - to be run: ECO sign-off timing, func and shift, ss, tt and ff
+     - The record of run 013 gives ack_rdata's arrival before and after the ECO. The patch was synthesized again with the counters' carries added ahead of the address select, after a trial left the carry chain behind it and missed by 0.12 ns, and step 7 closes the rest.
+     - Sign-off slack, every mode and corner, pass (run 013)
    * - E1-22
      - The frozen check with the changed plan. The released data nets keep their drivers on the patch inputs, so no old cell loses its loads and none is removed (0 in the trial run), and the placement concern of E1-12 about removed read multiplexer cells is gone. The patch adds no port or pin and changes no outline. The 68 new flops are still new clock sinks, and the ECO configuration still has no except list, so the clock_tree item fails as E1-12 found. The stage also removes the fill and fills again (343,629 fill cells before and 342,914 after in the trial run), while the frozen start is release 1.1's final DEF, which holds the fill. If the placement item counts fill cells as start cells, it fails on the removed ones.
      - High
      - As E1-12: an except list of the 68 added flops with their reason. If the first frozen check lists removed fill cells, their names go under except with the reason that the ECO's cells take their sites. The record gives the frozen check's lines.
-     - to be run: ECO sign-off, frozen check
+     - Sign-off frozen check of run 013, pass: placement 0 changes, fill not counted, clock_tree 68 changes excepted
    * - E1-23
      - Bounds with the changed plan. Section 1.3 of run 013 derives cells_added and nets_rerouted from the first plan (1,716 cone cells of a rebuilt read multiplexer and 66 released data nets). The cone script now gives 416 logic cells, 125 patch cells and 68 registers, and 33 data nets are released. The trial run added 697 cells, moved none and routed 913 nets again, well inside 1,900 and 4,000. The bounds still hold, since they only grew looser, but their derivation no longer describes the plan that is run.
      - Low
      - The bounds stay as set before the first run. The record says that they were derived for the first plan and gives the changed plan's size (609 cells and 33 released nets, before repair) beside them.
-     - to be run: ECO stage figures against ECO sign-off figures
+     - Run 013 against the bounds of 1,900 and 4,000
    * - E1-24
      - Scan chains with the changed plan. The patch holds no register, so the chains take only the 68 new flops. The trial run gave chain 10 1,092 flops and chain 9 1,054, with the others at 1,039 to 1,041 and every chain at or below 1,100.
      - None
      - None needed
-     - to be run: floorplan check and scan shift simulation on the ECO netlist
+     - Floorplan check and scan shift simulation on the ECO netlist, pass (run 013): the longest chain holds 1,095 flops

@@ -428,8 +428,42 @@ reason. The layout also reads a copy of the SRAM Liberty without its 0.04 ns
 transition limit on the address and mask pins, which no cell meets. The
 constraints hold those pins to 0.75 ns instead.
 
-9  Open items
-=============
+9  Release 1.2
+==============
+
+Release 1.2 is release 1.1 with ECO 1, a functional change made on release
+1.1's routed database (run 013). It adds the counter STALL_PASS at offset
+0x2C of each detector's counter block, 0x022C for the ion detector and
+0x026C for the electron detector (Kariba-DLR interface, section 6.2). It
+counts each gather that passed step 1 while a lane was let through by the
+64-cycle rule alone. Like the other counters it is 32 bits wide, wraps, is
+cleared by a write of any value and is not cleared by a read. Release 1.1
+answers an access to these two addresses with ERROR. No other register,
+port, pin, clock, memory or outline changes.
+
+The abstract is unchanged: the LEF view of release 1.2 equals that of release
+1.1 line for line (``make eco-lef-check``, run 013), so the chip floorplan
+stays as it is. Chip integration must take the other views of release 1.2,
+which ``make eco-views`` writes under ``build/eco1/views/``, with the same
+names as in section 8. They are listed below.
+
+=========================  ====================================================
+View                       Why it changes
+=========================  ====================================================
+kariba_dlr.gds             68 flops and 642 cells added and routed
+kariba_dlr.v, _pg.v        The new counters, their logic and the read patch
+kariba_dlr_{corner}.lib    Arcs re-timed on the changed layout
+kariba_dlr_{corner}.spef   Parasitics of the changed layout
+kariba_dlr_{mode}.sdc      Written from the changed layout
+kariba_dlr.lef             Unchanged
+=========================  ====================================================
+
+The 68 new flops are scan flops in the core_clk chains, so two chains grew
+(section 5). The lengths of release 1.2's chains are given in the record of
+run 013.
+
+10  Open items
+==============
 
 The block is signed off. Run 012, the whole sign-off run of release 1.1
 (commit 8559d1b, ``make signoff`` from a clean clone), ended ``SIGNOFF PASS``

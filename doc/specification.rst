@@ -779,6 +779,15 @@ report gave core_clk 3.257 ns of insertion and 0.477 ns of skew at ss, and
 every lane figure within its limit at ss and ff (Kariba-DLR lane capture
 report). The latency report gave 97.542 ns against 125 ns.
 
+Release 1.2 adds STALL_PASS by ECO 1 on release 1.1's routed database
+(run 013). Its sign-off run, with the same limits, a frozen table against
+release 1.1 and its own goals, gave SIGNOFF PASS. The patched copy's bench,
+coverage and mutants gave the figures above, and a fault planted in the new
+counter was caught. The scan chains grew to 1,051 and 1,095 flops in two
+core chains and 1,041 in two others, the clock report gave core_clk 3.257 ns
+of insertion and 0.474 ns of skew at ss, and the latency report 105.681 ns
+with the patched bench.
+
 12  Known limitations
 =====================
 

@@ -155,3 +155,153 @@ simulation of both cones (65,536 patterns, by a scratch script that is not
 part of the project) differed in 4 patterns. The
 script now reads the layout's own netlist, in which the inverter pair is
 seen as a buffer, and the simulation and both proofs agree.
+
+3  Whole run
+------------
+
+``make eco-signoff SIGNOFF_ARGS="--record -j 7" RUN=013`` was run in a
+clean clone of commit a4aff34 with an empty HOME, from 10:42 to 12:09 UTC
+(86 minutes 32 seconds). It rebuilt release 1.1, applied the ECO and ran the
+sign-off command on ``signoff/kariba_dlr_eco1.toml`` beside the project
+checks on the ECO's layout. It printed::
+
+    release 1.1 rebuilt: final DEF sha256 8e835a824f5d
+    ECO 1: final DEF sha256 b0ff557eac12
+    PASS  scan-sim
+    PASS  xcheck
+    PASS  floorplan-check
+    PASS  clock-report
+    PASS  latency-report
+    PASS  lane-report
+    PASS  eq-final
+    PASS  signoff
+    SIGNOFF PASS kariba_dlr_eco1: 31 passed; not applicable: rebuilt, levels, record
+    FAIL  views-check (see build/eco1/checks/views-check.log)
+    PASS  lef-check
+    make eco-signoff: failed: views-check
+
+Release 1.1's final DEF is rebuilt unchanged, and the ECO's final DEF equals
+the one that the stage wrote on the working tree. The views-check failure was
+a fault of the project's read-back script. It takes sign-off's report as its
+reference only if the DEF that the report names is the views' layout, and it
+took the last DEF among the report's inputs. The ECO's run reads two, its
+own and the frozen start of release 1.1, so the check compared the views of
+the ECO with release 1.1's DEF::
+
+    FAIL  reference func               sign-off's DEF 8e835a824f5d, the views' b0ff557eac12
+    PASS  setup func ss_100C_1v60      0.436950 ns read back, 0.436950 ns at sign-off (tolerance 0.002)
+
+Every other item of the read-back passed. The script now accepts the
+reference when any DEF that the run read is the views' layout (commit
+5aa9050). On run 013's build it then passed (``VIEWS CHECK PASS``). The
+whole run was repeated on that commit as run 014.
+
+The ECO's LEF equals release 1.1's: ``diff build/views/kariba_dlr.lef
+build/eco1/views/kariba_dlr.lef`` printed nothing (``LEF PASS``).
+
+3.1  Frozen check and targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The frozen check against release 1.1's final DEF gave::
+
+    PASS  frozen       7 of 7 items passed
+            pass ports: 0 changes
+            pass pins: 0 changes
+            pass pin_order: 0 changes
+            pass outline: 0 changes
+            pass placement: 0 changes
+            pass clock_tree: 0 changes
+            pass listed: 0 frozen.except names that match no change
+            note: clock_tree: frozen.except allows 68 changes
+
+The ECO's figures against its goals are given below. Sign-off counts no fill
+cell in cells_added, and the stage counts the same 710.
+
+=============  ======  =======  ============================================
+Figure         Run     Goal     Parts
+=============  ======  =======  ============================================
+cells_added    710     <= 1900  415 cone cells, 129 patch cells, 68 flops,
+                                98 repair buffers (113 new or resized)
+cells_removed  0
+cells_resized  0
+cells_moved    0       0
+nets_rerouted  1,612   <= 4000  918 touched by the ECO, the rest by the
+                                repair and by the router
+=============  ======  =======  ============================================
+
+3.2  Before and after
+~~~~~~~~~~~~~~~~~~~~~
+
+The table below compares run 012 (release 1.1) with run 013 (release 1.1
+with ECO 1). Slack is sign-off's, in ns, with extracted parasitics and 5%
+OCV.
+
+======================================  ==========================  ==========================
+Figure                                  Run 012                     Run 013
+======================================  ==========================  ==========================
+Setup, func, ss / tt / ff               +0.436 / +1.637 / +1.739    +0.437 / +1.637 / +1.739
+Hold, func, ss / tt / ff                +0.523 / +0.240 / +0.108    +0.523 / +0.218 / +0.104
+Setup, shift, ss / tt / ff              +1.313 / +5.313 / +5.672    +0.701 / +5.297 / +5.662
+Hold, shift, ss / tt / ff               +0.584 / +0.240 / +0.108    +0.583 / +0.218 / +0.104
+core_clk insertion / skew, ss           3.257 / 0.477 ns            3.257 / 0.474 ns
+core_clk insertion / skew, ff           1.191 / 0.170 ns            1.191 / 0.170 ns
+Clock-pin slew, worst                   119.41 ps                   138.87 ps
+Lane figures (doc/lane_capture*.rst)    see run 012                 equal within 1 ps
+Latency, last beat to ring write        97.542 ns                   105.681 ns
+bench_mcp_rate_khz                      4464                        4489
+bench_mcp_rate_worst_khz                1662                        1662
+Registers                               16,894                      16,962
+Power                                   139.7 mW                    140.1 mW
+Static IR drop, VPWR                    0.446%                      0.447%
+DRC, LVS                                0, clean                    0, clean
+Mutants, all / control                  29/30, 17/20                29/30, 17/20
+Coverage, lines / branches              99.2% / 96.4%               99.2% / 96.4%
+======================================  ==========================  ==========================
+
+The worst func setup path is release 1.1's and did not move. The shift
+mode's worst setup is now the crossing path from u_ahb.req_addr[10] to
+u_regs.ack_rdata[30] under its 12.5 ns bound, which the read patch
+lengthened (+0.701 ns at ss). In the stage's own timing at ss that path had
++1.024 ns in release 1.1 and +0.241 ns after the ECO. The worst clock-pin
+slew is on a leaf that took new flops up to its 24 sinks. New flops are at
+most 66 um from the register whose clock leaf they took, and at most 482 um
+from the scan flop whose scan_en leaf they took, since the scan_en leaves
+near the register block were full.
+
+The latency rose because the bench changed, not the RTL. The patched bench
+reads twelve counters per detector, which moves the start of the workload's
+traffic against the lane clocks, and its worst word waited 8.15 cycles
+against 7.50. The patched RTL under release 1.1's bench gives release 1.1's
+93.745 ns in simulation. The same shift explains bench_mcp_rate_khz.
+
+The scan chains of release 1.2 are those of release 1.1 with the new flops
+inserted: chain 9 holds 1,051 flops, chain 10 1,095, chains 12 and 17 1,041
+each, and the others are unchanged (301 per lane chain, 94 on hclk, 1,039 to
+1,040 per core chain).
+
+3.3  Tests of the patch
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The new test was run on release 1.1's RTL and on the patched copy, with the
+patched bench (``make sim TEST=stallcount`` with the copy's bench files and
+either RTL)::
+
+    release 1.1:  test stallcount: 909 checks, 86 failed   BENCH FAIL
+                  7753700 ERROR read 022c answered 1
+    patched:      test stallcount: 909 checks, 0 failed    BENCH PASS
+
+The gatherer's unit bench (``make unit UNIT=gather_tb`` on the copy) passes
+its tests 8 and 9, which count STALL_PASS pulses, including gathers aborted
+at once. A mutant that counts only gathers that are not aborted at once
+passes the top-level bench and fails the unit bench. Sign-off drew no mutant
+in the new logic, so the configuration plants one as a fault (every gather
+counted, ``tests/faults/eco1_every_gather.patch``), which the bench caught
+(``PASS faults 1 of 1``).
+
+3.4  Not checked
+~~~~~~~~~~~~~~~~
+
+The clear of STALL_PASS in the cycle of an increment, and its 16-bit carry
+and wrap, are not reached by a test at the ports, as for the other eleven
+counters. The top-level bench does not provoke a gather aborted at once, which
+only the unit bench covers.
