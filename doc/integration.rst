@@ -23,8 +23,8 @@ bounding box. They are read from the routed layout of run 010
 (``build/layout/11_eco.def``, the DEF that sign-off read), and the figures
 name the run that measured them. Runs 011 and 012 rebuilt the same DEF, and
 run 012 signed it off as release 1.1. The pins and supply straps stand where
-they stood in run 006. Section 9 lists what is still open for the level
-above.
+they stood in run 006. Release 1.2 (section 9) changes no pin, strap or
+outline. Section 10 lists what is still open for the level above.
 
 2  Pins
 =======
@@ -465,7 +465,8 @@ run 013.
 10  Open items
 ==============
 
-The block is signed off. Run 012, the whole sign-off run of release 1.1
+Release 1.2 is signed off by run 013's sign-off run on its own configuration
+(section 9 and the record of run 013). Release 1.1 stays signed off. Run 012, the whole sign-off run of release 1.1
 (commit 8559d1b, ``make signoff`` from a clean clone), ended ``SIGNOFF PASS``
 with every project script passing, and so did the sign-off release run of
 that commit, which compares the figures with the committed record. The final

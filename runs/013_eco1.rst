@@ -199,6 +199,16 @@ whole run was repeated on that commit as run 014.
 The ECO's LEF equals release 1.1's: ``diff build/views/kariba_dlr.lef
 build/eco1/views/kariba_dlr.lef`` printed nothing (``LEF PASS``).
 
+The picture below shows the ECO's cells of run 013 among the macros, with
+every other standard cell left out (``make eco-picture``): the two counters
+and the read patch in the register block below the north maps, and each
+gatherer's event logic beside its ring. The repair's 98 buffers are not
+drawn.
+
+.. image:: ../doc/images/kariba_dlr_eco1.png
+   :width: 480
+   :alt: ECO 1 cells of run 013 among the macros
+
 3.1  Frozen check and targets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
