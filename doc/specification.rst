@@ -781,7 +781,9 @@ report). The latency report gave 97.542 ns against 125 ns.
 
 Release 1.2 adds STALL_PASS by ECO 1 on release 1.1's routed database
 (run 013). Its sign-off run, with the same limits, a frozen table against
-release 1.1 and its own goals, gave SIGNOFF PASS. The patched copy's bench,
+release 1.1 and its own goals, gave SIGNOFF PASS, and so did the whole run
+014 from a clean clone of commit d22895c, with every project check passed,
+and the sign-off release run of that commit. The patched copy's bench,
 coverage and mutants gave the figures above, and a fault planted in the new
 counter was caught. The scan chains grew to 1,051 and 1,095 flops in two
 core chains and 1,041 in two others, the clock report gave core_clk 3.257 ns
