@@ -115,6 +115,17 @@ layer search (sel_pair[1] stuck at 0, step_pair never reset, finishing stuck
 at 1) and upper_timed stuck at 1 in lane 2's receiver. None is in the ECO's
 logic.
 
+Continuous integration
+----------------------
+
+``.ci/run`` was run in a third clean clone of commit baf6a34, which adds this
+record to d22895c, with an empty HOME and the machine otherwise idle. It
+passed in 10 minutes 30 seconds (exit 0): ``SIGNOFF PARTIAL`` with lock,
+design, bench, coverage and mutants passed on release 1.1's configuration,
+lock, design and bench passed on the ECO configuration's patched copy, then
+placement, the floorplan check, the equivalence proof of the placed netlist
+and the early sign-off run.
+
 What failed on the way
 ----------------------
 
