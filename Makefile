@@ -345,6 +345,21 @@ eco_check = if { $(2); } > $(ECO_CHECKS_DIR)/$(1).log 2>&1; then echo "PASS  $(1
 
 eco-eq: $(ECO_EQ_DIR)/pass $(ECO_EQ_LAYOUT_DIR)/pass
 
+# The unit benches that the patch changes, run on the patched copy. A bench
+# ends with BENCH PASS or BENCH FAIL, and only BENCH PASS passes.
+ECO_UNITS := ahb_tb gather_tb
+
+.PHONY: eco-units
+eco-units: $(ECO_DESIGN)
+	@mkdir -p $(ECO_DIR)/units
+	@failed=""; for unit in $(ECO_UNITS); do \
+	    $(MAKE) --no-print-directory unit UNIT=$$unit UNIT_SRC=$(ECO_SRC) UNIT_RTL=$(ECO_SRC) \
+	        > $(ECO_DIR)/units/$$unit.log 2>&1; \
+	    if grep -q '^BENCH PASS' $(ECO_DIR)/units/$$unit.log \
+	        && ! grep -q 'BENCH FAIL' $(ECO_DIR)/units/$$unit.log; then echo "PASS  $$unit"; \
+	    else echo "FAIL  $$unit (see $(ECO_DIR)/units/$$unit.log)"; failed="$$failed $$unit"; fi; \
+	done; test -z "$$failed"
+
 eco-signoff: gds eco-gds $(ECO_FINAL_NETLIST) $(ECO_SYNTH_NETLIST)
 	rm -rf $(ECO_CHECKS_DIR)
 	mkdir -p $(ECO_CHECKS_DIR)
@@ -359,7 +374,8 @@ eco-signoff: gds eco-gds $(ECO_FINAL_NETLIST) $(ECO_SYNTH_NETLIST)
 	      RTL_FILES='$(ECO_RTL_FILES)' BENCH_FILES='$(ECO_BENCH_FILES)'); \
 	  $(call eco_check,lane-report,$(MAKE) lane-report LAYOUT_DIR=$(ECO_LAYOUT_DIR) FINISH_STAGE=$(ECO_STAGE) \
 	      LANE_TABLE=$(ECO_LANE_TABLE) RUN='$(RUN)'); \
-	  $(call eco_check,eq-final,$(MAKE) eco-eq); }; \
+	  $(call eco_check,eq-final,$(MAKE) eco-eq); \
+	  $(call eco_check,unit-benches,$(MAKE) eco-units); }; \
 	wait
 	@tail -n 1 $(ECO_CHECKS_DIR)/signoff.log
 	@$(call eco_check,views-check,$(MAKE) views-check $(ECO_VIEW_ARGS) \
@@ -432,6 +448,7 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/ci
 	$(MAKE) eco-src
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j 6 --out $(BUILD)/signoff/ci_$(ECO_NAME)
+	$(MAKE) eco-units
 	$(MAKE) place
 	$(MAKE) floorplan-check
 	$(MAKE) eq

@@ -1,6 +1,6 @@
 diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-21 08:24:41.578883759 +0000
-+++ b/design.json	2026-12-21 08:32:25.334851258 +0000
+--- a/design.json	2026-12-21 15:38:53.726892170 +0000
++++ b/design.json	2026-12-21 15:38:53.734658504 +0000
 @@ -86,7 +86,7 @@
        "+test=regs,dr6,epoch",
        "+test=cases",
@@ -11,8 +11,8 @@ diff -ruN a/design.json b/design.json
      ]
    },
 diff -ruN a/rtl/kariba_dlr.v b/rtl/kariba_dlr.v
---- a/rtl/kariba_dlr.v	2026-12-21 08:24:41.576813783 +0000
-+++ b/rtl/kariba_dlr.v	2026-12-21 08:24:41.783140762 +0000
+--- a/rtl/kariba_dlr.v	2026-12-21 15:38:53.722641921 +0000
++++ b/rtl/kariba_dlr.v	2026-12-21 15:38:53.734957745 +0000
 @@ -59,6 +59,7 @@
      wire [59:0]  cfg_offset;
      wire [15:0]  cnt_lane;
@@ -38,8 +38,8 @@ diff -ruN a/rtl/kariba_dlr.v b/rtl/kariba_dlr.v
          .map_we     (map_we),
          .map_addr   (map_addr),
 diff -ruN a/rtl/kdl_detector.v b/rtl/kdl_detector.v
---- a/rtl/kdl_detector.v	2026-12-21 08:24:41.577222191 +0000
-+++ b/rtl/kdl_detector.v	2026-12-21 08:24:41.782958070 +0000
+--- a/rtl/kdl_detector.v	2026-12-21 15:38:53.723556504 +0000
++++ b/rtl/kdl_detector.v	2026-12-21 15:38:53.735175743 +0000
 @@ -49,6 +49,7 @@
      output wire         cnt_class2,
      output wire         cnt_class3,
@@ -66,8 +66,8 @@ diff -ruN a/rtl/kdl_detector.v b/rtl/kdl_detector.v
      );
  
 diff -ruN a/rtl/kdl_gatherer.v b/rtl/kdl_gatherer.v
---- a/rtl/kdl_gatherer.v	2026-12-21 08:24:41.577315626 +0000
-+++ b/rtl/kdl_gatherer.v	2026-12-21 08:24:41.782708744 +0000
+--- a/rtl/kdl_gatherer.v	2026-12-21 15:38:53.723693621 +0000
++++ b/rtl/kdl_gatherer.v	2026-12-21 15:38:53.735405744 +0000
 @@ -25,6 +25,8 @@
      input  wire        last1_valid,
      input  wire        quiet0,
@@ -109,8 +109,8 @@ diff -ruN a/rtl/kdl_gatherer.v b/rtl/kdl_gatherer.v
              if (launch_go) begin
                  own[next_half]     <= 1'b1;
 diff -ruN a/rtl/kdl_regs.v b/rtl/kdl_regs.v
---- a/rtl/kdl_regs.v	2026-12-21 08:24:41.577763676 +0000
-+++ b/rtl/kdl_regs.v	2026-12-21 08:24:41.783353001 +0000
+--- a/rtl/kdl_regs.v	2026-12-21 15:38:53.724776228 +0000
++++ b/rtl/kdl_regs.v	2026-12-21 15:38:53.735621367 +0000
 @@ -29,6 +29,7 @@
  
      input  wire [15:0]  cnt_lane,
@@ -155,8 +155,8 @@ diff -ruN a/rtl/kdl_regs.v b/rtl/kdl_regs.v
              reg [15:0] high;
              reg        carry;
 diff -ruN a/tb/kariba_dlr_tb.sv b/tb/kariba_dlr_tb.sv
---- a/tb/kariba_dlr_tb.sv	2026-12-21 08:24:41.578064781 +0000
-+++ b/tb/kariba_dlr_tb.sv	2026-12-21 09:29:03.556273809 +0000
+--- a/tb/kariba_dlr_tb.sv	2026-12-21 15:38:53.725140630 +0000
++++ b/tb/kariba_dlr_tb.sv	2026-12-21 15:38:53.736152963 +0000
 @@ -786,6 +786,9 @@
    localparam int CLASS2          = 8;
    localparam int CLASS3          = 9;
@@ -550,9 +550,133 @@ diff -ruN a/tb/kariba_dlr_tb.sv b/tb/kariba_dlr_tb.sv
          default:     check(0, {"unknown test ", test_list[index]});
        endcase
        if (test_list.size() > 1)
+diff -ruN a/tests/unit/ahb_tb.sv b/tests/unit/ahb_tb.sv
+--- a/tests/unit/ahb_tb.sv	2026-12-21 15:38:53.726005941 +0000
++++ b/tests/unit/ahb_tb.sv	2026-12-21 15:39:07.113865506 +0000
+@@ -17,7 +17,7 @@
+     always #6.25 core_clk = ~core_clk;
+ 
+     initial begin
+-        #400000;
++        #1600000;
+         $display("BENCH FAIL watchdog");
+         $finish;
+     end
+@@ -51,6 +51,8 @@
+     reg  [15:0]  cnt_lane = 16'd0;
+     reg  [21:0]  cnt_det = 22'd0;
+     reg          count_on_start = 1'b0;
++    reg  [1:0]   cnt_stall = 2'd0;
++    reg  [1:0]   stall_on_start = 2'd0;
+     wire [1:0]   cfg_enable;
+     wire [15:0]  cfg_window;
+     wire [15:0]  cfg_tol;
+@@ -118,6 +120,7 @@
+         .lane_rst_n (lane_rst_n),
+         .cnt_lane   (cnt_lane),
+         .cnt_det    (cnt_det | {18'd0, count_on_start & u_regs.start, 3'd0}),
++        .cnt_stall  (cnt_stall | (stall_on_start & {2{u_regs.start}})),
+         .map_req    (map_req),
+         .map_we     (map_we),
+         .map_addr   (map_addr),
+@@ -512,7 +515,13 @@
+         expect_error(1'b1, 16'h001C, 3'b010);
+         expect_error(1'b0, 16'h0038, 3'b010);
+         expect_error(1'b0, 16'h0110, 3'b010);
+-        expect_error(1'b0, 16'h022C, 3'b010);
++        // STALL_PASS (ECO 1) is mapped at 0x2C of each counter block, and the
++        // word after it is not
++        expect_read(16'h022C, 32'd0);
++        expect_read(16'h026C, 32'd0);
++        expect_error(1'b0, 16'h0230, 3'b010);
++        expect_error(1'b0, 16'h0270, 3'b010);
++        expect_error(1'b1, 16'h0230, 3'b010);
+         expect_error(1'b0, 16'h0300, 3'b010);
+         expect_error(1'b0, 16'h2800, 3'b010);
+         expect_error(1'b1, 16'h2FFC, 3'b010);
+@@ -535,12 +544,14 @@
+         expect_read(16'h0268, 32'd5);
+         for (k = 0; k < 38; k = k + 1) begin
+             @(posedge core_clk);
+-            cnt_lane <= 16'hFFFF;
+-            cnt_det  <= 22'h3F_FFFF;
++            cnt_lane  <= 16'hFFFF;
++            cnt_det   <= 22'h3F_FFFF;
++            cnt_stall <= 2'b11;
+         end
+         @(posedge core_clk);
+-        cnt_lane <= 16'h0000;
+-        cnt_det  <= 22'h00_0000;
++        cnt_lane  <= 16'h0000;
++        cnt_det   <= 22'h00_0000;
++        cnt_stall <= 2'b00;
+         for (k = 0; k < 4; k = k + 1) begin
+             expect_read(16'h0100 + 32 * k, 32'd38);
+             expect_read(16'h010C + 32 * k, 32'd38);
+@@ -549,11 +560,36 @@
+             expect_read(16'h0200 + 4 * k, 32'd38);
+             expect_read(16'h0240 + 4 * k, (k == 10) ? 32'd43 : 32'd38);
+         end
++        expect_read(16'h022C, 32'd38);
++        expect_read(16'h026C, 32'd38);
+         // an event in the clearing cycle is the first count after the clear
+         count_on_start = 1'b1;
+         expect_write(16'h020C, 32'd0, 1'b0);
+         count_on_start = 1'b0;
+         expect_read(16'h020C, 32'd1);
++        // the same for STALL_PASS, whose clear leaves the other detector's
++        // count, and a read changes nothing
++        stall_on_start = 2'b01;
++        expect_write(16'h022C, 32'd0, 1'b0);
++        stall_on_start = 2'b00;
++        expect_read(16'h022C, 32'd1);
++        expect_read(16'h022C, 32'd1);
++        expect_read(16'h026C, 32'd38);
++        // an event in the cycle of a read is counted after the value read
++        stall_on_start = 2'b10;
++        expect_read(16'h026C, 32'd38);
++        stall_on_start = 2'b00;
++        expect_read(16'h026C, 32'd39);
++        expect_write(16'h026C, 32'h0000_0000, 1'b0);
++        expect_read(16'h026C, 32'd0);
++        expect_read(16'h022C, 32'd1);
++        // the carry from the low half into the high half: 65,537 events
++        @(posedge core_clk);
++        cnt_stall <= 2'b10;
++        repeat (65537) @(posedge core_clk);
++        cnt_stall <= 2'b00;
++        expect_read(16'h026C, 32'h0001_0001);
++        expect_read(16'h022C, 32'd1);
+ 
+         // maps: refused while enabled or not drained
+         count_before = map_writes;
+@@ -609,6 +645,15 @@
+         end
+         $display("core reset: %0d accesses refused after release", k - 1);
+         expect_read(16'h000C, 32'h0000_8000);
++        // core_rst_n clears STALL_PASS; three events to keep through hresetn
++        expect_read(16'h022C, 32'd0);
++        expect_read(16'h026C, 32'd0);
++        repeat (3) begin
++            @(posedge core_clk);
++            cnt_stall <= 2'b01;
++            @(posedge core_clk);
++            cnt_stall <= 2'b00;
++        end
+ 
+         // access in the first cycle after hresetn ends
+         expect_write(16'h000C, 32'h0000_4321, 1'b0);
+@@ -621,6 +666,7 @@
+             errors = errors + 1;
+         end
+         $display("hresetn: first access took %0d wait states", last_waits);
++        expect_read(16'h022C, 32'd3);
+ 
+         // AMBA 3 AHB-Lite, chapter 7: hreadyout high through hresetn, and IDLE
+         // gets a zero-wait OKAY also while the synchronizer holds the domain
 diff -ruN a/tests/unit/gather_tb.sv b/tests/unit/gather_tb.sv
---- a/tests/unit/gather_tb.sv	2026-12-21 09:26:26.959023831 +0000
-+++ b/tests/unit/gather_tb.sv	2026-12-21 09:28:05.334741197 +0000
+--- a/tests/unit/gather_tb.sv	2026-12-21 15:38:53.726222567 +0000
++++ b/tests/unit/gather_tb.sv	2026-12-21 15:38:53.737019065 +0000
 @@ -84,6 +84,8 @@
      reg        last1_valid = 1'b0;
      reg        quiet0 = 1'b0;
