@@ -95,12 +95,12 @@ listed below.
      - With a younger hit at a-3, an older one at a-2 and a younger one at a-1, a count of two younger words started the gather at a-2 and missed a-3.
      - High
      - The start is the earliest-written younger entry among the last 8 ring writes of the epoch.
-     - +test=cases, pass. ``tests/unit/lane_merger_tb.sv``, pass
+     - +test=cases, pass. ``tests/unit/lane_merger_tb.sv``, pass at the review; since commit 55bed3d it fails 4 checks of its own quiet pass-through, which predates the 64-cycle rule (listed miss, specification section 11)
    * - R2-4
      - One lap bit cannot tell one lap from two, nor see the window overwritten during its gather.
      - High
      - A sticky expired flag when the merger writes a queued entry's start, and an abort when a read would meet the write pointer.
-     - +test=cases and +test=dr2, pass. ``tests/unit/gather_tb.sv`` and ``tests/unit/lane_merger_tb.sv``, pass
+     - +test=cases and +test=dr2, pass. ``tests/unit/gather_tb.sv``, pass. ``tests/unit/lane_merger_tb.sv``, pass at the review; since commit 55bed3d it fails 4 checks of its own quiet pass-through (listed miss, specification section 11)
    * - R3-1
      - Lane 1 sent v2, w1 and w2 of an ion event and then a filtered word in every slot, type-0 words or channel-7 leading edges at T0 + 0x20000, past the window end T0 + 0x8000. No event word came out in 20,000 core cycles, the detector did not drain after CTRL = 0, and a map write was answered ERROR. Filtered words kept the lane from going quiet, but only accepted words moved it past the window end. A frame line stuck at 1 did the same.
      - Medium
@@ -154,17 +154,17 @@ the trial runs of the ECO stage. The findings are listed below.
      - A write to 0x022C in the cycle of an increment loads the low half with the event, so the counter reads 1, as section 8 of the interface gives for every counter. The pulse comes one cycle after the launch, so a gather launched in the cycle of the clear or the one before counts after it. A read in the cycle of an increment returns the count before it.
      - None
      - None needed
-     - +test=stallcount, 909 checks, pass on the patched copy and 86 failed on release 1.1's RTL (run 013). The clear and event in one cycle is not reached at the ports, for this counter as for the other eleven (listed weakness)
+     - +test=stallcount, 909 checks, pass on the patched copy and 86 failed on release 1.1's RTL (run 013). The clear and event in one cycle is not reached at the ports, for this counter as for the other eleven. The register block's unit bench on the patched copy (``make eco-units``, run 015) reads 1 after a clear with an event in its cycle, and the count before the event for a read in the cycle of an event, for STALL_PASS as for counter 0x020C
    * - E1-4
      - core_rst_n alone during a stall-passed gather clears the gatherer, the pulse flop and both STALL_PASS counters at once, like the other eleven. The stall flags restart, so no gather can be counted within 64 cycles of the release, and a lane still in reset reads quiet by the 4-cycle rule and is not counted. An access to 0x022C cut off by the reset ends with ERROR and is never performed later.
      - None
      - None needed
-     - +test=stallcount, 909 checks, pass on the patched copy and 86 failed on release 1.1's RTL (run 013), count 0 after core_rst_n. +test=midreset, pass
+     - +test=stallcount, 909 checks, pass on the patched copy and 86 failed on release 1.1's RTL (run 013), count 0 after core_rst_n. +test=midreset, pass. Register block unit bench on the patched copy (``make eco-units``, run 015): both STALL_PASS counters read 0 after core_rst_n
    * - E1-5
      - hresetn alone during a stall-passed gather leaves the gatherer and the counters running, and the counts are kept. A write to 0x022C cut off by the reset may have cleared it if it reached the core first, as for every counter. A read has no side effect, so an interrupted read loses nothing.
      - None
      - None needed
-     - +test=stallcount, 909 checks, pass on the patched copy and 86 failed on release 1.1's RTL (run 013), counts kept after hresetn. +test=dr5, pass
+     - +test=stallcount, 909 checks, pass on the patched copy and 86 failed on release 1.1's RTL (run 013), counts kept after hresetn. +test=dr5, pass. Register block unit bench on the patched copy (``make eco-units``, run 015): a count of 3 kept through hresetn
    * - E1-6
      - The definition. A launch needs each lane passed or quiet, where quiet is lane_quiet or a stall flag with an empty head. A launch with a lane neither passed nor lane_quiet therefore has that lane quiet by the stall rule alone, which is the request's definition. A launch aborted at once (launch_lap) has passed step 1 and is counted, as the interface says. Such a gather is also counted in MCP_EXPIRED and needs the ring to have lapped to its start. No existing counter ties the stall rule to a gather (FILTERED and FRAMING count the words, not the gathers), so no smaller definition gives the same information, and the added logic is two gates and a flop per detector.
      - None
@@ -179,7 +179,7 @@ the trial runs of the ECO stage. The findings are listed below.
      - The register map. STALL_PASS takes indices 38 and 39, at words 0x08B and 0x09B (bytes 0x022C and 0x026C). The addresses of indices 0 to 37 and the case list of the other registers are unchanged, and 0x0230 to 0x023C and 0x0270 to 0x027C still answer ERROR. Release 1.1 answers 0x022C and 0x026C with ERROR.
      - None
      - None needed
-     - +test=stallcount, 909 checks, pass on the patched copy and 86 failed on release 1.1's RTL (run 013). +test=regs, pass, with 0x0230 and 0x0270 as unmapped addresses
+     - +test=stallcount, 909 checks, pass on the patched copy and 86 failed on release 1.1's RTL (run 013). +test=regs, pass, with 0x0230 and 0x0270 as unmapped addresses. Register block unit bench on the patched copy (``make eco-units``, run 015): 0x022C and 0x026C answered, 0x0230 and 0x0270 refused, and the carry into the high half after 65,537 events. The first patch left that bench expecting 0x022C refused, and it failed on the patched copy until commit 0fa4182 (record of run 015)
    * - E1-9
      - The count at either end. A launch pops the head, and the next launch needs a new head settled for two cycles, so one gather gives exactly one pulse. The counter starts at 0 after core_rst_n and counts the pulse of a launch in the cycle before a clear after that clear. A gather whose pulse is cut off by core_rst_n is cleared with the counter. No case was found in which the count is one off.
      - None

@@ -432,7 +432,7 @@ constraints hold those pins to 0.75 ns instead.
 ==============
 
 Release 1.2 is release 1.1 with ECO 1, a functional change made on release
-1.1's routed database (runs 013 and 014). It adds the counter STALL_PASS at offset
+1.1's routed database (runs 013 to 015). It adds the counter STALL_PASS at offset
 0x2C of each detector's counter block, 0x022C for the ion detector and
 0x026C for the electron detector (Kariba-DLR interface, section 6.2). It
 counts each gather that passed step 1 while a lane was let through by the
@@ -442,7 +442,7 @@ answers an access to these two addresses with ERROR. No other register,
 port, pin, clock, memory or outline changes.
 
 The abstract is unchanged: the LEF view of release 1.2 equals that of release
-1.1 line for line (``make eco-lef-check``, runs 013 and 014), so the chip floorplan
+1.1 line for line (``make eco-lef-check``, runs 013 to 015), so the chip floorplan
 stays as it is. Chip integration must take the other views of release 1.2,
 which ``make eco-views`` writes under ``build/eco1/views/``, with the same
 names as in section 8. They are listed below.
@@ -465,13 +465,13 @@ run 013.
 10  Open items
 ==============
 
-Release 1.2 is signed off by run 014, the whole run of ``make eco-signoff``
-from a clean clone of commit d22895c: it rebuilt release 1.1 to its final
+Release 1.2 is signed off by run 015, the whole run of ``make eco-signoff``
+from a clean clone of commit 0fa4182: it rebuilt release 1.1 to its final
 DEF, applied ECO 1 and ended ``SIGNOFF PASS`` on the ECO's own configuration,
 with the frozen check against release 1.1 passed and every project check on
-the ECO's layout passed. The sign-off release run of that commit, which
-compares the figures with the committed record, also ended ``SIGNOFF PASS``
-(section 9 and the records of runs 013 and 014). The netlist of release
+the ECO's layout passed. The sign-off release run of that commit, which compares the figures
+with the committed record, also ended ``SIGNOFF PASS``. Run 014 on commit d22895c gave the same
+layout and verdicts (section 9 and the records of runs 013 to 015). The netlist of release
 1.2's final layout is proved equal to the patched RTL in two steps (``make
 eco-eq``): the patched copy's synthesized netlist against the patched RTL,
 then the final netlist against that netlist, register by register.

@@ -765,6 +765,20 @@ finishing stuck at 1                     from the unmatched list, which does not
                                          it gets the same value
 =======================================  ==========================================================
 
+The unit benches of ``tests/unit`` run outside the sign-off command (``make
+unit UNIT=name``). On release 1.1's RTL eight of the nine pass, and
+``lane_merger_tb`` fails 4 checks, each ``quiet not passed through``, in its
+lane-off, offset and epoch cases. That check expects the merger's quiet
+outputs to equal the receivers' quiet flags, which was the rule before the
+64-cycle rule of section 3.1. Since the stall flag is held until the lane's
+next pop (commit 55bed3d, run 007) the merger reports a lane quiet by that
+rule in those cases, and the bench counts each as an error; it passed at the
+parent of that commit. A probe copy of the bench that expects the receivers'
+flag or the merger's stall flag with an empty head passed every check, so no
+other difference was seen. The bench stays as it is, as a listed miss, and
+the top-level tests ``stall`` and ``heldlane`` cover the rule. The ECO's copy
+runs the two unit benches that its patch changes (``make eco-units``).
+
 The whole sign-off run 012 (``make signoff`` from a clean clone of commit
 8559d1b) gave SIGNOFF PASS, and every project script passed, as in run 011
 on the same layout; the sign-off release run of that commit gave SIGNOFF PASS
@@ -781,9 +795,9 @@ report). The latency report gave 97.542 ns against 125 ns.
 
 Release 1.2 adds STALL_PASS by ECO 1 on release 1.1's routed database
 (run 013). Its sign-off run, with the same limits, a frozen table against
-release 1.1 and its own goals, gave SIGNOFF PASS, and so did the whole run
-014 from a clean clone of commit d22895c, with every project check passed,
-and the sign-off release run of that commit. The patched copy's bench,
+release 1.1 and its own goals, gave SIGNOFF PASS, and so did the whole runs
+014 and 015 from clean clones of commits d22895c and 0fa4182, with every
+project check passed, and the sign-off release run of each commit. The patched copy's bench,
 coverage and mutants gave the figures above, and a fault planted in the new
 counter was caught. The scan chains grew to 1,051 and 1,095 flops in two
 core chains and 1,041 in two others, the clock report gave core_clk 3.257 ns

@@ -315,3 +315,9 @@ The clear of STALL_PASS in the cycle of an increment, and its 16-bit carry
 and wrap, are not reached by a test at the ports, as for the other eleven
 counters. The top-level bench does not provoke a gather aborted at once, which
 only the unit bench covers.
+
+The patch of this run left the register block's unit bench (``ahb_tb``)
+expecting 0x022C to be refused, and that bench failed on the patched copy.
+The record of run 015 gives the miss, the changed patch and the unit tests
+of STALL_PASS that it adds (the clear in the cycle of an increment and the
+carry among them).

@@ -26,6 +26,7 @@ Run  What                         Stage      WNS     TNS    Hold    Overflow  DR
 012  whole sign-off, release 1.1  sign-off   +0.436  0.00   +0.108  0         0          50,275
 013  ECO 1 on release 1.1         sign-off   +0.437  0.00   +0.104  0         0          +710 (ECO)
 014  whole ECO run, release 1.2   sign-off   +0.437  0.00   +0.104  0         0          +710 (ECO)
+015  ECO unit benches, whole run  sign-off   +0.437  0.00   +0.104  0         0          +710 (ECO)
 ===  ===========================  =========  ======  =====  ======  ========  =========  ===============
 
 \* synthesis's own layout estimate, not a placed figure.
