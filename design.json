@@ -86,7 +86,7 @@
       "+test=regs,dr6,epoch",
       "+test=cases",
       "+test=overlap",
-      "+test=reach,progress,stall,heldlane",
+      "+test=reach,progress,stall,heldlane,stallcount",
       "+test=midreset,lanereset"
     ]
   },

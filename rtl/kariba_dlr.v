@@ -59,6 +59,7 @@ module kariba_dlr #(
     wire [59:0]  cfg_offset;
     wire [15:0]  cnt_lane;
     wire [21:0]  cnt_det;
+    wire [1:0]   cnt_stall;
     wire [1:0]   det_idle;
     wire [1:0]   empty_det;
     wire [5:0]   map_req;
@@ -164,6 +165,7 @@ module kariba_dlr #(
                 .cnt_class2        (cnt_det[11*det+8]),
                 .cnt_class3        (cnt_det[11*det+9]),
                 .cnt_no_position   (cnt_det[11*det+10]),
+                .cnt_stall_pass    (cnt_stall[det]),
                 .idle              (det_idle[det])
             );
         end
@@ -243,6 +245,7 @@ module kariba_dlr #(
         .lane_rst_n (lane_rst_n),
         .cnt_lane   (cnt_lane),
         .cnt_det    (cnt_det),
+        .cnt_stall  (cnt_stall),
         .map_req    (map_req),
         .map_we     (map_we),
         .map_addr   (map_addr),

@@ -49,6 +49,7 @@ module kdl_detector #(
     output wire         cnt_class2,
     output wire         cnt_class3,
     output wire         cnt_no_position,
+    output wire         cnt_stall_pass,
     output wire         idle
 );
 
@@ -170,6 +171,8 @@ module kdl_detector #(
         .last1_valid       (last1_valid),
         .quiet0            (quiet0),
         .quiet1            (quiet1),
+        .lane_quiet0       (lane_quiet0),
+        .lane_quiet1       (lane_quiet1),
         .ring_re           (ring_re),
         .ring_raddr        (ring_raddr),
         .ring_rdata        (ring_rdata),
@@ -185,6 +188,7 @@ module kdl_detector #(
         .fill_time         (fill_time),
         .cnt_mcp_expired   (cnt_mcp_expired),
         .cnt_cand_overflow (cnt_cand_overflow),
+        .cnt_stall_pass    (cnt_stall_pass),
         .idle              (gatherer_idle)
     );
 

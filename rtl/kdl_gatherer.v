@@ -25,6 +25,8 @@ module kdl_gatherer #(
     input  wire        last1_valid,
     input  wire        quiet0,
     input  wire        quiet1,
+    input  wire        lane_quiet0,
+    input  wire        lane_quiet1,
 
     output wire        ring_re,
     output reg  [8:0]  ring_raddr,
@@ -48,6 +50,7 @@ module kdl_gatherer #(
 
     output reg         cnt_mcp_expired,
     output reg         cnt_cand_overflow,
+    output reg         cnt_stall_pass,
     output wire        idle
 );
 
@@ -105,6 +108,10 @@ module kdl_gatherer #(
     end
 
     wire lanes_ready = (passed0 || quiet0) && (passed1 || quiet1);
+
+    // A lane that is neither needed nor quiet by the 4-cycle rule passed
+    // step 1 by the 64-cycle stall rule alone.
+    wire stall_only = (!passed0 && !lane_quiet0) || (!passed1 && !lane_quiet1);
 
     //--------------------------------------------------------------------------
     // Read issue
@@ -341,9 +348,11 @@ module kdl_gatherer #(
             fill_done       <= 1'b0;
             fill_half       <= 1'b0;
             cnt_mcp_expired <= 1'b0;
+            cnt_stall_pass  <= 1'b0;
         end else begin
             fill_done       <= done_loaded;
             cnt_mcp_expired <= drop || launch_lap || lap;
+            cnt_stall_pass  <= launch && stall_only;
 
             if (launch_go) begin
                 own[next_half]     <= 1'b1;

@@ -29,6 +29,7 @@ module kdl_regs #(
 
     input  wire [15:0]  cnt_lane,
     input  wire [21:0]  cnt_det,
+    input  wire [1:0]   cnt_stall,
 
     output reg  [5:0]   map_req,
     output reg          map_we,
@@ -45,6 +46,7 @@ module kdl_regs #(
 
     localparam NUM_LANE_COUNTERS = 16;
     localparam NUM_DET_COUNTERS  = 22;
+    localparam NUM_ADDED         = 2;
 
     //--------------------------------------------------------------------------
     // Crossing half reset
@@ -162,9 +164,11 @@ module kdl_regs #(
     // first count after the clear. Each counter is held as two 16-bit halves
     // and a wrap of the low half reaches the high half one cycle later, so the
     // read adds a pending carry to give the exact count.
-    localparam NUM_COUNTERS = NUM_LANE_COUNTERS + NUM_DET_COUNTERS;
+    // STALL_PASS of each detector comes last, at offset 0x2C of its block, so
+    // that the other counters keep their indices.
+    localparam NUM_COUNTERS = NUM_LANE_COUNTERS + NUM_DET_COUNTERS + NUM_ADDED;
 
-    wire [NUM_COUNTERS-1:0]    count_event = {cnt_det, cnt_lane};
+    wire [NUM_COUNTERS-1:0]    count_event = {cnt_stall, cnt_det, cnt_lane};
     wire [NUM_COUNTERS-1:0]    count_select;
     wire [16*NUM_COUNTERS-1:0] count_low;
     wire [16*NUM_COUNTERS-1:0] count_high;
@@ -175,8 +179,10 @@ module kdl_regs #(
         for (index = 0; index < NUM_COUNTERS; index = index + 1) begin : g_count
             localparam [11:0] WORD = (index < NUM_LANE_COUNTERS)
                                    ? 12'h040 + 8 * (index / 4) + (index % 4)
-                                   : 12'h080 + 16 * ((index - NUM_LANE_COUNTERS) / 11)
-                                     + ((index - NUM_LANE_COUNTERS) % 11);
+                                   : (index < NUM_LANE_COUNTERS + NUM_DET_COUNTERS)
+                                   ? 12'h080 + 16 * ((index - NUM_LANE_COUNTERS) / 11)
+                                     + ((index - NUM_LANE_COUNTERS) % 11)
+                                   : 12'h08B + 16 * (index - NUM_LANE_COUNTERS - NUM_DET_COUNTERS);
             reg [15:0] low;
             reg [15:0] high;
             reg        carry;

@@ -28,8 +28,13 @@ ir_drop_pct = 3
 top_layer        = "met4"
 top_supply_layer = "met5"
 
+# Power is measured in the functional mode at the typical corner, on the
+# sustained workload's activity, with each macro at its allowance
 [power]
 macro_mw = { sky130_sram_2kbyte_1rw1r_32x512_8 = 9.0, sky130_sram_1kbyte_1rw1r_32x256_8 = 6.0 }
+mode     = "func"
+corner   = "tt_025C_1v80"
+workload = "test=workload"
 
 [timing]
 max_delay_ns = 12.5
@@ -126,3 +131,10 @@ min    = 1600
 [[goal]]
 figure = "die_area_um2"
 max    = 6857100
+
+# Power recovery: at most 126 mW on the sustained workload, 10% below the
+# 140.1 mW of release 1.2; with the macros' allowances of 54 mW fixed, the
+# rest goes from 86.1 mW to 72 mW at most
+[[goal]]
+figure = "power_mw"
+max    = 126.0

@@ -786,6 +786,9 @@ module kariba_dlr_tb;
   localparam int CLASS2          = 8;
   localparam int CLASS3          = 9;
   localparam int NO_POSITION     = 10;
+  localparam int STALL_PASS      = 11;
+
+  localparam int DETECTOR_COUNTERS = 12;
 
   localparam logic [31:0] ID_VALUE     = 32'h4B44_4C52;
   // PARAM with the candidate depth field left at 0
@@ -921,7 +924,7 @@ module kariba_dlr_tb;
   // counters
   typedef struct {
     bit [31:0] lane[4][4];
-    bit [31:0] detector[2][11];
+    bit [31:0] detector[2][DETECTOR_COUNTERS];
   } counter_set;
 
   // event generation
@@ -1293,7 +1296,7 @@ module kariba_dlr_tb;
       for (int counter = 0; counter < 4; counter++)
         read_register(lane_counter(lane, counter), counters.lane[lane][counter]);
     for (int detector = 0; detector < 2; detector++)
-      for (int counter = 0; counter < 11; counter++)
+      for (int counter = 0; counter < DETECTOR_COUNTERS; counter++)
         read_register(detector_counter(detector, counter), counters.detector[detector][counter]);
   endtask
 
@@ -1573,7 +1576,7 @@ module kariba_dlr_tb;
       for (int counter = 0; counter < 4; counter++)
         counters.lane[lane][counter] = 0;
     for (int detector = 0; detector < 2; detector++)
-      for (int counter = 0; counter < 11; counter++)
+      for (int counter = 0; counter < DETECTOR_COUNTERS; counter++)
         counters.detector[detector][counter] = 0;
     return counters;
   endfunction
@@ -1799,7 +1802,7 @@ module kariba_dlr_tb;
     expect_register(REG_LAYER, 32'h03FF_000F, LAYER_RESET, "LAYER 0 after core reset");
 
     // maps are memories and keep their contents
-    for (int k = 0; k < 6; k++) begin
+    for (int k = 0; k < 10; k++) begin
       int layer;
       int word;
       layer = k % 3;
@@ -2479,7 +2482,7 @@ module kariba_dlr_tb;
                 $sformatf("reset %0d: lane %0d counter %0d reads %0d", attempt, lane, counter,
                           finish.lane[lane][counter]));
       for (int detector = 0; detector < 2; detector++)
-        for (int counter = 0; counter < 11; counter++)
+        for (int counter = 0; counter < DETECTOR_COUNTERS; counter++)
           check(finish.detector[detector][counter] == 0,
                 $sformatf("reset %0d: detector %0d counter %0d reads %0d", attempt, detector,
                           counter, finish.detector[detector][counter]));
@@ -2537,7 +2540,7 @@ module kariba_dlr_tb;
         check(start.lane[lane][counter] == 0, $sformatf("lane %0d counter %0d not 0 after reset",
                                                          lane, counter));
     for (int detector = 0; detector < 2; detector++)
-      for (int counter = 0; counter < 11; counter++)
+      for (int counter = 0; counter < DETECTOR_COUNTERS; counter++)
         check(start.detector[detector][counter] == 0,
               $sformatf("detector %0d counter %0d not 0 after reset", detector, counter));
 
@@ -2593,7 +2596,7 @@ module kariba_dlr_tb;
     expect_error(1, 16'h000E, 3'd2, "unaligned write");
     expect_error(0, map_address_of(2, 5) + 16'd1, 3'd2, "unaligned map read");
     unmapped = '{16'h0018, 16'h001C, 16'h0038, 16'h0040, 16'h00FC, 16'h0110, 16'h0180,
-                 16'h022C, 16'h023C, 16'h026C, 16'h0280, 16'h0400, 16'h0FFC, 16'h2800,
+                 16'h0230, 16'h023C, 16'h0270, 16'h0280, 16'h0400, 16'h0FFC, 16'h2800,
                  16'h2FFC, 16'h3000, 16'h4000, 16'h8000, 16'hFFFC};
     foreach (unmapped[k]) begin
       expect_error(0, unmapped[k], 3'd2, "read of unmapped address");
@@ -2607,7 +2610,7 @@ module kariba_dlr_tb;
     for (int lane = 0; lane < 4; lane++) begin
       int detector;
       detector = lane / 2;
-      for (int k = 0; k < 6; k++) begin
+      for (int k = 0; k < 10; k++) begin
         stim.queue_raw(lane, 2, 4'b1100, hit_word(stim.lane_channel(lane, k), 26'(1000 * k + 100 * lane + 1)));
         stim.queue_raw(lane, 1, 4'b0000, 0);
       end
@@ -2660,7 +2663,7 @@ module kariba_dlr_tb;
       for (int counter = 0; counter < 4; counter++)
         write_register(lane_counter(lane, counter), 32'hFFFF_FFFF);
     for (int detector = 0; detector < 2; detector++)
-      for (int counter = 0; counter < 11; counter++)
+      for (int counter = 0; counter < DETECTOR_COUNTERS; counter++)
         write_register(detector_counter(detector, counter), 32'h1);
     read_counters(finish);
     for (int lane = 0; lane < 4; lane++)
@@ -2669,7 +2672,7 @@ module kariba_dlr_tb;
               $sformatf("lane %0d counter %0d reads %0d after a write", lane, counter,
                         finish.lane[lane][counter]));
     for (int detector = 0; detector < 2; detector++)
-      for (int counter = 0; counter < 11; counter++)
+      for (int counter = 0; counter < DETECTOR_COUNTERS; counter++)
         check(finish.detector[detector][counter] == 0,
               $sformatf("detector %0d counter %0d reads %0d after a write", detector, counter,
                         finish.detector[detector][counter]));
@@ -3031,6 +3034,284 @@ module kariba_dlr_tb;
     check(received[0].size() == 2, $sformatf("%0d words for 2 events", received[0].size()));
     check(check_lanes(start, finish, 1) == 0, "hit words lost");
     check(stim.faults == 0, "bench could not build every event");
+  endtask
+
+  //----------------------------------------------------------------------------
+  // stallcount: STALL_PASS with and without the stall rule
+  //----------------------------------------------------------------------------
+  // The event of the stall test on either detector, with its three map words
+  // loaded for both. A lane that must stay busy without time sends type-0
+  // words or holds its frame line at 1, so that its filtered or framing count
+  // moves every two lane cycles and the 4-cycle rule never finds it quiet.
+  localparam logic [31:0] UNTIMED_WORD = {1'b0, 4'd0, 1'b0, 26'h2A_AAAA};
+
+  localparam int HITS_SECOND = 0;
+  localparam int HITS_SPLIT  = 1;
+  localparam int HITS_FIRST  = 2;
+
+  bit [63:0] stall_reference;
+  longint    stall_t0[2];
+  int        stall_events[2];
+  int        stall_expected[2];
+
+  // All seven hits on lane 2d + 1, on lane 2d, or split as the TDC sends them.
+  // Events queued before the lane has sent the last one need their own ahead.
+  task automatic stall_event(int detector, int placement, longint ahead = 0);
+    realtime now;
+    stall_t0[detector] = stim.fresh_t0(detector, 64'h4_0000 + ahead);
+    now = $realtime;
+    for (int k = 0; k < 7; k++) begin
+      int lane;
+      lane = 2 * detector + (placement == HITS_FIRST ? 0 : placement == HITS_SECOND ? 1
+                             : STALL_CHANNEL[k] <= 3 ? 0 : 1);
+      stim.queue_hit(lane, stall_t0[detector] + STALL_RELATIVE[k], 8 * detector + STALL_CHANNEL[k],
+                     0, now);
+    end
+    stim.events_issued[detector]++;
+    stall_events[detector]++;
+  endtask
+
+  // One word from each detector in the mask, with the position and class of
+  // the reference event and the event's own MCP time
+  task automatic expect_words(bit [1:0] mask, int words_before[2], string name);
+    realtime give_up;
+    give_up = $realtime + 20000.0;
+    for (int detector = 0; detector < 2; detector++)
+      if (mask[detector])
+        while (received[detector].size() == words_before[detector] && $realtime < give_up)
+          #(period_ns);
+    core_edges(100);
+    for (int detector = 0; detector < 2; detector++) begin
+      bit [63:0] word;
+      check(received[detector].size() == words_before[detector] + int'(mask[detector]),
+            $sformatf("%s: %0d words of detector %0d, expected %0d", name,
+                      received[detector].size() - words_before[detector], detector,
+                      mask[detector]));
+      if (!mask[detector] || received[detector].size() <= words_before[detector])
+        continue;
+      word = received[detector][words_before[detector]];
+      check(word[63] == detector && word[62:26] == stall_reference[62:26] &&
+            word[25:0] == stall_t0[detector][25:0],
+            $sformatf("%s: detector %0d word %h, expected %h with MCP time %07h", name, detector,
+                      word, stall_reference, stall_t0[detector][25:0]));
+    end
+  endtask
+
+  task automatic expect_stall_pass(string name);
+    expect_register(detector_counter(0, STALL_PASS), 32'hFFFF_FFFF, stall_expected[0],
+                    {name, ": ion STALL_PASS"});
+    expect_register(detector_counter(1, STALL_PASS), 32'hFFFF_FFFF, stall_expected[1],
+                    {name, ": electron STALL_PASS"});
+  endtask
+
+  // One event with the detector's lanes in the given modes from 200 cycles
+  // before it until its word is out. A late lane follows its hits with
+  // channel-7 words past T_end and never falls quiet.
+  task automatic stall_round(int detector, int placement, int first_mode, int second_mode,
+                             int late_lane, bit counted, string name);
+    int words_before[2];
+    int lane;
+
+    lane = 2 * detector;
+    stim.lane_mode[lane]     = first_mode;
+    stim.lane_mode[lane + 1] = second_mode;
+    core_edges(200);
+    words_before = '{received[0].size(), received[1].size()};
+    stall_event(detector, placement);
+    if (late_lane >= 0) begin
+      stim.repeat_word[lane + late_lane] = {1'b1, 4'(8 * detector + 7), 1'b0,
+                                            26'(stall_t0[detector] + 64'h2_0000)};
+      stim.lane_mode[lane + late_lane]   = MODE_REPEAT;
+    end
+    expect_words(detector == 0 ? 2'b01 : 2'b10, words_before, name);
+
+    stim.lane_mode[lane]       = MODE_SPARSE;
+    stim.lane_mode[lane + 1]   = MODE_SPARSE;
+    stim.repeat_word[lane]     = UNTIMED_WORD;
+    stim.repeat_word[lane + 1] = UNTIMED_WORD;
+    stall_expected[detector] += int'(counted);
+    expect_stall_pass(name);
+    core_edges(300);
+  endtask
+
+  task automatic test_stallcount();
+    counter_set  start;
+    counter_set  finish;
+    int          difference[3];
+    int          words_before[2];
+    logic [31:0] data;
+    logic [31:0] overflow_before;
+    real         cycles;
+    realtime     give_up;
+    longint      queued_t0[10];
+
+    start_up(2'b00, 2'b00);
+    difference = '{1000 - 600, 1150 - 450, 950 - 650};
+    for (int layer = 0; layer < 6; layer++) begin
+      int address;
+      address = map_address(difference[layer % 3], layer_shift(stim.layer_register[layer]),
+                            layer_offset(stim.layer_register[layer]));
+      stim.map_table[layer][address] = {17'd1600, 15'd50};
+      write_register(map_address_of(layer, address), stim.map_table[layer][address]);
+    end
+    model_config();
+    set_enable(2'b11);
+    set_lanes(MODE_SPARSE, MODE_SPARSE, MODE_SPARSE, MODE_SPARSE);
+    for (int lane = 0; lane < 4; lane++)
+      stim.repeat_word[lane] = UNTIMED_WORD;
+    read_counters(start);
+    clear_lane_models();
+    stall_events   = '{0, 0};
+    stall_expected = '{0, 0};
+    core_edges(200);
+
+    // reference event, lane 0 empty and so quiet by the 4-cycle rule
+    words_before = '{received[0].size(), received[1].size()};
+    stall_event(0, HITS_SECOND);
+    give_up = $realtime + 20000.0;
+    while (received[0].size() == words_before[0] && $realtime < give_up)
+      #(period_ns);
+    stall_reference = received[0].size() > words_before[0] ? received[0][words_before[0]] : '0;
+    check(class_code(stall_reference) == 1,
+          $sformatf("lane 0 empty: word %h, expected class 1", stall_reference));
+    expect_words(2'b01, words_before, "lane 0 empty");
+    expect_stall_pass("lane 0 empty");
+    core_edges(300);
+
+    // type-0 words on lane 0 that stop 40 cycles before the event, so that
+    // the lane meets both rules at the launch
+    stim.lane_mode[0] = MODE_REPEAT;
+    core_edges(200);
+    stim.lane_mode[0] = MODE_SPARSE;
+    core_edges(40);
+    words_before = '{received[0].size(), received[1].size()};
+    stall_event(0, HITS_SECOND);
+    expect_words(2'b01, words_before, "untimed run before the event");
+    expect_stall_pass("untimed run before the event");
+    core_edges(300);
+
+    // type-0 words on lane 0 around the event, and D in-window u1 hits that
+    // lane 0 sends 80 cycles later, after the gather has captured its end.
+    // Had the gather read them, u1 would hold D + 1 and CAND_OVERFLOW move.
+    stim.lane_mode[0] = MODE_REPEAT;
+    core_edges(200);
+    read_register(detector_counter(0, CAND_OVERFLOW), overflow_before);
+    words_before = '{received[0].size(), received[1].size()};
+    stall_event(0, HITS_SECOND);
+    for (int k = 0; k < stim.depth; k++)
+      stim.queue_hit(0, stall_t0[0] + 3000 + k, 1, 0, $realtime + 80.0 * period_ns);
+    expect_words(2'b01, words_before, "type-0 words on lane 0");
+    stim.lane_mode[0] = MODE_SPARSE;
+    stall_expected[0]++;
+    expect_stall_pass("type-0 words on lane 0");
+    expect_register(detector_counter(0, CAND_OVERFLOW), 32'hFFFF_FFFF, overflow_before,
+                    "type-0 words on lane 0: late hits not gathered");
+    core_edges(300);
+
+    // ten events sent back to back behind the held lane while the stream is
+    // stalled, one count each. The output FIFO, the combiner and the two
+    // halves take seven events, so the last gathers wait for a free half.
+    stim.lane_mode[0] = MODE_REPEAT;
+    core_edges(200);
+    words_before = '{received[0].size(), received[1].size()};
+    sink_mode = READY_LOW;
+    for (int k = 0; k < 10; k++) begin
+      stall_event(0, HITS_SECOND, 64'h4_0000 * k);
+      queued_t0[k] = stall_t0[0];
+    end
+    core_edges(400);
+    sink_mode = READY_ALWAYS;
+    give_up = $realtime + 20000.0;
+    while (received[0].size() < words_before[0] + 10 && $realtime < give_up)
+      #(period_ns);
+    core_edges(100);
+    check(received[0].size() == words_before[0] + 10,
+          $sformatf("ten events queued: %0d words", received[0].size() - words_before[0]));
+    for (int k = 0; k < 10 && words_before[0] + k < received[0].size(); k++)
+      check(received[0][words_before[0] + k][62:26] == stall_reference[62:26] &&
+            received[0][words_before[0] + k][25:0] == queued_t0[k][25:0],
+            $sformatf("ten events queued: word %h, expected MCP time %07h",
+                      received[0][words_before[0] + k], queued_t0[k][25:0]));
+    stim.lane_mode[0] = MODE_SPARSE;
+    stall_expected[0] += 10;
+    expect_stall_pass("ten events queued");
+    core_edges(300);
+
+    // each lane held alone, needed alone, and both held
+    stall_round(0, HITS_FIRST, MODE_SPARSE, MODE_FRAME, -1, 1, "lane 1 frame held at 1");
+    stall_round(0, HITS_SPLIT, MODE_SPARSE, MODE_SPARSE, 1, 0, "lane 1 past T_end");
+    stall_round(0, HITS_SPLIT, MODE_SPARSE, MODE_SPARSE, 0, 0, "lane 0 past T_end");
+    stall_round(0, HITS_SPLIT, MODE_SPARSE, MODE_REPEAT, 0, 1,
+                "lane 0 past T_end, type-0 words on lane 1");
+    stall_round(0, HITS_SPLIT, MODE_REPEAT, MODE_REPEAT, -1, 1, "type-0 words on both lanes");
+    cycles = (last_received - (last_word_end[0] > last_word_end[1] ? last_word_end[0]
+                                                                     : last_word_end[1])) / period_ns;
+    $display("type-0 words on both lanes: event word %0.1f core cycles after the last hit's last beat",
+             cycles);
+    check(cycles > 64.0,
+          $sformatf("type-0 words on both lanes: event word after %0.1f core cycles, within the stall rule's 64",
+                    cycles));
+
+    stall_round(1, HITS_SECOND, MODE_SPARSE, MODE_SPARSE, -1, 0, "lane 2 empty");
+    stall_round(1, HITS_SECOND, MODE_FRAME, MODE_SPARSE, -1, 1, "lane 2 frame held at 1");
+    stall_round(1, HITS_FIRST, MODE_SPARSE, MODE_REPEAT, -1, 1, "type-0 words on lane 3");
+    stall_round(1, HITS_SPLIT, MODE_SPARSE, MODE_SPARSE, 1, 0, "lane 3 past T_end");
+    stall_round(1, HITS_SPLIT, MODE_SPARSE, MODE_SPARSE, 0, 0, "lane 2 past T_end");
+
+    // a read leaves the count, a write of any value clears it
+    expect_stall_pass("second read");
+    write_register(detector_counter(0, STALL_PASS), 32'h0000_0005);
+    stall_expected[0] = 0;
+    expect_stall_pass("ion STALL_PASS written");
+    write_register(detector_counter(1, STALL_PASS), 32'h0000_0000);
+    stall_expected[1] = 0;
+    expect_stall_pass("electron STALL_PASS written");
+
+    // both detectors at once, a held lane on each, for a run of events
+    set_lanes(MODE_REPEAT, MODE_SPARSE, MODE_SPARSE, MODE_FRAME);
+    core_edges(200);
+    for (int round = 0; round < 31; round++) begin
+      words_before = '{received[0].size(), received[1].size()};
+      stall_event(0, HITS_SECOND);
+      stall_event(1, HITS_FIRST);
+      expect_words(2'b11, words_before, $sformatf("both detectors, event %0d", round));
+    end
+    set_lanes(MODE_SPARSE, MODE_SPARSE, MODE_SPARSE, MODE_SPARSE);
+    stall_expected = '{31, 31};
+    expect_stall_pass("both detectors");
+    core_edges(400);
+
+    // every event resolved and nothing else moved
+    read_counters(finish);
+    for (int detector = 0; detector < 2; detector++) begin
+      check(count_delta(start, finish, detector, MCP_HITS) == stall_events[detector] &&
+            count_delta(start, finish, detector, EVENTS_RESOLVED) == stall_events[detector] &&
+            count_delta(start, finish, detector, CLASS1) == stall_events[detector],
+            $sformatf("detector %0d: MCP_HITS %0d, EVENTS_RESOLVED %0d, CLASS1 %0d for %0d events",
+                      detector, count_delta(start, finish, detector, MCP_HITS),
+                      count_delta(start, finish, detector, EVENTS_RESOLVED),
+                      count_delta(start, finish, detector, CLASS1), stall_events[detector]));
+      check(count_delta(start, finish, detector, MCP_DROPPED) == 0 &&
+            count_delta(start, finish, detector, MCP_EXPIRED) == 0 &&
+            count_delta(start, finish, detector, CAND_OVERFLOW) == 0,
+            $sformatf("detector %0d: MCP hits dropped or expired, or candidates lost", detector));
+    end
+    check(check_lanes(start, finish, 1) == 0, "hit words lost");
+    check(stim.faults == 0, "bench could not build every event");
+
+    // hresetn alone keeps the counts, core_rst_n clears them
+    hresetn = 0;
+    hclk_edges(3);
+    release_at_hclk(0);
+    hclk_edges(2);
+    expect_stall_pass("after hresetn");
+    core_rst_n = 0;
+    #400;
+    @(negedge core_clk);
+    core_rst_n = 1;
+    settled_read(REG_ID, data);
+    stall_expected = '{0, 0};
+    expect_stall_pass("after core_rst_n");
   endtask
 
   //----------------------------------------------------------------------------
@@ -3546,6 +3827,7 @@ module kariba_dlr_tb;
         "shortreset": test_shortreset();
         "stall":     test_stall();
         "heldlane":  test_heldlane();
+        "stallcount": test_stallcount();
         default:     check(0, {"unknown test ", test_list[index]});
       endcase
       if (test_list.size() > 1)

@@ -17,7 +17,7 @@ module ahb_tb;
     always #6.25 core_clk = ~core_clk;
 
     initial begin
-        #400000;
+        #1600000;
         $display("BENCH FAIL watchdog");
         $finish;
     end
@@ -51,6 +51,8 @@ module ahb_tb;
     reg  [15:0]  cnt_lane = 16'd0;
     reg  [21:0]  cnt_det = 22'd0;
     reg          count_on_start = 1'b0;
+    reg  [1:0]   cnt_stall = 2'd0;
+    reg  [1:0]   stall_on_start = 2'd0;
     wire [1:0]   cfg_enable;
     wire [15:0]  cfg_window;
     wire [15:0]  cfg_tol;
@@ -118,6 +120,7 @@ module ahb_tb;
         .lane_rst_n (lane_rst_n),
         .cnt_lane   (cnt_lane),
         .cnt_det    (cnt_det | {18'd0, count_on_start & u_regs.start, 3'd0}),
+        .cnt_stall  (cnt_stall | (stall_on_start & {2{u_regs.start}})),
         .map_req    (map_req),
         .map_we     (map_we),
         .map_addr   (map_addr),
@@ -512,7 +515,13 @@ module ahb_tb;
         expect_error(1'b1, 16'h001C, 3'b010);
         expect_error(1'b0, 16'h0038, 3'b010);
         expect_error(1'b0, 16'h0110, 3'b010);
-        expect_error(1'b0, 16'h022C, 3'b010);
+        // STALL_PASS (ECO 1) is mapped at 0x2C of each counter block, and the
+        // word after it is not
+        expect_read(16'h022C, 32'd0);
+        expect_read(16'h026C, 32'd0);
+        expect_error(1'b0, 16'h0230, 3'b010);
+        expect_error(1'b0, 16'h0270, 3'b010);
+        expect_error(1'b1, 16'h0230, 3'b010);
         expect_error(1'b0, 16'h0300, 3'b010);
         expect_error(1'b0, 16'h2800, 3'b010);
         expect_error(1'b1, 16'h2FFC, 3'b010);
@@ -535,12 +544,14 @@ module ahb_tb;
         expect_read(16'h0268, 32'd5);
         for (k = 0; k < 38; k = k + 1) begin
             @(posedge core_clk);
-            cnt_lane <= 16'hFFFF;
-            cnt_det  <= 22'h3F_FFFF;
+            cnt_lane  <= 16'hFFFF;
+            cnt_det   <= 22'h3F_FFFF;
+            cnt_stall <= 2'b11;
         end
         @(posedge core_clk);
-        cnt_lane <= 16'h0000;
-        cnt_det  <= 22'h00_0000;
+        cnt_lane  <= 16'h0000;
+        cnt_det   <= 22'h00_0000;
+        cnt_stall <= 2'b00;
         for (k = 0; k < 4; k = k + 1) begin
             expect_read(16'h0100 + 32 * k, 32'd38);
             expect_read(16'h010C + 32 * k, 32'd38);
@@ -549,11 +560,36 @@ module ahb_tb;
             expect_read(16'h0200 + 4 * k, 32'd38);
             expect_read(16'h0240 + 4 * k, (k == 10) ? 32'd43 : 32'd38);
         end
+        expect_read(16'h022C, 32'd38);
+        expect_read(16'h026C, 32'd38);
         // an event in the clearing cycle is the first count after the clear
         count_on_start = 1'b1;
         expect_write(16'h020C, 32'd0, 1'b0);
         count_on_start = 1'b0;
         expect_read(16'h020C, 32'd1);
+        // the same for STALL_PASS, whose clear leaves the other detector's
+        // count, and a read changes nothing
+        stall_on_start = 2'b01;
+        expect_write(16'h022C, 32'd0, 1'b0);
+        stall_on_start = 2'b00;
+        expect_read(16'h022C, 32'd1);
+        expect_read(16'h022C, 32'd1);
+        expect_read(16'h026C, 32'd38);
+        // an event in the cycle of a read is counted after the value read
+        stall_on_start = 2'b10;
+        expect_read(16'h026C, 32'd38);
+        stall_on_start = 2'b00;
+        expect_read(16'h026C, 32'd39);
+        expect_write(16'h026C, 32'h0000_0000, 1'b0);
+        expect_read(16'h026C, 32'd0);
+        expect_read(16'h022C, 32'd1);
+        // the carry from the low half into the high half: 65,537 events
+        @(posedge core_clk);
+        cnt_stall <= 2'b10;
+        repeat (65537) @(posedge core_clk);
+        cnt_stall <= 2'b00;
+        expect_read(16'h026C, 32'h0001_0001);
+        expect_read(16'h022C, 32'd1);
 
         // maps: refused while enabled or not drained
         count_before = map_writes;
@@ -609,6 +645,15 @@ module ahb_tb;
         end
         $display("core reset: %0d accesses refused after release", k - 1);
         expect_read(16'h000C, 32'h0000_8000);
+        // core_rst_n clears STALL_PASS; three events to keep through hresetn
+        expect_read(16'h022C, 32'd0);
+        expect_read(16'h026C, 32'd0);
+        repeat (3) begin
+            @(posedge core_clk);
+            cnt_stall <= 2'b01;
+            @(posedge core_clk);
+            cnt_stall <= 2'b00;
+        end
 
         // access in the first cycle after hresetn ends
         expect_write(16'h000C, 32'h0000_4321, 1'b0);
@@ -621,6 +666,7 @@ module ahb_tb;
             errors = errors + 1;
         end
         $display("hresetn: first access took %0d wait states", last_waits);
+        expect_read(16'h022C, 32'd3);
 
         // AMBA 3 AHB-Lite, chapter 7: hreadyout high through hresetn, and IDLE
         // gets a zero-wait OKAY also while the synchronizer holds the domain

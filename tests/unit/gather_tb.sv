@@ -84,6 +84,8 @@ module tb;
     reg        last1_valid = 1'b0;
     reg        quiet0 = 1'b0;
     reg        quiet1 = 1'b0;
+    reg        lane_quiet0 = 1'b0;
+    reg        lane_quiet1 = 1'b0;
     reg        epoch_start = 1'b0;
 
     //--------------------------------------------------------------------------
@@ -128,6 +130,7 @@ module tb;
     wire [15:0] cand_value;
     wire        cnt_mcp_expired;
     wire        cnt_cand_overflow;
+    wire        cnt_stall_pass;
     wire        idle;
 
     kdl_gatherer #(.DEPTH(DEPTH)) dut (
@@ -149,6 +152,8 @@ module tb;
         .last1_valid       (last1_valid),
         .quiet0            (quiet0),
         .quiet1            (quiet1),
+        .lane_quiet0       (lane_quiet0),
+        .lane_quiet1       (lane_quiet1),
         .ring_re           (ring_re),
         .ring_raddr        (ring_raddr),
         .ring_rdata        (ring_rdata),
@@ -164,6 +169,7 @@ module tb;
         .fill_time         (fill_time),
         .cnt_mcp_expired   (cnt_mcp_expired),
         .cnt_cand_overflow (cnt_cand_overflow),
+        .cnt_stall_pass    (cnt_stall_pass),
         .idle              (idle)
     );
 
@@ -202,6 +208,8 @@ module tb;
     integer fill_count = 0;
     integer expired_count = 0;
     integer overflow_count = 0;
+    integer stall_pass_count = 0;
+    integer stall_pass_stray = 0;
     integer read_count = 0;
     integer first_read_cycle = -1;
     integer last_read_cycle = -1;
@@ -211,7 +219,10 @@ module tb;
     reg [23:0] last_counts;
     reg [25:0] last_time;
     reg        last_half;
+    reg        popped = 1'b0;
 
+    // A STALL_PASS pulse that does not follow a queue pop by exactly one
+    // cycle is stray. An unknown level counts as a pulse.
     always @(posedge clk) begin
         cycle <= cycle + 1;
         if (ring_re) begin
@@ -241,6 +252,13 @@ module tb;
         if (cnt_cand_overflow) begin
             overflow_count = overflow_count + 1;
         end
+        if (rst_n && cnt_stall_pass !== 1'b0) begin
+            stall_pass_count = stall_pass_count + 1;
+            if (!popped) begin
+                stall_pass_stray = stall_pass_stray + 1;
+            end
+        end
+        popped <= q_pop;
     end
 
     task automatic clear_records;
@@ -249,6 +267,8 @@ module tb;
             fill_count = 0;
             expired_count = 0;
             overflow_count = 0;
+            stall_pass_count = 0;
+            stall_pass_stray = 0;
             read_count = 0;
             first_read_cycle = -1;
             last_read_cycle = -1;
@@ -277,6 +297,16 @@ module tb;
         end
     endtask
 
+    task automatic expect_stall_pass(input integer expected, input [8*64-1:0] what);
+        begin
+            if (stall_pass_count != expected || stall_pass_stray != 0) begin
+                $error("%0s: %0d STALL_PASS pulses, %0d stray, expected %0d", what,
+                       stall_pass_count, stall_pass_stray, expected);
+                errors = errors + 1;
+            end
+        end
+    endtask
+
     //--------------------------------------------------------------------------
     // Stimulus helpers
     //--------------------------------------------------------------------------
@@ -300,6 +330,14 @@ module tb;
         end
     endtask
 
+    // Lane status, bit l for lane l
+    task automatic set_quiet(input [1:0] quiet, input [1:0] lane_quiet);
+        begin
+            {quiet1, quiet0}           = quiet;
+            {lane_quiet1, lane_quiet0} = lane_quiet;
+        end
+    endtask
+
     task automatic wait_idle;
         integer i;
         begin
@@ -310,6 +348,19 @@ module tb;
                 i = i + 1;
             end
             wait_cycles(2);
+        end
+    endtask
+
+    // An MCP word and a u2 hit 50 bins later, gathered at once
+    task automatic gather_event(input [25:0] mcp_time);
+        reg [8:0] start;
+        begin
+            clear_records;
+            start = writer_ptr;
+            write_word(hit(1'b0, 3'd0, mcp_time));
+            write_word(hit(1'b1, 3'd2, mcp_time + 26'd50));
+            push(start, mcp_time, 1'b0);
+            wait_idle;
         end
     endtask
 
@@ -377,6 +428,7 @@ module tb;
         check(last_time == t0, "test 1 time");
         // The stop is seen five cycles after the stopping read is issued
         check(read_count == 8 + 4, "test 1 reads end four past the stop");
+        expect_stall_pass(0, "test 1 needed lanes");
         $display("test 1: %0d reads, %0d loads", read_count, load_count);
 
         //----------------------------------------------------------------------
@@ -393,8 +445,7 @@ module tb;
         end
         last0_valid = 1'b0;
         last1_valid = 1'b0;
-        quiet0 = 1'b1;
-        quiet1 = 1'b1;
+        set_quiet(2'b11, 2'b11);
         queue_due = 1'b0;
         push(start_at[8:0], t0, 1'b0);
         push(start_at[8:0] + 9'd60, t0 + 26'd40, 1'b0);
@@ -409,6 +460,7 @@ module tb;
         check(read_trace[6*DEPTH] == start_at[8:0] + 9'd60, "test 2 second gather start");
         check(load_count == 12 * DEPTH - 1, "test 2 loads");
         check(overflow_count == 0, "test 2 no overflow");
+        expect_stall_pass(0, "test 2 quiet lanes");
         $display("test 2: %0d reads from cycle %0d to %0d, gap %0d", read_count,
                  first_read_cycle, last_read_cycle, read_gap);
         hold_cycles = 20;
@@ -432,6 +484,7 @@ module tb;
         check(overflow_count == 3, "test 3 overflow count");
         check(last_counts[7:4] == DEPTH, "test 3 count");
         check(read_count == DEPTH + 4, "test 3 reads end at the captured pointer");
+        expect_stall_pass(0, "test 3 quiet lanes");
 
         //----------------------------------------------------------------------
         // 4. Reads chase a running writer and stop at the captured pointer
@@ -452,6 +505,7 @@ module tb;
         check(fill_count == 1, "test 4 one fill");
         check(read_count >= 3, "test 4 reads");
         check(expired_count == 0, "test 4 not expired");
+        expect_stall_pass(0, "test 4 quiet lanes");
         $display("test 4: %0d reads, %0d loads", read_count, load_count);
 
         //----------------------------------------------------------------------
@@ -479,12 +533,14 @@ module tb;
         check(load_count == 0, "test 5 no loads");
         check(read_count == 0, "test 5 no reads");
         check(expired_count == 1, "test 5 expired count");
+        expect_stall_pass(0, "test 5 quiet lanes");
 
         // Start equal to the write pointer
         clear_records;
         push(writer_ptr, t0, 1'b0);
         wait_idle;
         check(fill_count == 0 && read_count == 0 && expired_count == 1, "test 5 start at wp");
+        expect_stall_pass(0, "test 5 start at wp, quiet lanes");
 
         //----------------------------------------------------------------------
         // 6. Expired head and epoch start during a gather
@@ -494,6 +550,7 @@ module tb;
         push(9'd0, t0, 1'b1);
         wait_idle;
         check(expired_count == 1 && read_count == 0, "test 6 expired head dropped");
+        expect_stall_pass(0, "test 6 expired head");
 
         clear_records;
         t0 = 26'd600000;
@@ -513,6 +570,7 @@ module tb;
         wait_idle;
         check(fill_count == 0, "test 6 no fill after epoch abort");
         check(expired_count == 1, "test 6 epoch abort counted");
+        expect_stall_pass(0, "test 6 epoch abort, quiet lanes");
 
         //----------------------------------------------------------------------
         // 7. A gather after the aborts still loads normally
@@ -527,6 +585,150 @@ module tb;
         wait_idle;
         check(fill_count == 1 && load_count == 1, "test 7 one load");
         expect_load(0, last_half, 3'd5, 3'd0, 16'd77);
+        expect_stall_pass(0, "test 7 quiet lanes");
+
+        //----------------------------------------------------------------------
+        // 8. STALL_PASS of gathers that pass step 1
+        //----------------------------------------------------------------------
+        $display("test 8: STALL_PASS");
+        last0_valid = 1'b0;
+        last1_valid = 1'b0;
+
+        // Lane 0, lane 1, then both quiet by the stall rule alone
+        set_quiet(2'b11, 2'b10);
+        gather_event(26'd800000);
+        check(fill_count == 1, "test 8 lane 0 stalled: one fill");
+        expect_stall_pass(1, "test 8 lane 0 stalled");
+
+        set_quiet(2'b11, 2'b01);
+        gather_event(26'd810000);
+        check(fill_count == 1, "test 8 lane 1 stalled: one fill");
+        expect_stall_pass(1, "test 8 lane 1 stalled");
+
+        set_quiet(2'b11, 2'b00);
+        gather_event(26'd820000);
+        check(fill_count == 1, "test 8 both lanes stalled: one fill");
+        expect_stall_pass(1, "test 8 both lanes stalled, one gather");
+
+        // Both lanes quiet by the 4-cycle rule as well
+        set_quiet(2'b11, 2'b11);
+        gather_event(26'd830000);
+        check(fill_count == 1, "test 8 quiet lanes: one fill");
+        expect_stall_pass(0, "test 8 quiet lanes");
+
+        // Lane 0 needed by a word 1 bin past T_end, then also stalled
+        t0 = 26'd840000;
+        last0 = t0 + WINDOW + 26'd1;
+        last0_valid = 1'b1;
+        set_quiet(2'b10, 2'b10);
+        gather_event(t0);
+        check(fill_count == 1, "test 8 lane 0 needed: one fill");
+        expect_stall_pass(0, "test 8 lane 0 needed");
+
+        t0 = 26'd850000;
+        last0 = t0 + WINDOW + 26'd1;
+        set_quiet(2'b11, 2'b10);
+        gather_event(t0);
+        expect_stall_pass(0, "test 8 lane 0 needed and stalled");
+
+        // A word at T_end itself is not past it
+        t0 = 26'd860000;
+        last0 = t0 + WINDOW;
+        gather_event(t0);
+        check(fill_count == 1, "test 8 lane 0 at T_end: one fill");
+        expect_stall_pass(1, "test 8 lane 0 at T_end, stalled");
+        last0_valid = 1'b0;
+
+        // Lane 1 needed and stalled
+        t0 = 26'd870000;
+        last1 = t0 + WINDOW + 26'd1;
+        last1_valid = 1'b1;
+        set_quiet(2'b11, 2'b01);
+        gather_event(t0);
+        expect_stall_pass(0, "test 8 lane 1 needed and stalled");
+        last1_valid = 1'b0;
+
+        // Three gathers with lane 0 stalled, the third waiting for a half
+        clear_records;
+        hold_cycles = 200;
+        set_quiet(2'b11, 2'b10);
+        queue_due = 1'b0;
+        for (i = 0; i < 3; i = i + 1) begin
+            t0 = 26'd880000 + 26'd1000 * i;
+            start_at = writer_ptr;
+            write_word(hit(1'b0, 3'd0, t0));
+            write_word(hit(1'b1, 3'd2, t0 + 26'd50));
+            push(start_at[8:0], t0, 1'b0);
+        end
+        queue_due = 1'b1;
+        wait_idle;
+        check(fill_count == 3, "test 8 waiting gather: three fills");
+        check(last_read_cycle - first_read_cycle > 150, "test 8 third gather waited");
+        expect_stall_pass(3, "test 8 waiting gather counted once");
+        hold_cycles = 20;
+        wait_cycles(200);
+
+        //----------------------------------------------------------------------
+        // 9. STALL_PASS of gathers aborted at once, dropped or aborted later
+        //----------------------------------------------------------------------
+        $display("test 9: STALL_PASS of aborted gathers");
+        set_quiet(2'b11, 2'b10);
+
+        // Start one past the write pointer while the writer writes
+        clear_records;
+        t0 = 26'd900000;
+        queue_due = 1'b0;
+        start_at = writer_ptr + 9'd5;
+        push(start_at[8:0], t0, 1'b0);
+        wait_cycles(4);
+        writer_we   = 1'b1;
+        writer_data = hit(1'b0, 3'd1, t0 + 26'd3);
+        @(negedge clk);
+        while (writer_ptr != start_at[8:0] - 9'd1) begin
+            @(negedge clk);
+        end
+        queue_due = 1'b1;
+        wait_cycles(3);
+        writer_we = 1'b0;
+        wait_idle;
+        check(fill_count == 0 && read_count == 0, "test 9 start at wp + 1: no reads");
+        check(expired_count == 1, "test 9 start at wp + 1: expired");
+        expect_stall_pass(1, "test 9 start at wp + 1, stalled");
+
+        // Start at the write pointer
+        clear_records;
+        push(writer_ptr, t0, 1'b0);
+        wait_idle;
+        check(fill_count == 0 && read_count == 0, "test 9 start at wp: no reads");
+        check(expired_count == 1, "test 9 start at wp: expired");
+        expect_stall_pass(1, "test 9 start at wp, stalled");
+
+        // Expired head, dropped without a gather
+        clear_records;
+        push(9'd0, t0, 1'b1);
+        wait_idle;
+        check(expired_count == 1 && read_count == 0, "test 9 expired head dropped");
+        expect_stall_pass(0, "test 9 expired head, stalled");
+
+        // Epoch start during the gather
+        clear_records;
+        t0 = 26'd910000;
+        start_at = writer_ptr;
+        write_word(hit(1'b0, 3'd0, t0));
+        for (i = 0; i < 30; i = i + 1) begin
+            write_word(hit(1'b0, 3'd1, t0 + 26'd1 + i));
+        end
+        push(start_at[8:0], t0, 1'b0);
+        while (!ring_re) begin
+            @(negedge clk);
+        end
+        wait_cycles(5);
+        epoch_start = 1'b1;
+        @(negedge clk);
+        epoch_start = 1'b0;
+        wait_idle;
+        check(fill_count == 0 && expired_count == 1, "test 9 epoch abort");
+        expect_stall_pass(1, "test 9 epoch abort, stalled");
 
         if (errors == 0) begin
             $display("BENCH PASS");
@@ -538,7 +740,7 @@ module tb;
 
     initial begin
         #200000;
-        $display("BENCH FAIL watchdog");
+        $fatal(1, "BENCH FAIL watchdog");
         $finish;
     end
 
