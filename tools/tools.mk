@@ -22,21 +22,6 @@ $(SYNTH_NETLIST) $(SYNTH_UNITS) &: $(SYNTH_DIR)/inputs.sha
 	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log || true
 
-# The ECO's patched copy, by the same script
-$(ECO_SYNTH_NETLIST): SYNTH_DIR := $(ECO_SYNTH_DIR)
-$(ECO_SYNTH_NETLIST): RTL_FILES := $(ECO_RTL_FILES)
-$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha
-	rm -rf $(SYNTH_DIR)/stages $@
-	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
-
-# The ECO's read data patch, a module of its own, at the slow corner
-$(ECO_READ): eco/eco1_read.v eco/eco1_read.sdc
-	@mkdir -p $(@D)
-	$(SYNTH_TOOL) --top eco1_read --lib $(CELL_LIB) --sdc eco/eco1_read.sdc --threads $(THREADS) \
-	    --dont-use 'sky130_fd_sc_hd__probe_*' --dont-use 'sky130_fd_sc_hd__probec_*' \
-	    --dont-use 'sky130_fd_sc_hd__lpflow_*' --lef $(TECH_LEF) --lef $(CELL_LEF) --same-polarity \
-	    -o $@ eco/eco1_read.v > $(@D)/synth.log 2>&1 || { tail -n 20 $(@D)/synth.log; exit 1; }
-
 #------------------------------------------------------------------------------
 # Layout
 #------------------------------------------------------------------------------
@@ -57,20 +42,6 @@ $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_rule,$(stage))))
 $(LAYOUT_DIR)/%.v: $(LAYOUT_DIR)/%.odb
 	STAGE_DB=$< STAGE_NETLIST=$@ $(PNR_TOOL) -exit -no_init -no_splash tools/write_netlist.tcl \
 	    > $(LAYOUT_DIR)/$*.netlist.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/$*.netlist.log; exit 1; }
-
-# ECO 1 on release 1.1's routed database
-ECO_LAYOUT_RUN = RESULTS_DIR=$(abspath $(ECO_LAYOUT_DIR)) ECO_START_DB=$(abspath $(ECO_START_DB)) \
-                 ECO_CONE=$(abspath $(ECO_CONE)) ECO_VIEWS=$(abspath $(ECO_START_VIEWS)) \
-                 SDC_FILE=$(abspath $(FUNC_SDC)) NUM_CORES=$(THREADS) \
-                 $(PNR_TOOL) -exit -no_init -no_splash -threads $(THREADS) \
-                 -log $(ECO_LAYOUT_DIR)/$(ECO_STAGE).log flow/$(ECO_NAME).tcl
-
-$(ECO_LAYOUT_DIR)/$(ECO_STAGE).odb: $(ECO_LAYOUT_DIR)/$(ECO_STAGE).sha
-	$(ECO_LAYOUT_RUN) > /dev/null || { tail -n 20 $(ECO_LAYOUT_DIR)/$(ECO_STAGE).log; exit 1; }
-
-$(ECO_FINAL_NETLIST): $(ECO_LAYOUT_DIR)/$(ECO_STAGE).odb
-	STAGE_DB=$< STAGE_NETLIST=$@ $(PNR_TOOL) -exit -no_init -no_splash tools/write_netlist.tcl \
-	    > $(ECO_LAYOUT_DIR)/$(ECO_STAGE).netlist.log 2>&1 || { tail -n 20 $(ECO_LAYOUT_DIR)/$(ECO_STAGE).netlist.log; exit 1; }
 
 #------------------------------------------------------------------------------
 # Hand-off views
@@ -139,45 +110,6 @@ $(EQ_LAYOUT_DIR)/pass: $(EQ_LAYOUT_DIR)/inputs.sha
 	cd $$(realpath $(EQ_LAYOUT_WORK)) && $(EQ_RUN) > run.log 2>&1 || { tail -n 20 run.log; exit 1; }
 	@grep -h 'Verdict' $(EQ_LAYOUT_WORK)/run.log | tee $@
 
-# ECO 1: the patched RTL against its synthesized netlist, by the job of
-# release 1.1, then that netlist against the ECO's final one
-ECO_EQ_WORK        := $(ECO_EQ_DIR)/work
-ECO_EQ_LAYOUT_WORK := $(ECO_EQ_LAYOUT_DIR)/work
-
-$(ECO_EQ_DIR)/inputs.sha: $(ECO_SYNTH_NETLIST) FORCE
-	$(call stamp,$(ECO_RTL_FILES) $(ECO_SYNTH_NETLIST) $(EQ_INPUTS),$(EQ_RUN))
-
-$(ECO_EQ_DIR)/pass: $(ECO_EQ_DIR)/inputs.sha
-	rm -rf $@ $(ECO_EQ_WORK)
-	mkdir -p $(ECO_EQ_WORK)/in
-	$(SYNTH_TOOL) ref --top $(DESIGN) --remove-port scan_out --threads $(THREADS) \
-	    --findings $(ECO_EQ_WORK)/in/ref.findings --lib "$(CELL_LIB) $(SRAM_LIBS)" \
-	    -o $(ECO_EQ_WORK)/in/ref.v $(ECO_RTL_FILES) > $(ECO_EQ_DIR)/ref.log 2>&1 \
-	    || { tail -n 20 $(ECO_EQ_DIR)/ref.log; exit 1; }
-	python3 tools/drop_outputs.py $(ECO_SYNTH_NETLIST) $(ECO_EQ_WORK)/in/net.v --top $(DESIGN) --output scan_out
-	cp -r $(ECO_SYNTH_DIR)/stages $(ECO_EQ_WORK)/in/stages
-	golden_x=free; \
-	grep -qE '^(x|undriven|full_case|parallel_case) ' $(ECO_EQ_WORK)/in/ref.findings && golden_x=dont_care; \
-	sed -e 's|@DESIGN@|$(DESIGN)|' -e 's|@THREADS@|$(THREADS)|' -e "s|@GOLDEN_X@|$$golden_x|" \
-	    -e "s|@LIBERTY@|$(foreach lib,$(CELL_LIB) $(SRAM_LIBS),'$(lib)',)|" -e 's|,\]|]|' \
-	    tools/eqcheck.yaml > $(ECO_EQ_WORK)/job.yaml
-	cd $$(realpath $(ECO_EQ_WORK)) && $(EQ_RUN) > run.log 2>&1 || { tail -n 20 run.log; exit 1; }
-	@grep -h 'Verdict' $(ECO_EQ_WORK)/run.log | tee $@
-
-$(ECO_EQ_LAYOUT_DIR)/inputs.sha: $(ECO_SYNTH_NETLIST) $(ECO_FINAL_NETLIST) FORCE
-	$(call stamp,$(ECO_SYNTH_NETLIST) $(ECO_FINAL_NETLIST) tools/eqcheck_eco.yaml tools/drop_outputs.py,$(EQ_RUN))
-
-$(ECO_EQ_LAYOUT_DIR)/pass: $(ECO_EQ_LAYOUT_DIR)/inputs.sha
-	rm -rf $@ $(ECO_EQ_LAYOUT_WORK)
-	mkdir -p $(ECO_EQ_LAYOUT_WORK)/in
-	python3 tools/drop_outputs.py $(ECO_SYNTH_NETLIST) $(ECO_EQ_LAYOUT_WORK)/in/synth.v --top $(DESIGN) --output scan_out
-	python3 tools/drop_outputs.py $(ECO_FINAL_NETLIST) $(ECO_EQ_LAYOUT_WORK)/in/final.v --top $(DESIGN) --output scan_out
-	sed -e 's|@DESIGN@|$(DESIGN)|' -e 's|@THREADS@|$(THREADS)|' \
-	    -e "s|@LIBERTY@|$(foreach lib,$(CELL_LIB) $(SRAM_LIBS),'$(lib)',)|" -e 's|,\]|]|' \
-	    tools/eqcheck_eco.yaml > $(ECO_EQ_LAYOUT_WORK)/job.yaml
-	cd $$(realpath $(ECO_EQ_LAYOUT_WORK)) && $(EQ_RUN) > run.log 2>&1 || { tail -n 20 run.log; exit 1; }
-	@grep -h 'Verdict' $(ECO_EQ_LAYOUT_WORK)/run.log | tee $@
-
 #------------------------------------------------------------------------------
 # Simulation
 #------------------------------------------------------------------------------
@@ -194,8 +126,8 @@ sim:
 #------------------------------------------------------------------------------
 # UNIT names a bench in tests/unit/. The gather and layer benches have the
 # top module tb. UNIT_RTL runs the bench against another copy of rtl/, such
-# as the frozen RTL unpacked into a scratch folder, and UNIT_SRC takes the
-# benches from another copy too, such as the ECO's patched one.
+# as one with a planted fault, and UNIT_SRC takes the benches from another
+# copy too.
 UNIT     ?= comb_tb
 UNIT_TOP ?= $(if $(filter gather_tb layer_tb,$(UNIT)),tb,$(UNIT))
 UNIT_RTL ?= .
