@@ -78,36 +78,14 @@ VIEWS := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .v _pg.v .lef) \
          $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
 
 #------------------------------------------------------------------------------
-# ECO 1
+# Reference abstract
 #------------------------------------------------------------------------------
-# The ECO's RTL and bench changes are a patch that is applied to a copy of the
-# sources, so that rtl/ and tb/ still build release 1.1.
-ECO_NAME          := eco1
-ECO_DIR           := $(BUILD)/$(ECO_NAME)
-ECO_SRC           := $(ECO_DIR)/src
-ECO_PATCH         := eco/$(ECO_NAME).patch
-ECO_DESIGN        := $(ECO_DIR)/design.json
-ECO_COPY          := rtl tb model tests design.json
-ECO_RTL_FILES     := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-ECO_SYNTH_DIR     := $(ECO_DIR)/synth
-ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN).v
-
-# The stage starts from release 1.1's routed database and reads its SRAM
-# views. These paths are spelt out, so that a sub-make that sets LAYOUT_DIR
-# leaves them alone.
-ECO_STAGE         := 12_eco1
-ECO_LAYOUT_DIR    := $(ECO_DIR)/layout
-ECO_START_DB      := $(BUILD)/layout/11_eco.odb
-ECO_START_NETLIST := $(BUILD)/layout/11_eco.v
-ECO_START_VIEWS   := $(BUILD)/layout/views
-ECO_CONE          := $(ECO_DIR)/cone.tcl
-ECO_READ          := $(ECO_DIR)/read/eco1_read.v
-ECO_FINAL_NETLIST := $(ECO_LAYOUT_DIR)/$(ECO_STAGE).v
-ECO_VIEWS_DIR     := $(ECO_DIR)/views
-ECO_CHECKS_DIR    := $(ECO_DIR)/checks
-ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_$(ECO_NAME).toml
-ECO_EQ_DIR        := $(ECO_DIR)/eq
-ECO_EQ_LAYOUT_DIR := $(ECO_DIR)/eq_layout
+# The LEF must equal that of release 1.2, so that the chip floorplan stands.
+# Release 1.2's LEF equals release 1.1's (runs 013 to 015), so the reference
+# is built from release 1.1's commit in a folder of its own.
+LEF_REFERENCE_COMMIT := 8559d1b
+LEF_REFERENCE_DIR    := $(BUILD)/lef_reference
+LEF_REFERENCE        := $(LEF_REFERENCE_DIR)/src/build/views/$(DESIGN).lef
 
 #------------------------------------------------------------------------------
 # Content stamps
@@ -153,84 +131,6 @@ $(EQ_DIR)/inputs.sha: $(EQ_NETLIST) $(SYNTH_NETLIST) FORCE
 
 $(EQ_LAYOUT_DIR)/inputs.sha: $(EQ_PLACED) $(EQ_FINAL) FORCE
 	$(call stamp,$(EQ_PLACED) $(EQ_FINAL) $(EQ_LAYOUT_INPUTS),$(EQ_RUN))
-
-#------------------------------------------------------------------------------
-# ECO 1: patched copy of the sources
-#------------------------------------------------------------------------------
-# The copy's design file names the copy's sources, so that simulation and
-# sign-off read the patched RTL and bench.
-$(ECO_DESIGN): $(ECO_PATCH) design.json $(RTL_FILES) $(BENCH_FILES) $(wildcard tb/*.sv tb/models/*.v)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r $(ECO_COPY) $(ECO_SRC)/
-	patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH)
-	jq --arg src $(ECO_SRC)/ '.files |= map($$src + .) | .bench.files |= map($$src + .) | .model = $$src + .model' \
-	    $(ECO_SRC)/design.json > $@
-
-$(ECO_SYNTH_DIR)/inputs.sha: $(ECO_DESIGN) FORCE
-	$(call stamp,$(filter-out rtl/%,$(SYNTH_INPUTS)) $(ECO_RTL_FILES),$(SYNTH_RUN))
-
-.PHONY: eco-src eco-synth
-
-eco-src:   $(ECO_DESIGN)
-eco-synth: $(ECO_SYNTH_NETLIST)
-
-# Cones of the new registers, from release 1.1's final netlist and the
-# patched copy's synthesized one
-ECO_LEFS := $(CELL_LEF) $(foreach sram,$(SRAMS),$(KIT)/sky130_sram_macros/lef/$(sram).lef)
-
-$(ECO_CONE): $(ECO_START_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_READ) eco/eco1_read.map scripts/eco_cone.py
-	python3 scripts/eco_cone.py $(ECO_START_NETLIST) $(ECO_SYNTH_NETLIST) \
-	    $(foreach lef,$(ECO_LEFS),--lef $(lef)) $(foreach sram,$(SRAMS),--macro $(sram)) \
-	    --patch $(ECO_READ) --patch-map eco/eco1_read.map --output $@ | tee $(ECO_DIR)/cone.log
-
-# The hand-off views read the SRAM views from the layout's folder.
-ECO_VIEW_COPIES := $(foreach sram,$(SRAMS),$(ECO_LAYOUT_DIR)/views/$(sram).lib $(ECO_LAYOUT_DIR)/views/$(sram).lef)
-
-$(ECO_LAYOUT_DIR)/views/%: $(ECO_START_VIEWS)/%
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(ECO_LAYOUT_DIR)/$(ECO_STAGE).sha: $(ECO_START_DB) $(ECO_CONE) $(ECO_VIEW_COPIES) FORCE
-	$(call stamp,$(ECO_START_DB) $(ECO_CONE) flow/$(ECO_NAME).tcl $(FLOW_SHARED) $(FUNC_SDC) \
-	    $(wildcard $(ECO_START_VIEWS)/*),$(ECO_LAYOUT_RUN))
-
-# The ECO's final DEF and GDS lie beside its layout folder, so that their
-# rules never meet those of a sub-make that points LAYOUT_DIR at it.
-$(ECO_DIR)/final.def: $(ECO_LAYOUT_DIR)/$(ECO_STAGE).odb
-	cp $(ECO_LAYOUT_DIR)/$(ECO_STAGE).def $@
-
-ECO_GDS_RUN = QT_QPA_PLATFORM=offscreen klayout -zz -rd def=$(ECO_DIR)/final.def \
-              -rd gds=$(ECO_DIR)/final.gds -r $(GDS_SCRIPT)
-
-$(ECO_DIR)/gds.sha: $(ECO_DIR)/final.def FORCE
-	$(call stamp,$(ECO_DIR)/final.def $(GDS_SCRIPT),$(ECO_GDS_RUN))
-
-$(ECO_DIR)/final.gds: $(ECO_DIR)/gds.sha
-	$(ECO_GDS_RUN) > $(ECO_DIR)/gds.log 2>&1 || { tail -n 20 $(ECO_DIR)/gds.log; exit 1; }
-
-.PHONY: eco-cone eco-layout eco-gds eco-picture eco-views eco-eq eco-lef-check eco-signoff
-
-eco-cone:   $(ECO_CONE)
-eco-layout: $(ECO_LAYOUT_DIR)/$(ECO_STAGE).odb
-eco-gds:    $(ECO_DIR)/final.gds $(ECO_DIR)/final.def
-
-# The ECO's cells among the macros
-eco-picture: eco-layout
-	RESULTS_DIR=$(abspath $(ECO_LAYOUT_DIR)) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture_eco1.tcl
-
-# Hand-off views of the ECO's layout, by the rules of release 1.1's views
-ECO_VIEW_ARGS := LAYOUT_DIR=$(ECO_LAYOUT_DIR) FINISH_STAGE=$(ECO_STAGE) VIEWS_DIR=$(ECO_VIEWS_DIR)
-
-eco-views: eco-layout
-	$(MAKE) --no-print-directory views $(ECO_VIEW_ARGS)
-
-# The abstract must not change, or the chip floorplan would have to be
-# reopened: the ECO's LEF equals release 1.1's.
-eco-lef-check: eco-views
-	$(MAKE) --no-print-directory views
-	diff $(VIEWS_DIR)/$(DESIGN).lef $(ECO_VIEWS_DIR)/$(DESIGN).lef
-	@echo "LEF PASS  $(ECO_VIEWS_DIR)/$(DESIGN).lef equals $(VIEWS_DIR)/$(DESIGN).lef"
 
 #------------------------------------------------------------------------------
 # SRAM views
@@ -326,63 +226,43 @@ signoff: gds $(FINAL_NETLIST)
 	  $(call run_check,clock-report,$(MAKE) clock-report CLOCK_STAGE=$(FINISH_STAGE)); \
 	  $(call run_check,latency-report,$(MAKE) latency-report); \
 	  $(call run_check,lane-report,$(MAKE) lane-report RUN='$(RUN)'); \
-	  $(call run_check,eq-final,$(MAKE) eq-final); }; \
+	  $(call run_check,eq-final,$(MAKE) eq-final); \
+	  $(call run_check,unit-benches,$(MAKE) units); }; \
 	wait
 	@tail -n 1 $(CHECKS_DIR)/signoff.log
 	@$(call run_check,views-check,$(MAKE) views-check)
+	@$(call run_check,lef-check,$(MAKE) lef-check)
 	@if [ -s $(CHECKS_DIR)/failed ]; then echo "make signoff: failed: $$(tr '\n' ' ' < $(CHECKS_DIR)/failed)"; exit 1; fi
 	@echo "make signoff: every check passed"
 
-# ECO 1: release 1.1 rebuilt, the ECO applied, and the sign-off command on
-# the ECO's configuration beside every project check on the ECO's layout.
-# The views are built and read back once the command has ended, and the
-# ECO's LEF is compared with release 1.1's.
-ECO_BENCH_FILES := $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
-ECO_LANE_TABLE  ?= doc/lane_capture_eco1.rst
+# Every unit bench in tests/unit. A bench ends with a PASS or FAIL line of
+# its own, and the simulator exits 0 on a failing bench, so only that line
+# counts.
+UNIT_BENCHES := $(sort $(basename $(notdir $(wildcard tests/unit/*_tb.sv))))
+UNITS_DIR    := $(BUILD)/units
 
-eco_check = if { $(2); } > $(ECO_CHECKS_DIR)/$(1).log 2>&1; then echo "PASS  $(1)"; \
-            else echo "FAIL  $(1) (see $(ECO_CHECKS_DIR)/$(1).log)"; echo $(1) >> $(ECO_CHECKS_DIR)/failed; fi
+.PHONY: units lef-check
 
-eco-eq: $(ECO_EQ_DIR)/pass $(ECO_EQ_LAYOUT_DIR)/pass
-
-# The unit benches that the patch changes, run on the patched copy. A bench
-# ends with BENCH PASS or BENCH FAIL, and only BENCH PASS passes.
-ECO_UNITS := ahb_tb gather_tb
-
-.PHONY: eco-units
-eco-units: $(ECO_DESIGN)
-	@mkdir -p $(ECO_DIR)/units
-	@failed=""; for unit in $(ECO_UNITS); do \
-	    $(MAKE) --no-print-directory unit UNIT=$$unit UNIT_SRC=$(ECO_SRC) UNIT_RTL=$(ECO_SRC) \
-	        > $(ECO_DIR)/units/$$unit.log 2>&1; \
-	    if grep -q '^BENCH PASS' $(ECO_DIR)/units/$$unit.log \
-	        && ! grep -q 'BENCH FAIL' $(ECO_DIR)/units/$$unit.log; then echo "PASS  $$unit"; \
-	    else echo "FAIL  $$unit (see $(ECO_DIR)/units/$$unit.log)"; failed="$$failed $$unit"; fi; \
+units:
+	@mkdir -p $(UNITS_DIR)
+	@failed=""; for unit in $(UNIT_BENCHES); do \
+	    $(MAKE) --no-print-directory unit UNIT=$$unit > $(UNITS_DIR)/$$unit.log 2>&1; \
+	    if grep -qE '^(BENCH|TEST) PASS' $(UNITS_DIR)/$$unit.log \
+	        && ! grep -qE '(BENCH|TEST) FAIL' $(UNITS_DIR)/$$unit.log; then echo "PASS  $$unit"; \
+	    else echo "FAIL  $$unit (see $(UNITS_DIR)/$$unit.log)"; failed="$$failed $$unit"; fi; \
 	done; test -z "$$failed"
 
-eco-signoff: gds eco-gds $(ECO_FINAL_NETLIST) $(ECO_SYNTH_NETLIST)
-	rm -rf $(ECO_CHECKS_DIR)
-	mkdir -p $(ECO_CHECKS_DIR)
-	@echo "release 1.1 rebuilt: final DEF sha256 $$(sha256sum $(LAYOUT_DIR)/final.def | cut -c1-12)"
-	@echo "ECO 1: final DEF sha256 $$(sha256sum $(ECO_DIR)/final.def | cut -c1-12)"
-	@{ $(call eco_check,signoff,signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS)); } & \
-	{ $(call eco_check,scan-sim,$(MAKE) scan-sim SCAN_NETLIST=$(ECO_FINAL_NETLIST)); \
-	  $(call eco_check,xcheck,$(MAKE) xcheck RTL_FILES='$(ECO_RTL_FILES)'); \
-	  $(call eco_check,floorplan-check,$(MAKE) floorplan-check CHECK_DEF=$(abspath $(ECO_LAYOUT_DIR)/$(ECO_STAGE).def)); \
-	  $(call eco_check,clock-report,$(MAKE) clock-report LAYOUT_DIR=$(ECO_LAYOUT_DIR) CLOCK_STAGE=$(ECO_STAGE)); \
-	  $(call eco_check,latency-report,$(MAKE) latency-report LAYOUT_DIR=$(ECO_LAYOUT_DIR) LATENCY_DIR=$(ECO_DIR)/latency \
-	      RTL_FILES='$(ECO_RTL_FILES)' BENCH_FILES='$(ECO_BENCH_FILES)'); \
-	  $(call eco_check,lane-report,$(MAKE) lane-report LAYOUT_DIR=$(ECO_LAYOUT_DIR) FINISH_STAGE=$(ECO_STAGE) \
-	      LANE_TABLE=$(ECO_LANE_TABLE) RUN='$(RUN)'); \
-	  $(call eco_check,eq-final,$(MAKE) eco-eq); \
-	  $(call eco_check,unit-benches,$(MAKE) eco-units); }; \
-	wait
-	@tail -n 1 $(ECO_CHECKS_DIR)/signoff.log
-	@$(call eco_check,views-check,$(MAKE) views-check $(ECO_VIEW_ARGS) \
-	    VIEWS_REFERENCE=$(BUILD)/signoff/$(DESIGN)_$(ECO_NAME)/report.json)
-	@$(call eco_check,lef-check,$(MAKE) eco-lef-check)
-	@if [ -s $(ECO_CHECKS_DIR)/failed ]; then echo "make eco-signoff: failed: $$(tr '\n' ' ' < $(ECO_CHECKS_DIR)/failed)"; exit 1; fi
-	@echo "make eco-signoff: every check passed"
+# The reference abstract from release 1.1's commit, then the diff
+$(LEF_REFERENCE):
+	rm -rf $(LEF_REFERENCE_DIR)
+	mkdir -p $(LEF_REFERENCE_DIR)/src
+	git archive $(LEF_REFERENCE_COMMIT) | tar -x -C $(LEF_REFERENCE_DIR)/src
+	$(MAKE) -C $(LEF_REFERENCE_DIR)/src $(BUILD)/views/$(DESIGN).lef THREADS=$(THREADS) \
+	    > $(LEF_REFERENCE_DIR)/build.log 2>&1 || { tail -n 20 $(LEF_REFERENCE_DIR)/build.log; exit 1; }
+
+lef-check: $(LEF_REFERENCE) views
+	diff $(LEF_REFERENCE) $(VIEWS_DIR)/$(DESIGN).lef
+	@echo "LEF PASS  $(VIEWS_DIR)/$(DESIGN).lef equals release 1.2's"
 
 # constraints on the placed design, or on the netlist before there is one
 early: $(LAYOUT_DIR)/$(PLACE_STAGE).odb
@@ -446,9 +326,7 @@ views-check: views
 # empties its folder first.
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/ci
-	$(MAKE) eco-src
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j 6 --out $(BUILD)/signoff/ci_$(ECO_NAME)
-	$(MAKE) eco-units
+	$(MAKE) units
 	$(MAKE) place
 	$(MAKE) floorplan-check
 	$(MAKE) eq
