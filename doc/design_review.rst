@@ -95,12 +95,12 @@ listed below.
      - With a younger hit at a-3, an older one at a-2 and a younger one at a-1, a count of two younger words started the gather at a-2 and missed a-3.
      - High
      - The start is the earliest-written younger entry among the last 8 ring writes of the epoch.
-     - +test=cases, pass. ``tests/unit/lane_merger_tb.sv``, pass at the review; since commit 55bed3d it fails 4 checks of its own quiet pass-through, which predates the 64-cycle rule (listed miss, specification section 11)
+     - +test=cases, pass. ``tests/unit/lane_merger_tb.sv``, pass at the review; it failed 4 checks of its own quiet pass-through from commit 55bed3d, which predated the 64-cycle rule, until its checks were brought to the rule (run 017), and passes since
    * - R2-4
      - One lap bit cannot tell one lap from two, nor see the window overwritten during its gather.
      - High
      - A sticky expired flag when the merger writes a queued entry's start, and an abort when a read would meet the write pointer.
-     - +test=cases and +test=dr2, pass. ``tests/unit/gather_tb.sv``, pass. ``tests/unit/lane_merger_tb.sv``, pass at the review; since commit 55bed3d it fails 4 checks of its own quiet pass-through (listed miss, specification section 11)
+     - +test=cases and +test=dr2, pass. ``tests/unit/gather_tb.sv``, pass. ``tests/unit/lane_merger_tb.sv``, pass at the review; it failed 4 checks of its own quiet pass-through from commit 55bed3d until run 017, and passes since
    * - R3-1
      - Lane 1 sent v2, w1 and w2 of an ion event and then a filtered word in every slot, type-0 words or channel-7 leading edges at T0 + 0x20000, past the window end T0 + 0x8000. No event word came out in 20,000 core cycles, the detector did not drain after CTRL = 0, and a map write was answered ERROR. Filtered words kept the lane from going quiet, but only accepted words moved it past the window end. A frame line stuck at 1 did the same.
      - Medium

@@ -765,19 +765,17 @@ finishing stuck at 1                     from the unmatched list, which does not
                                          it gets the same value
 =======================================  ==========================================================
 
-The unit benches of ``tests/unit`` run outside the sign-off command (``make
-unit UNIT=name``). On release 1.1's RTL eight of the nine pass, and
-``lane_merger_tb`` fails 4 checks, each ``quiet not passed through``, in its
-lane-off, offset and epoch cases. That check expects the merger's quiet
-outputs to equal the receivers' quiet flags, which was the rule before the
-64-cycle rule of section 3.1. Since the stall flag is held until the lane's
-next pop (commit 55bed3d, run 007) the merger reports a lane quiet by that
-rule in those cases, and the bench counts each as an error; it passed at the
-parent of that commit. A probe copy of the bench that expects the receivers'
-flag or the merger's stall flag with an empty head passed every check, so no
-other difference was seen. The bench stays as it is, as a listed miss, and
-the top-level tests ``stall`` and ``heldlane`` cover the rule. The ECO's copy
-runs the two unit benches that its patch changes (``make eco-units``).
+The unit benches of ``tests/unit`` run outside the sign-off command, each
+by ``make unit UNIT=name`` and all nine by ``make units``, which ``make ci``
+and ``make signoff`` run. Until run 017, ``lane_merger_tb`` failed 4 checks
+in its lane-off, offset and epoch cases, because it expected the merger's
+quiet outputs to equal the receivers' quiet flags, the rule before the
+64-cycle rule of section 3.1. Its quiet check now expects a lane quiet when
+its receiver is quiet, or when it has popped nothing for 64 core cycles and
+its head register is empty, and a case of untimed words requires the first
+quiet cycle to come exactly 64 cycles after the last pop. Each corrected
+check fails on a fault of the rule planted in a copy of the merger (run 017),
+and all nine benches pass.
 
 The whole sign-off run 012 (``make signoff`` from a clean clone of commit
 8559d1b) gave SIGNOFF PASS, and every project script passed, as in run 011

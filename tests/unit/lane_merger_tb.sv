@@ -10,6 +10,7 @@ module lane_merger_tb;
     localparam real PERIOD_NS = 12.5;
     localparam int  SLOT_BINS = 8192;
     localparam real SAMPLE_LEAD_NS = 0.1;
+    localparam int  STALL_CYCLES = 64;
 
     real  phase0_ns  = 3.3;
     real  phase1_ns  = 8.1;
@@ -242,6 +243,9 @@ module lane_merger_tb;
     int          epochs         = 0;
     real         max_latency    = 0.0;
     int          max_inversion  = 0;
+    int          since_pop_model [2] = '{0, 0};
+    logic        stall_watch     [2] = '{1'b0, 1'b0};
+    int          stall_seen      [2] = '{-1, -1};
 
     task automatic fail(input string message);
         $display("ERROR %0t cycle %0d: %s", $time, cycle, message);
@@ -280,8 +284,35 @@ module lane_merger_tb;
                                head.start, head.time_bins, due, head.expired));
             end
         end
-        if (quiet0 !== lane_quiet0 || quiet1 !== lane_quiet1) begin
-            fail("quiet not passed through");
+        for (int l = 0; l < 2; l++) begin
+            logic receiver_quiet = (l == 0) ? lane_quiet0 : lane_quiet1;
+            logic head_out       = (l == 0) ? head_valid0 : head_valid1;
+            logic quiet_out      = (l == 0) ? quiet0 : quiet1;
+            logic stalled        = (since_pop_model[l] >= STALL_CYCLES) && !head_out;
+            if (quiet_out !== (receiver_quiet || stalled)) begin
+                fail($sformatf("lane %0d quiet %0d, expected %0d (receiver %0d, head %0d, %0d cycles without a pop)",
+                               l, quiet_out, receiver_quiet || stalled, receiver_quiet, head_out,
+                               since_pop_model[l]));
+            end
+        end
+    endtask
+
+    // A watched lane notes how long it had gone without a pop when the merger
+    // first called it quiet against the receiver's flag.
+    task automatic track_stall();
+        for (int l = 0; l < 2; l++) begin
+            logic lane_pop       = (l == 0) ? pop0 : pop1;
+            logic receiver_quiet = (l == 0) ? lane_quiet0 : lane_quiet1;
+            logic quiet_out      = (l == 0) ? quiet0 : quiet1;
+            if (stall_watch[l] && stall_seen[l] < 0 && quiet_out === 1'b1 && receiver_quiet === 1'b0) begin
+                stall_seen[l] = since_pop_model[l];
+            end
+            if (lane_pop) begin
+                since_pop_model[l] = 0;
+                stall_seen[l]      = -1;
+            end else begin
+                since_pop_model[l]++;
+            end
         end
     endtask
 
@@ -369,8 +400,11 @@ module lane_merger_tb;
             fill_model    = 0;
             last_valid_model[0] = 1'b0;
             last_valid_model[1] = 1'b0;
+            since_pop_model[0]  = 0;
+            since_pop_model[1]  = 0;
         end else begin
             check_outputs();
+            track_stall();
 
             if (pop0) begin
                 last_model[0]       = head_word0[25:0];
@@ -440,6 +474,19 @@ module lane_merger_tb;
     task automatic cycles(input int count);
         repeat (count) @(posedge clk);
         @(negedge clk);
+    endtask
+
+    // framed type-0 words, which move only the filtered count
+    task automatic send_untimed(input int lane, input int words);
+        repeat (words) begin
+            if (lane == 0) begin
+                u_driver0.send_cycle(1'b1, 1'b1, 8'h00, 8'h00);
+                u_driver0.send_cycle(1'b0, 1'b0, 8'h00, 8'h00);
+            end else begin
+                u_driver1.send_cycle(1'b1, 1'b1, 8'h00, 8'h00);
+                u_driver1.send_cycle(1'b0, 1'b0, 8'h00, 8'h00);
+            end
+        end
     endtask
 
     task automatic wait_lanes(input int count);
@@ -669,6 +716,33 @@ module lane_merger_tb;
         base = base + 20 * SLOT_BINS;
         full_rate(20, 0, base);
         check_drained("epoch");
+
+        // untimed words past the stall limit, each lane in turn
+        for (int l = 0; l < 2; l++) begin
+            base           = base + 20 * SLOT_BINS;
+            stall_watch[l] = 1'b1;
+            if (l == 0) begin
+                u_driver0.send_word(hit(1, base));
+            end else begin
+                u_driver1.send_word(hit(4, base));
+            end
+            send_untimed(l, 50);
+            wait_lanes(0);
+            if (stall_seen[l] < 0) begin
+                fail($sformatf("lane %0d never quiet while it sent untimed words", l));
+            end else if (stall_seen[l] != STALL_CYCLES) begin
+                fail($sformatf("lane %0d quiet after %0d cycles without a pop, expected %0d",
+                               l, stall_seen[l], STALL_CYCLES));
+            end
+            stall_watch[l] = 1'b0;
+            if (l == 0) begin
+                u_driver0.send_word(hit(2, base + SLOT_BINS));
+            end else begin
+                u_driver1.send_word(hit(5, base + SLOT_BINS));
+            end
+            wait_lanes(30);
+        end
+        check_drained("untimed");
 
         if (dropped != dropped_model) begin
             fail($sformatf("%0d MCP hits dropped, model %0d", dropped, dropped_model));
