@@ -228,6 +228,7 @@ module kariba_dlr #(
         .rst_n      (rst_n),
         .hresetn    (hresetn),
         .test_mode  (test_mode),
+        .scan_en    (scan_en),
         .req        (req),
         .req_addr   (req_addr),
         .req_write  (req_write),

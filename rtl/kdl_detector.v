@@ -123,16 +123,17 @@ module kdl_detector #(
 
     // Port 0 only writes, so its read data is left open.
     kdl_ring_ram u_ring (
-        .clk0  (clk),
-        .en0   (ring_we),
-        .we0   (ring_we),
-        .addr0 (ring_waddr),
-        .din0  (ring_wdata),
-        .dout0 (),
-        .clk1  (clk),
-        .en1   (ring_re),
-        .addr1 (ring_raddr),
-        .dout1 (ring_rdata)
+        .scan_en (scan_en),
+        .clk0    (clk),
+        .en0     (ring_we),
+        .we0     (ring_we),
+        .addr0   (ring_waddr),
+        .din0    (ring_wdata),
+        .dout0   (),
+        .clk1    (clk),
+        .en1     (ring_re),
+        .addr1   (ring_raddr),
+        .dout1   (ring_rdata)
     );
     // verilator lint_on PINCONNECTEMPTY
 

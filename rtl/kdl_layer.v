@@ -455,16 +455,17 @@ module kdl_layer #(
     // The write data is taken straight from map_wdata, which the requester
     // holds until map_ack.
     kdl_map_ram u_map (
-        .clk0  (clk),
-        .en0   (look_a || map_look),
-        .we0   (we0),
-        .addr0 (addr0),
-        .din0  (map_wdata),
-        .dout0 (dout0),
-        .clk1  (clk),
-        .en1   (look_b || resc_gnt),
-        .addr1 (addr1),
-        .dout1 (dout1)
+        .scan_en (scan_en),
+        .clk0    (clk),
+        .en0     (look_a || map_look),
+        .we0     (we0),
+        .addr0   (addr0),
+        .din0    (map_wdata),
+        .dout0   (dout0),
+        .clk1    (clk),
+        .en1     (look_b || resc_gnt),
+        .addr1   (addr1),
+        .dout1   (dout1)
     );
 
     reg signed [16:0] read_diff_a;

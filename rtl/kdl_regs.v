@@ -8,6 +8,7 @@ module kdl_regs #(
     input  wire         rst_n,
     input  wire         hresetn,
     input  wire         test_mode,
+    input  wire         scan_en,
 
     input  wire         req,
     input  wire [11:0]  req_addr,
@@ -122,7 +123,20 @@ module kdl_regs #(
     //--------------------------------------------------------------------------
     // Configuration
     //--------------------------------------------------------------------------
-    always @(posedge clk or negedge rst_n) begin
+    // The gates of the configuration and the counters open on any access and
+    // in reset, so that only the synchronized request reaches their enables
+    // and a reset held from power-up still loads the reset values.
+    wire access_open = start | ~rst_n;
+    wire config_clk;
+
+    kdl_clock_gate u_config_gate (
+        .clk     (clk),
+        .enable  (access_open),
+        .scan_en (scan_en),
+        .gclk    (config_clk)
+    );
+
+    always @(posedge config_clk or negedge rst_n) begin
         if (!rst_n) begin
             cfg_enable <= 2'b00;
             cfg_window <= 16'h8000;
@@ -142,7 +156,7 @@ module kdl_regs #(
             reg [3:0] shift;
             reg [9:0] offset;
 
-            always @(posedge clk or negedge rst_n) begin
+            always @(posedge config_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     shift  <= 4'd8;
                     offset <= 10'd128;
@@ -189,12 +203,24 @@ module kdl_regs #(
 
             assign count_select[index] = (req_addr == WORD);
 
-            always @(posedge clk or negedge rst_n) begin
+            // Without an event, a pending carry or an access the counter holds
+            // and carry is already 0, so its clock can stop.
+            wire count_clear = reg_write & count_select[index];
+            wire count_clk;
+
+            kdl_clock_gate u_gate (
+                .clk     (clk),
+                .enable  (count_event[index] | carry | access_open),
+                .scan_en (scan_en),
+                .gclk    (count_clk)
+            );
+
+            always @(posedge count_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     low   <= 16'd0;
                     high  <= 16'd0;
                     carry <= 1'b0;
-                end else if (reg_write & count_select[index]) begin
+                end else if (count_clear) begin
                     low   <= {15'd0, count_event[index]};
                     high  <= 16'd0;
                     carry <= 1'b0;

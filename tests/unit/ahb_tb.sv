@@ -17,7 +17,7 @@ module ahb_tb;
     always #6.25 core_clk = ~core_clk;
 
     initial begin
-        #1600000;
+        #2500000;
         $display("BENCH FAIL watchdog");
         $finish;
     end
@@ -103,6 +103,7 @@ module ahb_tb;
         .rst_n      (core_rst_s),
         .hresetn    (hresetn),
         .test_mode  (1'b0),
+        .scan_en    (1'b0),
         .req        (req),
         .req_addr   (req_addr),
         .req_write  (req_write),
@@ -590,6 +591,21 @@ module ahb_tb;
         cnt_stall <= 2'b00;
         expect_read(16'h026C, 32'h0001_0001);
         expect_read(16'h022C, 32'd1);
+        // exactly 65,536 events, so the carry reaches the high half in a
+        // cycle without an event, and later reads give the same count
+        expect_write(16'h026C, 32'h0000_0000, 1'b0);
+        @(posedge core_clk);
+        cnt_stall <= 2'b10;
+        repeat (65536) @(posedge core_clk);
+        cnt_stall <= 2'b00;
+        repeat (3) @(posedge core_clk);
+        if (u_regs.g_count[39].carry !== 1'b0 || u_regs.g_count[39].high !== 16'd1) begin
+            $display("ERROR STALL_PASS carry not taken into the high half without an event");
+            errors = errors + 1;
+        end
+        expect_read(16'h026C, 32'h0001_0000);
+        repeat (5) @(posedge core_clk);
+        expect_read(16'h026C, 32'h0001_0000);
 
         // maps: refused while enabled or not drained
         count_before = map_writes;

@@ -179,16 +179,17 @@ module tb;
     wire [31:0] unused_dout0;
 
     kdl_ring_ram u_ring (
-        .clk0  (clk),
-        .en0   (writer_we),
-        .we0   (writer_we),
-        .addr0 (writer_ptr),
-        .din0  (writer_data),
-        .dout0 (unused_dout0),
-        .clk1  (clk),
-        .en1   (bench_read ? 1'b1 : ring_re),
-        .addr1 (bench_read ? bench_addr : ring_raddr),
-        .dout1 (ring_rdata)
+        .scan_en (1'b0),
+        .clk0    (clk),
+        .en0     (writer_we),
+        .we0     (writer_we),
+        .addr0   (writer_ptr),
+        .din0    (writer_data),
+        .dout0   (unused_dout0),
+        .clk1    (clk),
+        .en1     (bench_read ? 1'b1 : ring_re),
+        .addr1   (bench_read ? bench_addr : ring_raddr),
+        .dout1   (ring_rdata)
     );
 
     //--------------------------------------------------------------------------
@@ -199,6 +200,25 @@ module tb;
     always @(posedge clk) begin
         if (u_ring.en0 && u_ring.we0 && u_ring.en1 && (u_ring.addr0 == u_ring.addr1)) begin
             $error("ring read at the address being written (%0d)", u_ring.addr1);
+            errors = errors + 1;
+        end
+    end
+
+    // Port clocks of the macro: an edge in each selected cycle and in the
+    // cycle after it, and none otherwise, once the selects are known
+    reg [1:0] port0_selected = 2'bxx;
+    reg [1:0] port1_selected = 2'bxx;
+
+    always @(negedge clk) begin
+        port0_selected <= {port0_selected[0], u_ring.en0};
+        port1_selected <= {port1_selected[0], u_ring.en1};
+    end
+
+    always @(posedge clk) begin
+        #1;
+        if (^{port0_selected, port1_selected} !== 1'bx && (u_ring.u_macro.clk0 !== (|port0_selected) || u_ring.u_macro.clk1 !== (|port1_selected))) begin
+            $error("ring port clocks %b%b, expected %b%b", u_ring.u_macro.clk0, u_ring.u_macro.clk1,
+                   |port0_selected, |port1_selected);
             errors = errors + 1;
         end
     end

@@ -102,6 +102,25 @@ module tb;
         .idle         (idle)
     );
 
+    // Port clocks of the macro: an edge in each selected cycle and in the
+    // cycle after it, and none otherwise, once the selects are known
+    reg [1:0] port0_selected = 2'bxx;
+    reg [1:0] port1_selected = 2'bxx;
+
+    always @(negedge clk) begin
+        port0_selected <= {port0_selected[0], dut.u_map.en0};
+        port1_selected <= {port1_selected[0], dut.u_map.en1};
+    end
+
+    always @(posedge clk) begin
+        #1;
+        if (^{port0_selected, port1_selected} !== 1'bx && (dut.u_map.u_macro.clk0 !== (|port0_selected) || dut.u_map.u_macro.clk1 !== (|port1_selected))) begin
+            $error("map port clocks %b%b, expected %b%b", dut.u_map.u_macro.clk0, dut.u_map.u_macro.clk1,
+                   |port0_selected, |port1_selected);
+            errors = errors + 1;
+        end
+    end
+
     //--------------------------------------------------------------------------
     // Reference model
     //--------------------------------------------------------------------------
