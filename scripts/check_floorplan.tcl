@@ -563,6 +563,21 @@ foreach name [dict keys $scan_flops] {
 verdict [expr {$missing == 0 && $direct <= 64}] scan_enable \
     "[expr {[dict size $scan_flops] - $missing}] of [dict size $scan_flops] SCE pins on scan_en, $direct loads on the port's net"
 
+# Clock gates open in shift through their test enable. A macro's gate drives
+# no scan flop, so the shift simulation would not see a gate left closed.
+set gates {}
+set closed {}
+foreach inst [$block getInsts] {
+    if {[string match *__sdlclkp_* [[$inst getMaster] getName]]} {
+        lappend gates [$inst getName]
+        if {![dict exists $enable_sinks [$inst getName]]} {
+            lappend closed [$inst getName]
+        }
+    }
+}
+verdict [expr {[llength $gates] > 0 && [llength $closed] == 0}] gate_scan_enable \
+    "[expr {[llength $gates] - [llength $closed]}] of [llength $gates] clock gates with SCE on scan_en [lrange $closed 0 3]"
+
 #------------------------------------------------------------------------------
 # Routing layers
 #------------------------------------------------------------------------------
