@@ -147,6 +147,8 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--report", required=True, help="sign-off report.json of the power run")
     parser.add_argument("--clock-mhz", type=float, default=80.0)
+    parser.add_argument("--before-instances", help="instances.tsv of an earlier run, for a comparison")
+    parser.add_argument("--before-report", help="report.json of that run")
     args = parser.parse_args()
 
     instances = read_instances(args.instances)
@@ -274,6 +276,35 @@ def main():
           "that drive them, split evenly over each buffer's sinks (mW)")
     print()
     table(["Unit", "Registers", "Own mW", "Driving buffers mW"], rows)
+
+    if args.before_instances and args.before_report:
+        compare(args, instances, figures, order)
+
+
+def class_totals(instances):
+    totals = collections.defaultdict(float)
+    for name, (cell, internal, switching, leakage, power) in instances.items():
+        totals[classify(name, cell)] += power * 1e3
+    return totals
+
+
+def compare(args, instances, figures, order):
+    before = read_instances(args.before_instances)
+    before_figures = json.load(open(args.before_report))["figures"]
+    rows = []
+    for key in ("clock_power_mw", "sequential_power_mw", "combinational_power_mw", "macro_power_mw",
+                "internal_power_mw", "switching_power_mw", "leakage_power_mw", "power_mw"):
+        rows.append([key.replace("_power_mw", "").replace("_mw", ""), f"{before_figures[key]:.3f}",
+                     f"{figures[key]:.3f}", f"{figures[key] - before_figures[key]:+.3f}"])
+    old = class_totals(before)
+    new = class_totals(instances)
+    for title in order:
+        if title in old or title in new:
+            rows.append([title, f"{old.get(title, 0.0):.3f}", f"{new.get(title, 0.0):.3f}",
+                         f"{new.get(title, 0.0) - old.get(title, 0.0):+.3f}"])
+    print("Before and after, by sign-off's part and by unit or class (mW)")
+    print()
+    table(["Part, unit or class", "Before", "After", "Change"], rows)
 
 
 def table(header, rows):
