@@ -316,8 +316,10 @@ puts [format "core_clk: %d taps, %d gates with %d copies" $tap_count $gate_count
 # that the clock reaches them about as soon as the data does. The inverter is
 # sized up, since its delay adds to the spread at the capture flops. The rest
 # of the lane's registers hang on leaves in the lane's own region, under a
-# few heads that the pin drives beside the root. hclk's root sits at its
-# registers, and the tree builder makes its tree.
+# few heads that the pin drives beside the root. hclk's root sits inside its
+# pin on the north edge, and the tree builder makes its tree. At the hclk
+# registers' centroid, 600 um from the pin, the port's net reached 0.762 ns
+# of slew at ss against 0.75 (run 019).
 set tree_nets {}
 foreach port $chain_clock_ports {
     set bterm [$block findBTerm $port]
@@ -325,7 +327,8 @@ foreach port $chain_clock_ports {
     set loads [input_loads $net]
     set name [string map {[ "" ] ""} $port]
     if {$port eq "hclk"} {
-        set location [sink_centroid $loads]
+        lassign [centre $bterm] x y
+        set location [list $x [expr {$y - $core_margin_y - $root_inset}]]
     } else {
         lassign [centre $bterm] x y
         if {abs($x - [dict get $die notch_width]) < 2.0} {
