@@ -390,7 +390,27 @@ seen hresetn high, so the unsynchronized release cannot upset it.
 
 Clock gates are sky130_fd_sc_hd__sdlclkp cells with scan_en on the test
 enable. They gate the candidate halves, the search engines and the combiners
-when idle.
+when idle. From release 2.0 they also gate each port clock of each macro and
+the register block's counters and configuration, as listed below.
+
+=====================  =====================================  ===========================================
+Gate                   Registers                              Open
+=====================  =====================================  ===========================================
+Macro port (16)        clk0 or clk1 of one macro              In a cycle in which the port is selected
+                                                              and in the cycle after it
+Counter (40)           low, high and carry of one counter     On the counter's event, a pending carry, any
+                                                              register access and while core_rst_n holds
+Configuration (1)      CTRL, WINDOW, COMBINE, LAYER0 to 5     On any register access and while core_rst_n
+                                                              holds
+=====================  =====================================  ===========================================
+
+A macro latches its select at the rising edge and drives its wordline and
+sense enables in the low phase while that select is active, so a port clock
+must not stop low after an access. The edge after each access, at which the
+port is deselected, ends it. The counter and configuration gates open on any
+access rather than on a decoded write, so that only the synchronized request
+reaches their enables, and they stay open in reset so that the registers take
+their reset values under any start.
 
 8  Scan
 =======
@@ -514,7 +534,10 @@ chip grid's own drop above them is the chip's share. The macros count 2 x 9 mW
 + 6 x 6 mW = 54 mW (33.8 mA at 1.60 V). The logic's power comes from the
 activity of the sustained workload. Power and static IR drop are analysed in
 sign-off with that activity, and section 11 gives the figures of the last
-run. Both are estimates, because the SRAMs have a typical view only.
+run. Both are estimates, because the SRAMs have a typical view only. The
+macros' Liberty charges every clock edge like an access, which the port
+gates of section 7 remove, so the macros' part of the power rests most on
+that view.
 
 10  Clock trees and capture budgets
 ===================================
@@ -866,4 +889,18 @@ treated as quiet                                  stuck at 1 held the gather and
 The stall flag holds until the lane's next pop    Failing test heldlane: the flag rose for one cycle  kdl_merger
                                                   in 65, so a stalled lane still delayed each gather
                                                   by up to 64 cycles
+The STALL_PASS counters of ECO 1 (release 1.2)    Change request of release 1.2, made as an ECO on    kdl_gatherer,
+join the mainline                                 release 1.1 and taken into the RTL for release 2.0  kdl_detector,
+                                                                                                      kdl_regs,
+                                                                                                      kariba_dlr
+Clock gates on each macro port clock              Power breakdown of run 016: 27.3 mW of the macros'  kdl_map_ram,
+                                                  clock-pin energy in the workload, with ports        kdl_ring_ram,
+                                                  selected in 0.2% to 12.4% of the cycles             kdl_layer,
+                                                                                                      kdl_detector
+Clock gates on the register block's counters and  Power breakdown of run 016: 9.2 mW for 1,627        kdl_regs,
+configuration                                     ungated registers and their leaves, whose           kariba_dlr
+                                                  counters count in 1.5% of the cycles on average
+Macro gates open in the cycle after an access;    Design review, findings P-1, P-2 and P-5            kdl_map_ram,
+register block gates open in reset and on any                                                         kdl_ring_ram,
+access                                                                                                kdl_regs
 ================================================  ==================================================  ==============
