@@ -17,7 +17,7 @@ module ahb_tb;
     always #6.25 core_clk = ~core_clk;
 
     initial begin
-        #2500000;
+        #4000000;
         $display("BENCH FAIL watchdog");
         $finish;
     end
@@ -605,6 +605,29 @@ module ahb_tb;
         end
         expect_read(16'h026C, 32'h0001_0000);
         repeat (5) @(posedge core_clk);
+        expect_read(16'h026C, 32'h0001_0000);
+        // every counter at once: 65,536 events, so that each one's carry
+        // reaches its high half
+        for (k = 0; k < 16; k = k + 1)
+            expect_write(16'h0100 + 32 * (k / 4) + 4 * (k % 4), 32'h0, 1'b0);
+        for (k = 0; k < 22; k = k + 1)
+            expect_write(16'h0200 + 64 * (k / 11) + 4 * (k % 11), 32'h0, 1'b0);
+        expect_write(16'h022C, 32'h0, 1'b0);
+        expect_write(16'h026C, 32'h0, 1'b0);
+        @(posedge core_clk);
+        cnt_lane  <= 16'hFFFF;
+        cnt_det   <= 22'h3F_FFFF;
+        cnt_stall <= 2'b11;
+        repeat (65536) @(posedge core_clk);
+        cnt_lane  <= 16'h0000;
+        cnt_det   <= 22'h00_0000;
+        cnt_stall <= 2'b00;
+        repeat (3) @(posedge core_clk);
+        for (k = 0; k < 16; k = k + 1)
+            expect_read(16'h0100 + 32 * (k / 4) + 4 * (k % 4), 32'h0001_0000);
+        for (k = 0; k < 22; k = k + 1)
+            expect_read(16'h0200 + 64 * (k / 11) + 4 * (k % 11), 32'h0001_0000);
+        expect_read(16'h022C, 32'h0001_0000);
         expect_read(16'h026C, 32'h0001_0000);
 
         // maps: refused while enabled or not drained
