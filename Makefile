@@ -260,9 +260,16 @@ $(LEF_REFERENCE):
 	$(MAKE) -C $(LEF_REFERENCE_DIR)/src $(BUILD)/views/$(DESIGN).lef THREADS=$(THREADS) \
 	    > $(LEF_REFERENCE_DIR)/build.log 2>&1 || { tail -n 20 $(LEF_REFERENCE_DIR)/build.log; exit 1; }
 
+# The pins' antenna properties describe the block's own wiring behind them,
+# which every new layout changes, so the outline, pins, layers and
+# obstructions are compared without them, and the changed antenna lines are
+# counted for the chip's antenna check.
 lef-check: $(LEF_REFERENCE) views
-	diff $(LEF_REFERENCE) $(VIEWS_DIR)/$(DESIGN).lef
-	@echo "LEF PASS  $(VIEWS_DIR)/$(DESIGN).lef equals release 1.2's"
+	grep -v ANTENNA $(LEF_REFERENCE) > $(VIEWS_DIR)/reference.geometry.lef
+	grep -v ANTENNA $(VIEWS_DIR)/$(DESIGN).lef > $(VIEWS_DIR)/$(DESIGN).geometry.lef
+	diff $(VIEWS_DIR)/reference.geometry.lef $(VIEWS_DIR)/$(DESIGN).geometry.lef
+	@echo "LEF PASS  outline, pins, layers and obstructions of $(VIEWS_DIR)/$(DESIGN).lef equal release 1.2's;" \
+	    "$$(diff $(LEF_REFERENCE) $(VIEWS_DIR)/$(DESIGN).lef | grep -c '^>') antenna property lines differ"
 
 # constraints on the placed design, or on the netlist before there is one
 early: $(LAYOUT_DIR)/$(PLACE_STAGE).odb

@@ -1,21 +1,21 @@
 name,figure,value
 kariba_dlr,bench_lane_slots_pct,100
-kariba_dlr,bench_mcp_rate_khz,4464
+kariba_dlr,bench_mcp_rate_khz,4489
 kariba_dlr,bench_mcp_rate_worst_khz,1662
 kariba_dlr,bench_words_lost,0
-kariba_dlr,cell_area_um2,928233
+kariba_dlr,cell_area_um2,941598
 kariba_dlr,core_area_um2,6.63798e+06
 kariba_dlr,die_area_um2,6.85707e+06
-kariba_dlr,excepted_endpoints,6914
+kariba_dlr,excepted_endpoints,7178
 kariba_dlr,exceptions,34
-kariba_dlr,hold_slack_ns,0.107971
+kariba_dlr,hold_slack_ns,0.102169
 kariba_dlr,max_delays_ns,18.75
 kariba_dlr,period_ns,12.5
-kariba_dlr,power_mw,139.739
-kariba_dlr,setup_slack_ns,0.435613
-kariba_dlr,synth_cells,50275
-kariba_dlr,timed_endpoints,90623
-kariba_dlr,wire_length_um,3.92991e+06
+kariba_dlr,power_mw,108.155
+kariba_dlr,setup_slack_ns,0.665267
+kariba_dlr,synth_cells,50612
+kariba_dlr,timed_endpoints,91157
+kariba_dlr,wire_length_um,3.90131e+06
 kariba_dlr_eco1,bench_lane_slots_pct,100
 kariba_dlr_eco1,bench_mcp_rate_khz,4489
 kariba_dlr_eco1,bench_mcp_rate_worst_khz,1662
