@@ -27,6 +27,11 @@ Run  What                         Stage      WNS     TNS    Hold    Overflow  DR
 013  ECO 1 on release 1.1         sign-off   +0.437  0.00   +0.104  0         0          +710 (ECO)
 014  whole ECO run, release 1.2   sign-off   +0.437  0.00   +0.104  0         0          +710 (ECO)
 015  ECO unit benches, whole run  sign-off   +0.437  0.00   +0.104  0         0          +710 (ECO)
+016  release 1.2 rebuilt, power   route      +0.48   0.00   +0.11   1         0          50,599
+017  merger unit bench            bench      --      --     --      --        --         --
+018  clock gate trials A and B    route      +0.64   0.00   +0.10   3         0          50,612
+019  whole run, stopped           sign-off   +0.64   0.00   +0.10   3         0          50,612
+020  whole sign-off, release 2.0  sign-off   +0.665  0.00   +0.102  1         0          50,612
 ===  ===========================  =========  ======  =====  ======  ========  =========  ===============
 
 \* synthesis's own layout estimate, not a placed figure.
