@@ -286,79 +286,79 @@ names the test or run that covers each finding with its result.
      - Each reset alone, start-up. The new enables are 0 in reset, so a gated counter or configuration flop would take its reset value only on a falling edge of rst_n. A simulation in which rst_n starts low and never falls (two-state, random start) keeps the power-up values. The combiner's gate is held open in reset for this reason.
      - High
      - The counter and configuration gates are also open while rst_n is low.
-     - Sign-off gatesim from three random starts and all ones; +test=regs (reset values); make xcheck
+     - Sign-off gatesim from three random starts and all ones, 24 of 24 (run 020); +test=regs (reset values), pass; make xcheck, pass
    * - P-2
      - A gate enable that falls after a macro access. The macro's wordline, sense and write enables follow the low clock phase while the select latched at the rising edge is active. A clock stopped low after a selected edge would leave them on until the next access, possibly for milliseconds, a condition that neither the Liberty nor the model covers. Release 1.2's next unselected edge ends it within a cycle.
      - High
      - Each port's gate is open in the selected cycle and in the cycle after it (en or en one cycle late), so that every access ends on an edge with csb high.
-     - Checkers in ``tests/unit/gather_tb.sv`` (ring) and ``tests/unit/layer_tb.sv`` (map): a macro clock edge in each selected cycle and the cycle after, none otherwise
+     - Checkers in ``tests/unit/gather_tb.sv`` (ring) and ``tests/unit/layer_tb.sv`` (map), pass; sign-off fault ring_gate_no_tail, caught by gather_tb (run 020)
    * - P-3
      - Macro sampling of csb, address and data. Each gate's enable is the net that drives csb, so the macro gets an edge exactly when csb is low, and the latch passes a whole pulse. The addresses and write data are held registers.
      - None
      - None needed
-     - +test=workload, dr3, dr4, regs, dr6
+     - +test=workload, dr3, dr4, regs, dr6, pass (sign-off bench, 20 of 20, run 020)
    * - P-4
      - A counter's carry into the high half. Event, carry or an access covers every cycle in which low, high or carry changes, and a clear in an event's cycle keeps the event. The carry term cannot be seen at the ports, because a read adds a pending carry and an access opens the gate, so its removal is an equivalent mutant at the ports. The bench's 65,537-event case always has an event in the carry cycle.
      - Low
      - A unit test stops events at exactly 65,536 and checks the high half and carry before reading, then reads twice.
-     - ``tests/unit/ahb_tb.sv``, which fails with the carry term removed
+     - ``tests/unit/ahb_tb.sv``, pass; it fails with the carry term removed and with one counter's carry stuck at 0
    * - P-5
      - An enable from another clock domain. Lane events reach the counters as core-side pulses after the Gray synchronizers. A clear or configuration enable made from req_addr and req_write would carry hclk fields, qualified by the synchronized request, into a gate's enable pin.
      - Low
      - The counter and configuration gates open on any access (start) and the address decode stays on the data side, so only the synchronizer's output reaches a gate.
-     - Sign-off crossings; +test=dr5,ahbreset
+     - Sign-off crossings, 9 of 9 (run 020); +test=dr5,ahbreset, pass
    * - P-6
      - Timing of the enables. Gate copies stand one level above the leaves, so an enable path has about 1 ns less than a path to a register's data pin, plus the gate's setup.
      - Medium
      - None in the RTL. The enables come from registers through little logic.
-     - Sign-off slack, both modes, every corner
+     - Sign-off slack, 42 of 42, worst setup +0.665 ns at ss (run 020)
    * - P-7
      - A map write over AHB-Lite with the engine and port gates closed. map_accept opens the engine gate for the edge that loads the address, map_look opens the port 0 gate for the write edge, and map_read opens the engine gate for the read data.
      - None
      - None needed
-     - +test=regs (six maps read back), dr6, dr4; ``tests/unit/layer_tb.sv``
+     - +test=regs (six maps read back), dr6, dr4, pass; ``tests/unit/layer_tb.sv``, pass
    * - P-8
      - core_rst_n and hresetn alone with a gate closed. The counters and configuration reset asynchronously on core_rst_n only, and hresetn leaves them. A core reset gives the macros no edge, so their contents stay.
      - None
      - None needed, given P-1
-     - +test=dr5,ahbreset, midreset, dr3,shortreset; ``tests/unit/ahb_tb.sv``
+     - +test=dr5,ahbreset, midreset, dr3,shortreset, pass; ``tests/unit/ahb_tb.sv``, pass
    * - P-9
      - Scan shift and capture. The test enable opens every gate in shift. A macro's gate drives no scan flop, so a test enable left off in a wrapper would pass the scan shift simulation and every bench.
      - Medium
      - The floorplan check requires every clock gate's test enable on scan_en.
-     - make floorplan-check (gate_scan_enable), in CI and sign-off; make scan-sim
+     - make floorplan-check, gate_scan_enable 429 of 429 (run 020), fails on a DEF with one gate's test enable removed; make scan-sim, 20 chains, pass
    * - P-10
      - The unit benches that instantiate the register block and the ring wrapper directly would leave the new scan_en input open, which gives an unknown gate.
      - Medium
      - The benches tie scan_en to 0.
-     - make units
+     - make units, nine benches, pass (run 020)
    * - P-11
      - A counter read while its gate is closed. The read multiplexer is combinational from held registers and the response register is on no new gate. A pending carry is added at the read.
      - None
      - None needed
-     - ``tests/unit/ahb_tb.sv``; +test=stallcount
+     - ``tests/unit/ahb_tb.sv``, pass; +test=stallcount, pass
    * - P-12
      - Macro read data between gated edges. The read data is used only at the edge after a read, and the model holds it while deselected. The gates only remove edges.
      - None
      - None needed
-     - The locked top-level bench, all runs
+     - The locked top-level bench, all runs, 20 of 20 (run 020)
    * - P-13
      - Whether M1's saving is real. The macros' typical Liberty charges a clock edge whether or not the port is selected, so the report credits every removed edge. The macro's own input registers are clocked on every edge, so silicon saves less. M2 alone does not reach the goal.
      - Medium
      - The README and the records give M1's saving as an estimate on the macros' typical-only view.
-     - Sign-off power with the breakdown of each new gate's passed edges against the access rates
+     - Sign-off power, 108.155 mW (run 020); each macro gate passes its select rate plus the cycle after (run 018, section 3)
    * - P-14
      - Equivalence with gated macro clocks. A latch cell now drives the macros' clock pins, and the tree copies the new gates.
      - Low
      - None needed
-     - make eq (CI), make eq-final; sign-off equiv and rtl
+     - make eq in CI and make eq-final, EQUIVALENT; sign-off equiv 6 of 6 and rtl 7 of 7 (run 020)
    * - P-15
      - Clock reports on the macro pins. The clock report and sign-off's clock check judge register clock pins, so a macro's clock arrival shows only in its setup and hold slack.
      - Low
      - None in the RTL.
-     - Sign-off slack at ss and ff
+     - Sign-off slack at ss and ff, pass (run 020)
    * - P-16
      - Mutants that the new enables add. An enable stuck at 1, or the carry term removed (P-4), cannot be seen at the ports. The mutants that matter (a missing select, an access or event term) are caught.
      - Low
      - Equivalent mutants drawn by sign-off are listed with their reason.
-     - Sign-off mutants; ``tests/unit/ahb_tb.sv``, gather_tb and layer_tb on planted faults
+     - Sign-off mutants, 27 of 30 and 16 of 20 (run 020); survivors with reasons and tests in the record of run 020
