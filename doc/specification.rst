@@ -421,7 +421,8 @@ flops ahead of its positive-edge ones. The hclk domain has one chain and
 core_clk the other fifteen. Core chains hold at most 1,100 flops each and are
 balanced within 10%. The limit was 1,000 until the RTL changes after the
 freeze (section 13) raised the core flops to 15,623, which is 1,042 a chain,
-because the 20 scan ports of the RTL fix the chain count. Chains are stitched by location after the first global
+because the 20 scan ports of the RTL fix the chain count. Release 2.0 has
+15,680 core flops, 1,045 or 1,046 a chain. Chains are stitched by location after the first global
 placement. Until then the scan outputs are tied low.
 
 9  Floorplan
@@ -824,6 +825,15 @@ counter was caught. The scan chains grew to 1,051 and 1,095 flops in two
 core chains and 1,041 in two others, the clock report gave core_clk 3.257 ns
 of insertion and 0.474 ns of skew at ss, and the latency report 105.681 ns
 with the patched bench.
+
+Release 2.0 carries ECO 1 in the RTL and the clock gates of section 7 on a
+new layout. Its whole sign-off run 020 from a clean clone gave SIGNOFF PASS
+with 108.155 mW on the workload against the goal of 126.0 mW, the planted
+faults caught (3 of 3), 27 of 30 mutants caught (90%) and 16 of 20 in control
+logic (80%), and the same coverage. Its survivors are listed in the record
+of run 020, two of them with the unit benches that catch them. The scan
+chains hold 1,045 and 1,046 flops, the clock report gave core_clk 3.237 ns
+of insertion and 0.478 ns of skew at ss, and the latency report 105.634 ns.
 
 12  Known limitations
 =====================
