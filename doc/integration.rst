@@ -24,7 +24,8 @@ bounding box. They are read from the routed layout of run 010
 name the run that measured them. Runs 011 and 012 rebuilt the same DEF, and
 run 012 signed it off as release 1.1. The pins and supply straps stand where
 they stood in run 006. Release 1.2 (section 9) changes no pin, strap or
-outline. Section 10 lists what is still open for the level above.
+outline, and release 2.0 (section 10) none either. Section 11 lists what is
+still open for the level above.
 
 2  Pins
 =======
@@ -455,15 +456,73 @@ kariba_dlr.v, _pg.v        The new counters, their logic and the read patch
 kariba_dlr_{corner}.lib    Arcs re-timed on the changed layout
 kariba_dlr_{corner}.spef   Parasitics of the changed layout
 kariba_dlr_{mode}.sdc      Written from the changed layout
-kariba_dlr.lef             Unchanged
+kariba_dlr.lef             Pins' antenna properties for the chip's antenna check
 =========================  ====================================================
 
 The 68 new flops are scan flops in the core_clk chains, so two chains grew
 (section 5). The lengths of release 1.2's chains are given in the record of
 run 013.
 
-10  Open items
+10  Release 2.0
+===============
+
+Release 2.0 is release 1.2's function at lower power. It is a new
+implementation on the same outline, pins and supply straps: new synthesis,
+placement, clock trees and routing, from RTL that carries ECO 1 and 57 new
+clock gates (Kariba-DLR block specification, section 7). Each port clock of
+each SRAM runs only in the cycles in which the port is selected and the cycle
+after, and the register block's counters and configuration are clocked only
+on their events, on register accesses and in reset. No register, port, pin,
+clock, memory or outline changes, and the gates open in scan shift through
+scan_en as the others do.
+
+The outline, pins, layers and obstructions of the LEF of release 2.0 equal
+those of releases 1.1 and 1.2 (``make lef-check``, run 020), so the chip
+floorplan stays as it is. The antenna properties of 239 of the 244 pins
+differ, because they describe the new wiring behind each pin. Chip
+integration must take every view of release 2.0 again, as listed below.
+
+=========================  ====================================================
+View                       Why it changes
+=========================  ====================================================
+kariba_dlr.gds             A new layout of the whole block
+kariba_dlr.v, _pg.v        New netlist with the new gates and clock trees
+kariba_dlr_{corner}.lib    Arcs timed on the new layout
+kariba_dlr_{corner}.spef   Parasitics of the new layout
+kariba_dlr_{mode}.sdc      Written from the new layout
+kariba_dlr.lef             Pins' antenna properties for the chip's antenna check
+=========================  ====================================================
+
+The power and IR drop figures of release 2.0 are given below beside release
+1.2's, on the sustained workload at tt_025C_1v80.
+
+=====================  ==============  ==============
+Figure                 Release 1.2     Release 2.0
+=====================  ==============  ==============
+Power                  140.1 mW        108.155 mW
+Static IR drop, worst  0.447%          0.421%
+=====================  ==============  ==============
+
+Of the power of release 2.0, 54 mW are the macros' allowances and about
+1.5 mW the macros' Liberty, which charges every clock edge like an access.
+The gates on the macros' port clocks remove most of the edges that release
+1.2 gave them, so most of the saving rests on the macros' typical-only
+Liberty and is an estimate (section 8). The 16 registers that hold each
+macro port's select for the cycle after an access are scan flops in the
+core_clk chains, which now hold 1,045 and 1,046 flops
+each (run 020).
+
+11  Open items
 ==============
+
+Release 2.0 is signed off by run 021, the whole run of ``make signoff``
+from a clean clone of commit d8003c6, which ended ``SIGNOFF PASS`` with every
+project check passed, and by the sign-off release run of that commit
+(section 10 and the record of run 020). Its netlist is proved equal to the
+RTL in two steps (``make eq-final``), as release 1.1's was. Release 2.0's
+figures in this document name run 020, whose layout run 021 rebuilt with
+an equal final DEF. Sections 2 to 9 otherwise quote releases 1.1 and 1.2,
+whose pins, straps and outline release 2.0 keeps.
 
 Release 1.2 is signed off by run 015, the whole run of ``make eco-signoff``
 from a clean clone of commit 0fa4182: it rebuilt release 1.1 to its final
