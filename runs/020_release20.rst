@@ -7,8 +7,8 @@ Run 020: release 2.0
 
 Release 2.0 is release 1.2's function with the clock gates of run 018 and
 the hclk root of run 019. This record gives the whole run 020, the LEF
-comparison that failed in it, and the whole run and release run that
-followed.
+comparison that failed in it, and the whole run 021 and the release run
+that followed.
 
 1  Whole run 020
 ----------------
@@ -46,7 +46,7 @@ and 96.4% of branches.
 -----------------
 
 The LEF of run 020 differed from release 1.1's (which equals release
-1.2's) in 2,659 lines. Every differing line was an antenna property of a
+1.2's) in 2,659 lines of the two files, 1,401 of them in the new one. Every differing line was an antenna property of a
 pin, for 239 of the 244 pins, for example::
 
     <     ANTENNAGATEAREA 0.495000 LAYER met2 ;
@@ -61,7 +61,36 @@ was seen to fail on a copy of the new LEF with one pin's rectangle moved.
 The chip's antenna check must take the pins' antenna properties from the new
 LEF.
 
-3  Figures
+3  Whole run 021 and the release run
+------------------------------------
+
+``make signoff SIGNOFF_ARGS="--record -j 5" RUN=021`` ran from a clean clone
+of commit d8003c6, which holds the new LEF comparison and run 020's figures
+in ``runs/signoff.csv``, with an empty HOME, from 21:00 to 21:51 UTC (50
+minutes 26 seconds). It rebuilt run 020's final DEF (sha256 e521d67102a0),
+recorded the same figures, and ended::
+
+    SIGNOFF PASS kariba_dlr: 30 passed; not applicable: frozen, rebuilt, levels, record
+    LEF PASS  outline, pins, layers and obstructions of build/views/kariba_dlr.lef equal release 1.2's; 1401 antenna property lines differ
+    make signoff: every check passed
+
+Every project check passed: scan-sim, xcheck, floorplan-check, clock-report,
+latency-report, lane-report, eq-final, unit-benches, views-check and
+lef-check.
+
+The release run, ``signoff run signoff/kariba_dlr.toml --release -j 4``,
+ran on a second clean clone of commit daaa9a3 with an empty HOME after
+``make gds THREADS=8`` (1 minute 50 seconds), from 21:52 to 22:46 UTC (52
+minutes), beside ``.ci/run`` on a third clone of that commit. It rebuilt the
+same final DEF and ended::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS kariba_dlr: 31 passed; not applicable: frozen, rebuilt, levels
+
+``.ci/run`` passed in 8 minutes 36 seconds (exit 0), with all nine unit
+benches.
+
+4  Figures
 ----------
 
 The table below gives the main figures of run 020 beside release 1.2 (run
@@ -86,7 +115,7 @@ The workload resolved 365 events as before. The energy per resolved MCP hit
 fell from 144.7 nJ (run 016) to 111.5 nJ, or from 89.0 nJ to 55.9 nJ without
 the macros' allowances.
 
-4  Mutants
+5  Mutants
 ----------
 
 The mutant draw depends on the RTL, so release 2.0's differs from release
@@ -112,7 +141,7 @@ kdl_layer.v:342, kdl_layer.v:142,                 As in release 1.2
 kdl_lane_rx.v:145, kdl_layer.v:642
 ================================================  ========================================================
 
-5  Breakdown before and after
+6  Breakdown before and after
 -----------------------------
 
 The table below is printed by ``scripts/power_breakdown.py`` with the power
@@ -157,7 +186,8 @@ Other                                   0.003    0.003    +0.000
 The measures that made the difference are the gates on the macros' port
 clocks (25.8 mW of the macros' Liberty) and the gates on the register
 block's counters and configuration (5.0 mW of its registers and 2.3 mW of
-free leaves and taps, less 0.4 mW for the new gates and their leaves). The
+free leaves and taps, less 1.0 mW for the new gates, their leaves and the
+feeds that now reach them, 6.3 mW net). The
 macros' part rests on their typical-only Liberty, which charges an edge with
 the port deselected like an access, so it is an estimate. Without it the
 block would be at about 134 mW, above the goal.

@@ -32,6 +32,7 @@ Run  What                         Stage      WNS     TNS    Hold    Overflow  DR
 018  clock gate trials A and B    route      +0.64   0.00   +0.10   3         0          50,612
 019  whole run, stopped           sign-off   +0.64   0.00   +0.10   3         0          50,612
 020  whole sign-off, release 2.0  sign-off   +0.665  0.00   +0.102  1         0          50,612
+021  whole sign-off, PASS         sign-off   +0.665  0.00   +0.102  1         0          50,612
 ===  ===========================  =========  ======  =====  ======  ========  =========  ===============
 
 \* synthesis's own layout estimate, not a placed figure.
