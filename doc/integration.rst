@@ -443,10 +443,11 @@ answers an access to these two addresses with ERROR. No other register,
 port, pin, clock, memory or outline changes.
 
 The abstract is unchanged: the LEF view of release 1.2 equals that of release
-1.1 line for line (``make eco-lef-check``, runs 013 to 015), so the chip floorplan
-stays as it is. Chip integration must take the other views of release 1.2,
-which ``make eco-views`` writes under ``build/eco1/views/``, with the same
-names as in section 8. They are listed below.
+1.1 line for line (``make eco-lef-check`` on commit 0fa4182, runs 013 to 015),
+so the chip floorplan stays as it is. Chip integration must take the other
+views of release 1.2, which ``make eco-views`` writes on that commit under
+``build/eco1/views/``, with the same names as in section 8. They are listed
+below.
 
 =========================  ====================================================
 View                       Why it changes
