@@ -35,7 +35,8 @@ Both trials ended with 0 router violations. Trial B costs 1.6 mW more than
 A, for the extra edge after each macro access (the map ports pass 3.1% to
 3.5% and 0.4% to 0.9% of the edges, twice their select rates) and the edge of
 every AHB-Lite access on the 41 register block gates (5.5% of the cycles).
-Trial A's overflow was not kept. Trial B's final DEF has the sha256 5f4adffc667f.
+Trial A's overflow and per-instance power report were not kept, so only its total is
+given. Trial B's final DEF has the sha256 5f4adffc667f.
 
 The workload resolved the same 365 events in both trials and the baseline.
 The energy per resolved MCP hit fell from 144.7 nJ to 111.5 nJ (from 89.0 nJ
