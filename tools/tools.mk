@@ -93,22 +93,27 @@ $(EQ_DIR)/pass: $(EQ_DIR)/inputs.sha
 	cd $$(realpath $(EQ_WORK)) && $(EQ_RUN) > run.log 2>&1 || { tail -n 20 run.log; exit 1; }
 	@grep -h 'Verdict' $(EQ_WORK)/run.log | tee $@
 
-# The final netlist against the placed one, register by register: the clock
-# tree copies clock gates, which the job against the RTL, with its registers
-# free, finds no partner for. The proof of the placed netlist comes first.
-EQ_LAYOUT_INPUTS := tools/eqcheck_layout.yaml
-EQ_LAYOUT_WORK   := $(EQ_LAYOUT_DIR)/work
+# The final netlist of the metal-only fix against the synthesized netlist of
+# the fixed RTL, register by register. The clock tree copies clock gates,
+# which a job against the RTL with free registers finds no partner for, so
+# the synthesized netlist is proved against the RTL first. In a copy of the
+# final netlist the used spare flops take their registers' names and the
+# unused spares are dropped. Only the synthesized netlist is free of scan.
+EQ_FIX_INPUTS := tools/eqcheck_fix.yaml tools/drop_outputs.py scripts/pair_fix_netlist.py $(FIX_TABLE)
+EQ_FIX_WORK   := $(EQ_FIX_DIR)/work
 
-$(EQ_LAYOUT_DIR)/pass: $(EQ_LAYOUT_DIR)/inputs.sha
-	rm -rf $@ $(EQ_LAYOUT_WORK)
-	mkdir -p $(EQ_LAYOUT_WORK)/in
-	cp $(EQ_PLACED) $(EQ_LAYOUT_WORK)/in/placed.v
-	cp $(EQ_FINAL) $(EQ_LAYOUT_WORK)/in/final.v
+$(EQ_FIX_DIR)/pass: $(EQ_FIX_DIR)/inputs.sha
+	rm -rf $@ $(EQ_FIX_WORK)
+	mkdir -p $(EQ_FIX_WORK)/in
+	python3 scripts/pair_fix_netlist.py --netlist $(FINAL_NETLIST) --synthesis $(SYNTH_NETLIST) \
+	    --table $(FIX_TABLE) --output $(EQ_FIX_DIR)/paired.v
+	python3 tools/drop_outputs.py $(SYNTH_NETLIST) $(EQ_FIX_WORK)/in/synth.v --top $(DESIGN) --output scan_out
+	python3 tools/drop_outputs.py $(EQ_FIX_DIR)/paired.v $(EQ_FIX_WORK)/in/final.v --top $(DESIGN) --output scan_out
 	sed -e 's|@DESIGN@|$(DESIGN)|' -e 's|@THREADS@|$(THREADS)|' \
 	    -e "s|@LIBERTY@|$(foreach lib,$(CELL_LIB) $(SRAM_LIBS),'$(lib)',)|" -e 's|,\]|]|' \
-	    tools/eqcheck_layout.yaml > $(EQ_LAYOUT_WORK)/job.yaml
-	cd $$(realpath $(EQ_LAYOUT_WORK)) && $(EQ_RUN) > run.log 2>&1 || { tail -n 20 run.log; exit 1; }
-	@grep -h 'Verdict' $(EQ_LAYOUT_WORK)/run.log | tee $@
+	    tools/eqcheck_fix.yaml > $(EQ_FIX_WORK)/job.yaml
+	cd $$(realpath $(EQ_FIX_WORK)) && $(EQ_RUN) > run.log 2>&1 || { tail -n 20 run.log; exit 1; }
+	@grep -h 'Verdict' $(EQ_FIX_WORK)/run.log | tee $@
 
 #------------------------------------------------------------------------------
 # Simulation
@@ -120,6 +125,25 @@ SIM_CELLS := -v $(KIT)/sky130_fd_sc_hd/verilog/primitives.v \
 sim:
 	$(SIM_TOOL) sim --threads $(THREADS) --top $(BENCH_TOP) --timescale 1ns/1ps $(SIM_CELLS) \
 	    $(wildcard tb/models/*.v) $(RTL_FILES) $(BENCH_FILES) +test=$(TEST)
+
+# Map writes cut off by a reset. MAP_CUT_RTL runs the bench on another copy
+# of rtl/, and MAP_CUT_NETLIST on a gate-level netlist in place of the RTL.
+# The simulator may exit 0 on a failing bench, so the log decides.
+MAP_CUT_RTL     ?= .
+MAP_CUT_NETLIST ?=
+MAP_CUT_DIR     := $(BUILD)/map_cut
+MAP_CUT_DESIGN   = $(if $(MAP_CUT_NETLIST),$(MAP_CUT_NETLIST),$(addprefix $(MAP_CUT_RTL)/,$(RTL_FILES)))
+
+.PHONY: map-cut
+
+map-cut:
+	mkdir -p $(MAP_CUT_DIR)
+	$(SIM_TOOL) sim --threads 4 --top map_cut_tb --timescale 1ns/1ps $(SIM_CELLS) \
+	    $(if $(MAP_CUT_NETLIST),-nospecify) $(wildcard tb/models/*.v) $(MAP_CUT_DESIGN) tb/map_cut_tb.sv \
+	    > $(MAP_CUT_DIR)/map_cut.log 2>&1 || { tail -n 20 $(MAP_CUT_DIR)/map_cut.log; exit 1; }
+	@grep -h '^MAP CUT' $(MAP_CUT_DIR)/map_cut.log || true
+	@grep -q '^TEST PASS' $(MAP_CUT_DIR)/map_cut.log && ! grep -q 'TEST FAIL' $(MAP_CUT_DIR)/map_cut.log \
+	    || { tail -n 20 $(MAP_CUT_DIR)/map_cut.log; exit 1; }
 
 #------------------------------------------------------------------------------
 # Unit testbenches
