@@ -156,6 +156,9 @@ set level_stages [get_pins -hierarchical {
     *u_ack_sync.stage1*/D
     *u_lane_sync.stage1*/D
 }]
+# The map write record's first stage in hclk. The metal-only fix of release
+# 2.2 makes it of a spare flop.
+lappend level_stages {*}[get_pins -quiet -hierarchical {*u_toggle_sync.stage1*/D spare_g34_44_sdfrtp_0/D}]
 set_max_delay 12.5 -ignore_clock_latency -to $level_stages
 set_false_path -hold -to $level_stages
 

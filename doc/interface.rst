@@ -194,10 +194,12 @@ entries are overwritten expire and are counted.
 The slave takes 32-bit word accesses only. A transfer is taken when hsel,
 hready and an htrans of NONSEQ or SEQ are present. IDLE and BUSY get a
 zero-wait OKAY. The responses are given below. ERROR is the two-cycle AHB error
-response. An access answered with ERROR changes nothing, except a map write
-that core_rst_n cuts off after the core has performed it. That write is
-answered ERROR but has taken effect, because the hclk side cannot know that
-the core performed it. Nothing is ever performed after a reset.
+response. An access answered with ERROR changes nothing. A map write that
+core_rst_n cuts off after the map's layer has started it is finished, within
+two core_clk cycles of the reset, and answered OKAY. Every other access that
+core_rst_n cuts off is answered ERROR. This holds at any cycle of the access
+and any phase of hclk against core_clk. Nothing is performed after a reset
+that had not started before it.
 
 =================================================================  ==================
 Access                                                             Response
@@ -338,11 +340,11 @@ Reset             While asserted                                               A
 core_rst_n        Core registers and counters at reset values, CTRL 0.         Lanes leave reset on their clocks, and STATUS shows any
                   FIFOs, queues, ring pointers and output FIFO empty.          still in reset. The hclk side answers ERROR until its own
                   m_axis_tvalid 0. All lanes in reset. Each AHB transfer       copy of core_rst_n, passed through four hclk flops,
-                  gets ERROR with one wait state, and IDLE a zero-wait         releases on the fourth rising edge of hclk after the pin
-                  OKAY. An outstanding access ends with ERROR and is never     rises. The core is out of reset by then.
-                  performed later. A map write that the core performed
-                  before the reset keeps its word although it is answered
-                  ERROR. Ring and map contents kept.
+                  gets ERROR with one wait state, and IDLE a zero-wait         releases on the fourth rising edge of hclk after the
+                  OKAY. An outstanding access ends with ERROR and is never     core's synchronized reset rises. The core is out of reset
+                  performed later, except a map write that a layer had         by then.
+                  started, which ends within two core_clk cycles and is
+                  answered OKAY. Ring and map contents kept.
 hresetn           hclk side idle with hreadyout 1 and hresp OKAY. Core         The hclk logic leaves reset on the second rising edge of
                   registers, counters, maps and traffic unaffected. The        hclk after hresetn rises. hreadyout stays 1, so an
                   core half of the crossing is cleared by a synchronized       address phase in these two cycles is taken. Its data
@@ -373,8 +375,8 @@ below.
 Requests                                       Resource          Outcome
 =============================================  ================  ==========================================================
 Map access and lookups                         Map port 0        ERROR unless the detector is disabled and drained
-AHB access and core_rst_n                      Crossing          ERROR, never performed later. A map write that the
-                                                                 core performed first keeps its word
+AHB access and core_rst_n                      Crossing          ERROR, never performed later. A map write that a
+                                                                 layer started first ends and is answered OKAY
 AHB access and hresetn                         Crossing          Never performed after the reset (section 7)
 Two AHB accesses                               Crossing          One at a time, the second in wait states
 Gatherer read and merger write                 Ring address      Never the same address in a cycle. The gather is

@@ -68,6 +68,8 @@ module kariba_dlr #(
     wire [31:0]  map_wdata;
     wire [5:0]   map_ack;
     wire [191:0] map_rdata;
+    wire [5:0]   map_written;
+    wire         map_toggle;
 
     //--------------------------------------------------------------------------
     // Lane receivers
@@ -130,6 +132,7 @@ module kariba_dlr #(
                 .clk               (core_clk),
                 .rst_n             (rst_n),
                 .scan_en           (scan_en),
+                .test_mode         (test_mode),
                 .cfg_enable        (cfg_enable[det]),
                 .cfg_window        (cfg_window),
                 .cfg_tol           (cfg_tol),
@@ -154,6 +157,7 @@ module kariba_dlr #(
                 .map_wdata         (map_wdata),
                 .map_ack           (map_ack[3*det+2:3*det]),
                 .map_rdata         (map_rdata[96*det+95:96*det]),
+                .map_written       (map_written[3*det+2:3*det]),
                 .cnt_ring_write    (cnt_det[11*det]),
                 .cnt_discarded     (cnt_det[11*det+1]),
                 .cnt_mcp_hit       (cnt_det[11*det+2]),
@@ -218,7 +222,8 @@ module kariba_dlr #(
         .req_wdata  (req_wdata),
         .ack        (ack),
         .ack_error  (ack_error),
-        .ack_rdata  (ack_rdata)
+        .ack_rdata  (ack_rdata),
+        .map_toggle (map_toggle)
     );
 
     kdl_regs #(
@@ -252,7 +257,9 @@ module kariba_dlr #(
         .map_addr   (map_addr),
         .map_wdata  (map_wdata),
         .map_ack    (map_ack),
-        .map_rdata  (map_rdata)
+        .map_rdata  (map_rdata),
+        .map_written (map_written),
+        .map_toggle  (map_toggle)
     );
 
 endmodule

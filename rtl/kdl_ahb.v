@@ -25,7 +25,8 @@ module kdl_ahb (
     output reg  [31:0] req_wdata,
     input  wire        ack,
     input  wire        ack_error,
-    input  wire [31:0] ack_rdata
+    input  wire [31:0] ack_rdata,
+    input  wire        map_toggle
 );
 
     //--------------------------------------------------------------------------
@@ -84,10 +85,22 @@ module kdl_ahb (
         .q     (ack_seen)
     );
 
+    // The map write record changes once for each map write that a macro took
+    wire map_toggle_seen;
+
+    kdl_sync #(
+        .WIDTH (1)
+    ) u_toggle_sync (
+        .clk   (hclk),
+        .rst_n (hrst_n),
+        .d     (map_toggle),
+        .q     (map_toggle_seen)
+    );
+
     //--------------------------------------------------------------------------
     // Transfer state
     //--------------------------------------------------------------------------
-    // Encoded so that hresp and hreadyout come straight from flops.
+    // Encoded so that hresp and hreadyout come from the state bits.
     localparam [2:0] READY = 3'b010;
     localparam [2:0] OPEN  = 3'b000;
     localparam [2:0] WAIT  = 3'b001;
@@ -97,9 +110,6 @@ module kdl_ahb (
     reg  [2:0] state;
     reg        held;
     reg        held_refuse;
-
-    assign hreadyout = state[1] & ~held;
-    assign hresp     = state[2];
 
     wire transfer  = hsel & htrans[1] & hready & state[1];
     wire bad_shape = (hsize != 3'b010) | (haddr[1:0] != 2'b00);
@@ -175,6 +185,44 @@ module kdl_ahb (
             endcase
         end
     end
+
+    //--------------------------------------------------------------------------
+    // Answer to an access that the core reset cut off
+    //--------------------------------------------------------------------------
+    // The state machine ends such an access with ERROR through ERR1 and ERR2.
+    // The answer holds the bus in those two cycles, in which a map write that
+    // a macro took before the reset crosses as a moved record: the record
+    // changes before the reset reaches the layers, and the skew of the reset
+    // tree is far below an hclk cycle. Then it lets the machine's READY
+    // through as OKAY if the record moved, or replays the two-cycle ERROR.
+    // The record is sampled whenever no access is open.
+    localparam [1:0] PASS    = 2'b00;
+    localparam [1:0] CUT     = 2'b01;
+    localparam [1:0] REPLAY1 = 2'b10;
+    localparam [1:0] REPLAY2 = 2'b11;
+
+    reg  [1:0] answer;
+    reg        toggle_before;
+    wire       written = map_toggle_seen ^ toggle_before;
+
+    always @(posedge hclk or negedge hrst_n) begin
+        if (!hrst_n) begin
+            answer        <= PASS;
+            toggle_before <= 1'b0;
+        end else begin
+            case (answer)
+                PASS:    if (~state[1] & ~state[2] & ~core_alive) answer <= CUT;
+                CUT:     if (state[1]) answer <= written ? PASS : REPLAY1;
+                REPLAY1: answer <= REPLAY2;
+                default: answer <= PASS;
+            endcase
+            if (state[1])
+                toggle_before <= map_toggle_seen;
+        end
+    end
+
+    assign hreadyout = (answer == PASS) ? state[1] & ~held : answer[1] & answer[0];
+    assign hresp     = (answer == PASS) ? state[2] : answer[1];
 
     //--------------------------------------------------------------------------
     // Request

@@ -9,6 +9,7 @@ module kdl_detector #(
     input  wire         clk,
     input  wire         rst_n,
     input  wire         scan_en,
+    input  wire         test_mode,
 
     input  wire         cfg_enable,
     input  wire [15:0]  cfg_window,
@@ -37,6 +38,7 @@ module kdl_detector #(
     input  wire [31:0]  map_wdata,
     output wire [2:0]   map_ack,
     output wire [95:0]  map_rdata,
+    output wire [2:0]   map_written,
 
     output wire         cnt_ring_write,
     output wire         cnt_discarded,
@@ -282,12 +284,35 @@ module kdl_detector #(
     wire [2:0]   resc_valid;
     wire [95:0]  resc_rdata;
 
+    //--------------------------------------------------------------------------
+    // Map port reset
+    //--------------------------------------------------------------------------
+    // The layers' map select and write enable are cleared on clock edges, two
+    // edges after the core reset asserts, so that a map and the map write
+    // record take the same value at each edge. A map write that a layer has
+    // started then ends, and is recorded. In test mode the reset pin clears
+    // them at once.
+    wire map_rst_q;
+    wire map_rst_n;
+
+    kdl_sync #(
+        .WIDTH (1)
+    ) u_map_rst (
+        .clk   (clk),
+        .rst_n (1'b1),
+        .d     (rst_n),
+        .q     (map_rst_q)
+    );
+
+    assign map_rst_n = test_mode ? rst_n : map_rst_q;
+
     genvar l;
     generate
         for (l = 0; l < 3; l = l + 1) begin : g_layer
             kdl_layer #(.DEPTH(DEPTH)) u_layer (
                 .clk          (clk),
                 .rst_n        (rst_n),
+                .map_rst_n    (map_rst_n),
                 .scan_en      (scan_en),
                 .cfg_shift    (cfg_shift[4*l +: 4]),
                 .cfg_offset   (cfg_offset[10*l +: 10]),
@@ -312,6 +337,7 @@ module kdl_detector #(
                 .map_wdata    (map_wdata),
                 .map_ack      (map_ack[l]),
                 .map_rdata    (map_rdata[32*l +: 32]),
+                .map_written  (map_written[l]),
                 .half_free    (layer_half_free[2*l +: 2]),
                 .done         (done[l]),
                 .res_nmatch   (res_nmatch[3*l +: 3]),

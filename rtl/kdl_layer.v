@@ -7,6 +7,7 @@ module kdl_layer #(
 ) (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        map_rst_n,
     input  wire        scan_en,
     input  wire [3:0]  cfg_shift,
     input  wire [9:0]  cfg_offset,
@@ -35,6 +36,7 @@ module kdl_layer #(
     input  wire [31:0] map_wdata,
     output reg         map_ack,
     output reg  [31:0] map_rdata,
+    output wire        map_written,
 
     output wire [1:0]  half_free,
     output reg         done,
@@ -239,10 +241,8 @@ module kdl_layer #(
             cmp_a      <= 1'b0;
             cmp_b      <= 1'b0;
             cmp_last   <= 1'b0;
-            map_look   <= 1'b0;
             map_read   <= 1'b0;
             map_ack    <= 1'b0;
-            we0        <= 1'b0;
             resc_gnt   <= 1'b0;
             resc_read  <= 1'b0;
             resc_valid <= 1'b0;
@@ -271,8 +271,6 @@ module kdl_layer #(
             cmp_b      <= data_b;
             cmp_last   <= data_last;
 
-            map_look   <= map_accept;
-            we0        <= map_accept && map_we;
             map_read   <= map_look;
             map_ack    <= map_read;
 
@@ -287,6 +285,18 @@ module kdl_layer #(
             end else if (finishing) begin
                 done <= 1'b1;
             end
+        end
+    end
+
+    // The map select and write enable change on clock edges alone, also in
+    // reset, so that the map and the map write record see the same write
+    always @(posedge clk or negedge map_rst_n) begin
+        if (!map_rst_n) begin
+            map_look <= 1'b0;
+            we0      <= 1'b0;
+        end else begin
+            map_look <= map_accept;
+            we0      <= map_accept && map_we;
         end
     end
 
@@ -448,6 +458,9 @@ module kdl_layer #(
     //--------------------------------------------------------------------------
     // Map macro
     //--------------------------------------------------------------------------
+
+    // High in the cycle before the edge at which the macro takes a map write
+    assign map_written = we0;
 
     wire [31:0] dout0;
     wire [31:0] dout1;

@@ -37,7 +37,9 @@ module kdl_regs #(
     output reg  [7:0]   map_addr,
     output reg  [31:0]  map_wdata,
     input  wire [5:0]   map_ack,
-    input  wire [191:0] map_rdata
+    input  wire [191:0] map_rdata,
+    input  wire [5:0]   map_written,
+    output reg          map_toggle
 );
 
     localparam [31:0] ID_VALUE    = 32'h4B44_4C52;
@@ -83,6 +85,29 @@ module kdl_regs #(
         .d     (lane_rst_n),
         .q     (lane_alive)
     );
+
+    //--------------------------------------------------------------------------
+    // Map write record
+    //--------------------------------------------------------------------------
+    // map_toggle changes at each edge at which a macro takes a map write. The
+    // hclk side compares it before and after an access that the core reset
+    // cut off, so it is cleared by hresetn alone: the core reset must not
+    // erase a write that has taken effect.
+    wire record_rst_n;
+
+    kdl_reset_sync u_record_rst (
+        .clk         (clk),
+        .async_rst_n (hresetn),
+        .test_mode   (test_mode),
+        .rst_n       (record_rst_n)
+    );
+
+    always @(posedge clk or negedge record_rst_n) begin
+        if (!record_rst_n)
+            map_toggle <= 1'b0;
+        else
+            map_toggle <= map_toggle ^ (|map_written);
+    end
 
     //--------------------------------------------------------------------------
     // Access sequencing

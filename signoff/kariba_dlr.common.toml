@@ -52,8 +52,8 @@ reason = "Gray-coded FIFO pointers and lane counts, each into a two-flop synchro
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ahb.req", "u_regs.ack", "g_lane[*].u_lane_rst.stage2"]
-reason = "four-phase request and acknowledge of the register crossing, and each lane's reset state for STATUS"
+from   = ["u_ahb.req", "u_regs.ack", "g_lane[*].u_lane_rst.stage2", "u_regs.map_toggle"]
+reason = "four-phase request and acknowledge of the register crossing, each lane's reset state for STATUS, and the map write record that the hclk side compares after a core reset"
 
 [[crossing]]
 scheme = "qualified"

@@ -66,6 +66,10 @@ module ahb_tb;
     wire [31:0]  map_wdata;
     reg  [5:0]   map_ack = 6'd0;
     reg  [191:0] map_rdata = 192'd0;
+    wire [5:0]   stub_written;
+    reg  [5:0]   written_pulse = 6'd0;
+    wire [5:0]   map_written = stub_written | written_pulse;
+    wire         map_toggle;
 
     kdl_reset_sync u_core_rst (
         .clk         (core_clk),
@@ -95,7 +99,8 @@ module ahb_tb;
         .req_wdata  (req_wdata),
         .ack        (ack),
         .ack_error  (ack_error),
-        .ack_rdata  (ack_rdata)
+        .ack_rdata  (ack_rdata),
+        .map_toggle (map_toggle)
     );
 
     kdl_regs #(
@@ -128,13 +133,17 @@ module ahb_tb;
         .map_we     (map_we),
         .map_addr   (map_addr),
         .map_wdata  (map_wdata),
-        .map_ack    (map_ack),
-        .map_rdata  (map_rdata)
+        .map_ack     (map_ack),
+        .map_rdata   (map_rdata),
+        .map_written (map_written),
+        .map_toggle  (map_toggle)
     );
 
     //--------------------------------------------------------------------------
     // Map stubs: acknowledge after map_delay cycles, log every write
     //--------------------------------------------------------------------------
+    // A stub raises map_written in the cycle before the edge at which it
+    // stores a write, as a layer does for its macro.
     reg  [31:0] map_mem [0:5][0:255];
     integer     map_delay = 1;
     integer     map_wait = 0;
@@ -148,6 +157,8 @@ module ahb_tb;
             for (A = 0; A < 256; A = A + 1)
                 map_mem[L][A] = {L[7:0], A[7:0], 16'h5A5A};
     end
+
+    assign stub_written = (map_we && map_ack == 6'd0 && map_wait >= map_delay) ? map_req : 6'd0;
 
     always @(posedge core_clk) begin
         map_ack <= 6'd0;
@@ -184,6 +195,7 @@ module ahb_tb;
     reg  [31:0] last_rdata;
     integer     last_waits;
     integer     error_cycles;
+    reg         last_wait_resp;
 
     task ahb(input write, input [15:0] addr, input [2:0] size, input [31:0] wdata);
         integer guard;
@@ -207,9 +219,11 @@ module ahb_tb;
             hwdata = wdata;
             last_waits = 0;
             error_cycles = 0;
+            last_wait_resp = 1'b0;
             @(posedge hclk);
             while (!hready && guard < 400 && !abandon) begin
                 last_waits = last_waits + 1;
+                last_wait_resp = hresp;
                 if (hresp)
                     error_cycles = error_cycles + 1;
                 if (error_cycles > 1) begin
@@ -223,8 +237,12 @@ module ahb_tb;
                 $display("ERROR transfer to %h never completed", addr);
                 errors = errors + 1;
             end
-            if (hresp && error_cycles == 0 && !abandon) begin
+            if (hresp && !last_wait_resp && !abandon) begin
                 $display("ERROR one-cycle ERROR response");
+                errors = errors + 1;
+            end
+            if (!hresp && error_cycles != 0 && !abandon) begin
+                $display("ERROR first ERROR cycle followed by OKAY");
                 errors = errors + 1;
             end
             last_resp  = hresp;
@@ -426,7 +444,9 @@ module ahb_tb;
     //--------------------------------------------------------------------------
     // Phase 0: request raised, not yet seen by the core. Phase 1: the core is
     // waiting for the map. Phase 2: acknowledge raised, not yet seen on hclk.
-    // Phase 3: request lowered, acknowledge still high.
+    // Phase 3: request lowered, acknowledge still high. Phases 2 and 3 first
+    // wait for this access's request, because the last access's acknowledge
+    // can still be high when it starts.
     wire core_in_map = (u_regs.state == 2'd1);
     wire req_low_ack_high = ~req & ack;
     wire open_ack_high = (u_ahb.state == 3'b000) & u_ahb.ack_seen;
@@ -441,8 +461,11 @@ module ahb_tb;
         case (inject_phase)
             0: wait (req);
             1: wait (core_in_map);
-            2: wait (ack);
-            3: wait (req_low_ack_high);
+            2: wait (req && ack);
+            3: begin
+                wait (req);
+                wait (req_low_ack_high);
+            end
             default: wait (open_ack_high);
         endcase
         if (inject_core) begin
@@ -481,6 +504,10 @@ module ahb_tb;
             end else if (which && (phase < 2 || phase == 4) && !last_resp) begin
                 $display("ERROR phase %0d: core reset did not end the access with ERROR", phase);
                 errors = errors + 1;
+            end else if (which && (phase == 2 || phase == 3) && (last_resp || error_cycles != 0)) begin
+                $display("ERROR phase %0d: map write performed before the core reset not answered OKAY",
+                         phase);
+                errors = errors + 1;
             end
             for (n = 0; n < 60; n = n + 1)
                 @(posedge core_clk);
@@ -493,6 +520,229 @@ module ahb_tb;
             // the next access runs normally
             expect_write(16'h1408, 32'h600D_0000 + phase, 1'b0);
             expect_read(16'h1408, 32'h600D_0000 + phase);
+        end
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Map write record and accesses cut by the core reset
+    //--------------------------------------------------------------------------
+    localparam [2:0] OPEN = 3'b000;
+    localparam [2:0] WAIT = 3'b001;
+    localparam [2:0] ERR1 = 3'b100;
+    localparam [2:0] ERR2 = 3'b110;
+
+    localparam [1:0] PASS    = 2'b00;
+    localparam [1:0] CUT     = 2'b01;
+    localparam [1:0] REPLAY1 = 2'b10;
+    localparam [1:0] REPLAY2 = 2'b11;
+
+    // One core cycle of map_written, started at a falling edge of core_clk
+    task record_cycle(input [5:0] bits, input flip);
+        reg previous;
+        begin
+            previous = map_toggle;
+            written_pulse = bits;
+            @(negedge core_clk);
+            if (map_toggle !== (previous ^ flip)) begin
+                $display("ERROR map_toggle %b after map_written %b, expected %b", map_toggle, bits,
+                         previous ^ flip);
+                errors = errors + 1;
+            end
+        end
+    endtask
+
+    // Answer to a cut, sampled in mid-cycle. The cycle in which the machine
+    // sees the core in reset in OPEN or WAIT is followed by two cycles of CUT,
+    // in ERR1 and ERR2, with hreadyout 0 and hresp OKAY. Then comes PASS with
+    // hreadyout 1 and hresp OKAY, or REPLAY1 and REPLAY2 with the two cycles
+    // of ERROR. hresetn may end the sequence anywhere. cut_from keeps the
+    // state in which the hclk side first saw the core in reset.
+    reg [2:0] cut_from = 3'b111;
+    integer   cut_step = 0;
+    integer   decisions = 0;
+    reg       decided = 1'b0;
+    reg       decided_okay = 1'b0;
+
+    task answer_fault(input string what);
+        begin
+            $display("ERROR %0t: %0s with answer %b state %b hreadyout %b hresp %b", $time, what,
+                     u_ahb.answer, u_ahb.state, hreadyout, hresp);
+            errors = errors + 1;
+        end
+    endtask
+
+    always @(negedge hclk) begin
+        if (!u_ahb.hrst_n) begin
+            cut_step = 0;
+        end else begin
+            case (cut_step)
+                1, 2: begin
+                    if (u_ahb.answer !== CUT || u_ahb.state !== ((cut_step == 1) ? ERR1 : ERR2)
+                        || hreadyout !== 1'b0 || hresp !== 1'b0)
+                        answer_fault($sformatf("cut cycle %0d", cut_step));
+                    cut_step = cut_step + 1;
+                end
+                3: begin
+                    cut_step = 0;
+                    if (u_ahb.answer === PASS && hreadyout === 1'b1 && hresp === 1'b0) begin
+                        decided      = 1'b1;
+                        decided_okay = 1'b1;
+                        decisions    = decisions + 1;
+                    end else if (u_ahb.answer === REPLAY1 && hreadyout === 1'b0 && hresp === 1'b1) begin
+                        cut_step = 4;
+                    end else begin
+                        answer_fault("cycle after the cut");
+                    end
+                end
+                4: begin
+                    cut_step = 0;
+                    if (u_ahb.answer === REPLAY2 && hreadyout === 1'b1 && hresp === 1'b1) begin
+                        decided      = 1'b1;
+                        decided_okay = 1'b0;
+                        decisions    = decisions + 1;
+                    end else begin
+                        answer_fault("second ERROR cycle after the cut");
+                    end
+                end
+                default: begin
+                    if (u_ahb.answer !== PASS)
+                        answer_fault("answer away from PASS without a cut");
+                end
+            endcase
+            if (cut_step == 0 && u_ahb.answer === PASS && u_ahb.core_alive === 1'b0
+                && (u_ahb.state === OPEN || u_ahb.state === WAIT)) begin
+                if (cut_from === 3'b111)
+                    cut_from = u_ahb.state;
+                cut_step = 1;
+            end
+        end
+    end
+
+    task expect_answer(input okay, input [2:0] state, input string what);
+        begin
+            if (okay && (last_resp || error_cycles != 0)) begin
+                $display("ERROR %0s: resp %b after %0d ERROR cycles, expected OKAY", what, last_resp,
+                         error_cycles);
+                errors = errors + 1;
+            end
+            if (!okay && !last_resp) begin
+                $display("ERROR %0s: answered OKAY, expected ERROR", what);
+                errors = errors + 1;
+            end
+            if (cut_from !== state) begin
+                $display("ERROR %0s: cut in state %b, expected %b", what, cut_from, state);
+                errors = errors + 1;
+            end
+            if (!decided) begin
+                $display("ERROR %0s: no complete answer after two cycles of CUT", what);
+                errors = errors + 1;
+            end else if (decided_okay !== okay) begin
+                $display("ERROR %0s: answer went %0s", what, decided_okay ? "PASS" : "through REPLAY");
+                errors = errors + 1;
+            end
+            cut_from = 3'b111;
+            decided  = 1'b0;
+        end
+    endtask
+
+    task end_core_reset;
+        begin
+            repeat (4) @(posedge hclk);
+            #1 core_rst_n = 1'b1;
+            repeat (8) @(posedge hclk);
+            map_delay = 1;
+        end
+    endtask
+
+    // The next map write and read after a cut run normally
+    task expect_following(input [15:0] addr, input [31:0] value);
+        begin
+            expect_write(addr, value, 1'b0);
+            expect_read(addr, value);
+            expect_read(16'h0000, 32'h4B44_4C52);
+        end
+    endtask
+
+    // Cut in WAIT. trigger 0: the stub stored the word, the acknowledge has
+    // not left the core. 1: the core waits for the map. 2: the acknowledge is
+    // raised and not yet seen on hclk.
+    task cut_in_wait(input write, input [15:0] addr, input [31:0] data, input integer trigger,
+                     input okay, input string what);
+        integer     writes_before;
+        integer     writes_expected;
+        integer     requests_before;
+        integer     layer;
+        reg  [31:0] word_expected;
+        begin
+            layer = (addr - 16'h1000) >> 10;
+            writes_before = map_writes;
+            writes_expected = (write && trigger != 1) ? 1 : 0;
+            if (addr >= 16'h1000)
+                word_expected = writes_expected ? data : map_mem[layer][addr[9:2]];
+            map_delay = (trigger == 1) ? 30 : 1;
+            cut_from = 3'b111;
+            decided  = 1'b0;
+            fork
+                ahb(write, addr, 3'b010, data);
+                begin
+                    case (trigger)
+                        0: wait (map_ack != 6'd0);
+                        1: wait (core_in_map);
+                        default: wait (req && ack);
+                    endcase
+                    core_rst_n = 1'b0;
+                end
+            join
+            expect_answer(okay, WAIT, what);
+            requests_before = requests;
+            end_core_reset;
+            repeat (60) @(posedge core_clk);
+            if (requests != requests_before) begin
+                $display("ERROR %0s: request raised after the core reset", what);
+                errors = errors + 1;
+            end
+            if (addr >= 16'h1000) begin
+                if (map_writes != writes_before + writes_expected) begin
+                    $display("ERROR %0s: %0d map writes, expected %0d", what, map_writes - writes_before,
+                             writes_expected);
+                    errors = errors + 1;
+                end
+                if (map_mem[layer][addr[9:2]] !== word_expected) begin
+                    $display("ERROR %0s: map word %h, expected %h", what, map_mem[layer][addr[9:2]],
+                             word_expected);
+                    errors = errors + 1;
+                end
+            end
+        end
+    endtask
+
+    // Cut in OPEN: the address phase is taken at the edge at which the hclk
+    // side sees the core reset, so that no request is raised. With moved set,
+    // the record changes at the core edge before the reset and reaches the
+    // hclk side only after the address phase, so toggle_before keeps the old
+    // value. The core never moves the record under an open access, so that
+    // case checks the decision alone.
+    task cut_in_open(input write, input [15:0] addr, input moved, input okay, input string what);
+        integer requests_before;
+        begin
+            requests_before = requests;
+            cut_from = 3'b111;
+            decided  = 1'b0;
+            @(posedge hclk);
+            #0.5;
+            if (moved) begin
+                written_pulse = 6'b000100;
+                @(posedge core_clk);
+                #0.5 written_pulse = 6'd0;
+            end
+            core_rst_n = 1'b0;
+            ahb(write, addr, 3'b010, 32'h0BAD_0000 + addr);
+            expect_answer(okay, OPEN, what);
+            end_core_reset;
+            if (requests != requests_before) begin
+                $display("ERROR %0s: request raised for an access cut in OPEN", what);
+                errors = errors + 1;
+            end
         end
     endtask
 
@@ -742,6 +992,74 @@ module ahb_tb;
         expect_read(16'h1C40, 32'hABCD_0123);
         expect_read(16'h1800, {8'd2, 8'd0, 16'h5A5A});
 
+        // map write record: one change for each core cycle with any
+        // map_written bit, whichever bits and however many
+        @(negedge core_clk);
+        record_cycle(6'b000001, 1'b1);
+        record_cycle(6'b000000, 1'b0);
+        for (k = 0; k < 6; k = k + 1) begin
+            record_cycle(6'b000001 << k, 1'b1);
+            record_cycle(6'b000000, 1'b0);
+        end
+        record_cycle(6'b010010, 1'b1);
+        record_cycle(6'b000000, 1'b0);
+        record_cycle(6'b111111, 1'b1);
+        record_cycle(6'b000000, 1'b0);
+        record_cycle(6'b000100, 1'b1);
+        record_cycle(6'b100000, 1'b1);
+        record_cycle(6'b001001, 1'b1);
+        record_cycle(6'b000000, 1'b0);
+
+        // the core reset keeps the record
+        if (map_toggle !== 1'b1)
+            record_cycle(6'b000001, 1'b1);
+        written_pulse = 6'd0;
+        core_rst_n = 1'b0;
+        for (k = 0; k < 8; k = k + 1) begin
+            @(negedge core_clk);
+            if (map_toggle !== 1'b1) begin
+                $display("ERROR map_toggle cleared by the core reset");
+                errors = errors + 1;
+            end
+        end
+        core_rst_n = 1'b1;
+        repeat (3) @(negedge core_clk);
+        if (map_toggle !== 1'b1) begin
+            $display("ERROR map_toggle changed after the core reset");
+            errors = errors + 1;
+        end
+        record_cycle(6'b100000, 1'b1);
+        record_cycle(6'b000000, 1'b0);
+
+        // hresetn clears it at once, and its synchronizer releases it on the
+        // second core_clk edge after the pin rises, so the third edge counts
+        if (map_toggle !== 1'b1)
+            record_cycle(6'b000010, 1'b1);
+        hresetn = 1'b0;
+        #1;
+        if (map_toggle !== 1'b0) begin
+            $display("ERROR hresetn did not clear map_toggle");
+            errors = errors + 1;
+        end
+        written_pulse = 6'b001000;
+        for (k = 0; k < 5; k = k + 1) begin
+            if (k == 3)
+                hresetn = 1'b1;
+            @(negedge core_clk);
+            if (map_toggle !== 1'b0) begin
+                $display("ERROR map_toggle %b in core cycle %0d of hresetn, expected 0", map_toggle, k);
+                errors = errors + 1;
+            end
+        end
+        @(negedge core_clk);
+        written_pulse = 6'd0;
+        if (map_toggle !== 1'b1) begin
+            $display("ERROR map_toggle did not count on the third core_clk edge after hresetn");
+            errors = errors + 1;
+        end
+        repeat (4) @(posedge hclk);
+        expect_read(16'h0000, 32'h4B44_4C52);
+
         // core in reset: ERROR without a request
         core_rst_n = 1'b0;
         repeat (6) @(posedge hclk);
@@ -872,6 +1190,90 @@ module ahb_tb;
         end
         expect_read(16'h000C, 32'h0000_0055);
 
+        // accesses cut by the core reset in WAIT: a map write that the stub
+        // stored is answered OKAY, everything else ERROR
+        cut_in_wait(1'b1, 16'h1410, 32'hA11C_E000, 0, 1'b1, "map write stored");
+        expect_following(16'h1414, 32'h600D_0001);
+        cut_in_wait(1'b1, 16'h1418, 32'hA11C_E001, 2, 1'b1, "map write acknowledged");
+        expect_following(16'h1414, 32'h600D_0002);
+        cut_in_wait(1'b1, 16'h141C, 32'hA11C_E002, 1, 1'b0, "map write waiting");
+        expect_following(16'h1414, 32'h600D_0003);
+        cut_in_wait(1'b0, 16'h1410, 32'd0, 0, 1'b0, "map read stored");
+        expect_following(16'h1414, 32'h600D_0004);
+        cut_in_wait(1'b0, 16'h1410, 32'd0, 1, 1'b0, "map read waiting");
+        expect_following(16'h1414, 32'h600D_0005);
+        cut_in_wait(1'b1, 16'h000C, 32'h0000_7777, 2, 1'b0, "register write acknowledged");
+        expect_read(16'h000C, 32'h0000_8000);
+        cut_in_wait(1'b0, 16'h0000, 32'd0, 2, 1'b0, "register read acknowledged");
+        expect_following(16'h1414, 32'h600D_0006);
+
+        // cut in OPEN, the record moved and not moved
+        cut_in_open(1'b1, 16'h1420, 1'b0, 1'b0, "open map write");
+        expect_following(16'h1414, 32'h600D_0007);
+        cut_in_open(1'b0, 16'h0000, 1'b0, 1'b0, "open register read");
+        expect_following(16'h1414, 32'h600D_0008);
+        cut_in_open(1'b1, 16'h1424, 1'b1, 1'b1, "open map write, record moved");
+        expect_following(16'h1414, 32'h600D_0009);
+
+        // hresetn in either cycle of CUT leaves the hclk side idle with
+        // hreadyout 1, and the write is never performed
+        for (k = 0; k < 2; k = k + 1) begin
+            count_before = map_writes;
+            map_delay = 30;
+            fork
+                ahb(1'b1, 16'h1428, 3'b010, 32'hA11C_E003);
+                begin
+                    wait (core_in_map);
+                    core_rst_n = 1'b0;
+                    wait (u_ahb.answer == CUT || hreadyout);
+                    if (u_ahb.answer != CUT) begin
+                        $display("ERROR write cut before hresetn %0d ended without CUT", k);
+                        errors = errors + 1;
+                    end
+                    repeat (k) @(posedge hclk);
+                    #5 hresetn = 1'b0;
+                    abandon = 1'b1;
+                    check_ready = 1'b1;
+                end
+            join
+            hsel   = 1'b1;
+            htrans = 2'b00;
+            repeat (3) @(posedge hclk);
+            #1 hresetn = 1'b1;
+            repeat (6) @(posedge hclk);
+            #1 check_ready = 1'b0;
+            abandon = 1'b0;
+            hsel = 1'b0;
+            end_core_reset;
+            if (map_writes != count_before) begin
+                $display("ERROR write cut by both resets was performed");
+                errors = errors + 1;
+            end
+            expect_following(16'h1428, 32'h600D_000A + k);
+        end
+
+        // an access taken while hresetn's synchronizer holds the hclk side
+        // and then cut by the core reset is answered ERROR, also when the
+        // record had moved before hresetn
+        @(negedge core_clk);
+        if (map_toggle !== 1'b1)
+            record_cycle(6'b010000, 1'b1);
+        written_pulse = 6'd0;
+        map_delay = 30;
+        fork
+            access_at_release(1, 1'b1, 16'h142C, 32'hA11C_E004);
+            begin
+                wait (core_in_map);
+                core_rst_n = 1'b0;
+            end
+        join
+        if (!last_resp) begin
+            $display("ERROR access at the hresetn release cut by the core reset answered OKAY");
+            errors = errors + 1;
+        end
+        end_core_reset;
+        expect_following(16'h142C, 32'h600D_000B);
+
         // hresetn alone keeps the core configuration
         expect_write(16'h0010, 32'h0000_0077, 1'b0);
         hresetn = 1'b0;
@@ -880,6 +1282,7 @@ module ahb_tb;
         repeat (3) @(posedge hclk);
         expect_read(16'h0010, 32'h0000_0077);
 
+        $display("core reset cuts: %0d decisions", decisions);
         if (errors == 0)
             $display("BENCH PASS");
         else

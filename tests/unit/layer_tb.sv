@@ -52,6 +52,7 @@ module tb;
     wire [31:0] resc_rdata;
     wire        map_ack;
     wire [31:0] map_rdata;
+    wire        map_written;
     wire [1:0]  half_free;
     wire        done;
     wire [2:0]  res_nmatch;
@@ -90,6 +91,7 @@ module tb;
         .map_wdata    (map_wdata),
         .map_ack      (map_ack),
         .map_rdata    (map_rdata),
+        .map_written  (map_written),
         .half_free    (half_free),
         .done         (done),
         .res_nmatch   (res_nmatch),
@@ -101,6 +103,21 @@ module tb;
         .res_un2      (res_un2),
         .idle         (idle)
     );
+
+    // map_written is high exactly in the cycles before the edges at which the
+    // macro stores a map write
+    integer written_cycles = 0;
+    integer writes_issued = 0;
+
+    always @(posedge clk) begin
+        if (map_written !== (!dut.u_map.u_macro.csb0 && !dut.u_map.u_macro.web0)) begin
+            $error("map_written %b with csb0 %b web0 %b", map_written, dut.u_map.u_macro.csb0,
+                   dut.u_map.u_macro.web0);
+            errors = errors + 1;
+        end
+        if (map_written === 1'b1)
+            written_cycles = written_cycles + 1;
+    end
 
     // Port clocks of the macro: an edge in each selected cycle and in the
     // cycle after it, and none otherwise, once the selects are known
@@ -294,6 +311,7 @@ module tb;
     task automatic map_write(input [7:0] address, input [31:0] data);
         begin
             map_copy[address] = data;
+            writes_issued = writes_issued + 1;
             map_access(1'b1, address, data);
         end
     endtask
@@ -574,6 +592,11 @@ module tb;
             run_model(trial[0], count1, count2);
             compare_results("random");
             take_results;
+        end
+
+        if (written_cycles != writes_issued) begin
+            $error("map_written high in %0d cycles for %0d map writes", written_cycles, writes_issued);
+            errors = errors + 1;
         end
 
         if (errors == 0) begin
