@@ -8,7 +8,7 @@ BUILD      := build
 SYNTH_DIR  := $(BUILD)/synth
 LAYOUT_DIR := $(BUILD)/layout
 EQ_DIR     := $(BUILD)/eq
-EQ_LAYOUT_DIR := $(BUILD)/eq_layout
+EQ_FIX_DIR := $(BUILD)/eq_fix
 LATENCY_DIR ?= $(BUILD)/latency
 
 #------------------------------------------------------------------------------
@@ -38,34 +38,44 @@ SRAM_LIBS := $(foreach sram,$(SRAMS),$(KIT)/sky130_sram_macros/lib/$(sram)_TT_1p
 # Stage N_name runs flow/name.tcl on the database of the stage before it and
 # writes $(LAYOUT_DIR)/N_name.odb. It also reads the shared flow files and any
 # extra files listed for it.
-LAYOUT_STAGES   := 1_setup 2_floorplan 3_macros 4_pins 5_scan 6_pdn 7_spares 8_place 9_cts 10_route 11_finish 12_eco
+MAIN_STAGES     := 1_setup 2_floorplan 3_macros 4_pins 5_scan 6_pdn 7_spares 8_place 9_cts 10_route 11_finish 12_eco
 FLOORPLAN_STAGE := 7_spares
 PLACE_STAGE     := 8_place
 CTS_STAGE       := 9_cts
 ROUTE_STAGE     := 10_route
-FINISH_STAGE    := 12_eco
+
+# Release 2.2 is release 2.1's routed database, taken in as 12_release21,
+# with the fix of section 12's first known limitation wired from spare cells
+# in met1 to met4 by 13_fix. The main stages above still build the RTL from
+# scratch, for the placement checks of CI.
+BASE_STAGE    := 12_release21
+FIX_STAGE     := 13_fix
+FIX_TABLE     := flow/eco_fix.txt
+FINISH_STAGE  := $(FIX_STAGE)
+LAYOUT_STAGES := $(MAIN_STAGES) $(FIX_STAGE)
 
 FLOW_SHARED   := flow/settings.tcl flow/queries.tcl
 EXTRA_1_setup := flow/views.tcl $(foreach sram,$(SRAMS),$(LAYOUT_DIR)/views/$(sram).lib $(LAYOUT_DIR)/views/$(sram).lef)
 EXTRA_7_spares := flow/spare_plan.txt
 EXTRA_8_place  := flow/scan_stitch.tcl
+EXTRA_13_fix   := $(FIX_TABLE) $(foreach sram,$(SRAMS),$(LAYOUT_DIR)/views/$(sram).lib $(LAYOUT_DIR)/views/$(sram).lef)
 GDS_SCRIPT    := flow/stream.py
 PICTURE_STAGE ?= $(PLACE_STAGE)
 PICTURE_SPARES ?= 0
+PICTURE_FIX    ?= 0
 
 stage_script = flow/$(patsubst $(firstword $(subst _, ,$(1)))_%,%,$(1)).tcl
 
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 SYNTH_UNITS   := $(SYNTH_DIR)/$(DESIGN).units.txt
-STAGE_SOURCES := $(SYNTH_NETLIST) $(patsubst %,$(LAYOUT_DIR)/%.odb,$(LAYOUT_STAGES))
+STAGE_SOURCES := $(SYNTH_NETLIST) $(patsubst %,$(LAYOUT_DIR)/%.odb,$(MAIN_STAGES))
 
 # CI proves the netlist of its last stage, the placed design.
 EQ_NETLIST ?= $(LAYOUT_DIR)/$(PLACE_STAGE).v
 
-# The final netlist is proved equal to the placed one, which is proved equal
-# to the RTL.
-EQ_PLACED := $(LAYOUT_DIR)/$(PLACE_STAGE).v
-EQ_FINAL  := $(LAYOUT_DIR)/$(FINISH_STAGE).v
+# The final netlist is proved equal to the synthesized one, which is proved
+# equal to the RTL.
+FINAL_NETLIST := $(LAYOUT_DIR)/$(FINISH_STAGE).v
 
 # Hand-off views of the final layout, and sign-off's report that their
 # read-back is held to
@@ -82,11 +92,19 @@ VIEWS := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .v _pg.v .lef) \
 #------------------------------------------------------------------------------
 # Reference abstract
 #------------------------------------------------------------------------------
-# The LEF must equal that of release 2.0, so that the chip floorplan stands.
-# The reference is built from release 2.0's commit in a folder of its own.
-LEF_REFERENCE_COMMIT := daaa9a3
-LEF_REFERENCE_DIR    := $(BUILD)/lef_reference
-LEF_REFERENCE        := $(LEF_REFERENCE_DIR)/src/build/views/$(DESIGN).lef
+# The LEF must equal that of release 2.1, so that the chip floorplan stands.
+# The reference is built in release 2.1's own folder (see below).
+LEF_REFERENCE := $(BUILD)/release21/src/build/views/$(DESIGN).lef
+
+#------------------------------------------------------------------------------
+# Release 2.1
+#------------------------------------------------------------------------------
+# The routed database of release 2.1 is built from its own commit in a folder
+# of its own, and its final DEF must be the released one, or the fix stops.
+BASE_COMMIT  := 85f3e21
+BASE_DEF_SHA := 3307168539dc20419263dbbbe63b9ea3bbd86b718a88e17621d98ae80edb2fbe
+BASE_DIR     := $(BUILD)/release21
+BASE_LAYOUT  := $(BASE_DIR)/src/build/layout
 
 #------------------------------------------------------------------------------
 # Content stamps
@@ -95,6 +113,9 @@ LEF_REFERENCE        := $(LEF_REFERENCE_DIR)/src/build/views/$(DESIGN).lef
 # the text of its command. The stamp is rewritten only when that changes, so
 # a step runs again for new content and never for a new date alone.
 quote = '$(subst ','"'"',$(1))'
+comma := ,
+empty :=
+space := $(empty) $(empty)
 
 define stamp
 @mkdir -p $(@D)
@@ -117,8 +138,9 @@ define layout_stamp
 $(LAYOUT_DIR)/$(1).sha: $(2) $$(EXTRA_$(1)) FORCE
 	$$(call stamp,$$(call stage_inputs,$(1),$(2)),$$(call layout_run,$(1)))
 endef
-$(foreach n,$(shell seq $(words $(LAYOUT_STAGES))),\
-    $(eval $(call layout_stamp,$(word $(n),$(LAYOUT_STAGES)),$(word $(n),$(STAGE_SOURCES)))))
+$(foreach n,$(shell seq $(words $(MAIN_STAGES))),\
+    $(eval $(call layout_stamp,$(word $(n),$(MAIN_STAGES)),$(word $(n),$(STAGE_SOURCES)))))
+$(eval $(call layout_stamp,$(FIX_STAGE),$(LAYOUT_DIR)/$(BASE_STAGE).odb))
 
 $(LAYOUT_DIR)/gds.sha: $(LAYOUT_DIR)/final.def FORCE
 	$(call stamp,$(LAYOUT_DIR)/final.def $(GDS_SCRIPT),$(GDS_RUN))
@@ -130,8 +152,28 @@ $(VIEWS_DIR)/inputs.sha: $(LAYOUT_DIR)/$(FINISH_STAGE).odb FORCE
 $(EQ_DIR)/inputs.sha: $(EQ_NETLIST) $(SYNTH_NETLIST) FORCE
 	$(call stamp,$(RTL_FILES) $(EQ_NETLIST) $(EQ_INPUTS),$(EQ_RUN))
 
-$(EQ_LAYOUT_DIR)/inputs.sha: $(EQ_PLACED) $(EQ_FINAL) FORCE
-	$(call stamp,$(EQ_PLACED) $(EQ_FINAL) $(EQ_LAYOUT_INPUTS),$(EQ_RUN))
+$(EQ_FIX_DIR)/inputs.sha: $(FINAL_NETLIST) $(SYNTH_NETLIST) FORCE
+	$(call stamp,$(FINAL_NETLIST) $(SYNTH_NETLIST) $(EQ_FIX_INPUTS),$(EQ_RUN))
+
+#------------------------------------------------------------------------------
+# Start of the fix
+#------------------------------------------------------------------------------
+$(BASE_LAYOUT)/final.def:
+	rm -rf $(BASE_DIR)
+	mkdir -p $(BASE_DIR)/src
+	git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR)/src
+	$(MAKE) -C $(BASE_DIR)/src gds THREADS=$(THREADS) > $(BASE_DIR)/build.log 2>&1 \
+	    || { tail -n 20 $(BASE_DIR)/build.log; exit 1; }
+
+$(LAYOUT_DIR)/$(BASE_STAGE).odb: $(BASE_LAYOUT)/final.def
+	@echo "$(BASE_DEF_SHA)  $<" | sha256sum --check --quiet \
+	    || { echo "release 2.1's final DEF $< is not sha256 $(BASE_DEF_SHA)"; exit 1; }
+	@mkdir -p $(@D)
+	cp $(BASE_LAYOUT)/12_eco.odb $@
+	cp $(BASE_LAYOUT)/12_eco.def $(LAYOUT_DIR)/$(BASE_STAGE).def
+
+base: $(LAYOUT_DIR)/$(BASE_STAGE).odb
+fix:  $(LAYOUT_DIR)/$(FIX_STAGE).odb
 
 #------------------------------------------------------------------------------
 # SRAM views
@@ -178,7 +220,7 @@ $(VIEWS_DIR)/$(DESIGN).gds: $(LAYOUT_DIR)/final.gds
 #------------------------------------------------------------------------------
 # Targets
 #------------------------------------------------------------------------------
-.PHONY: synth count floorplan place cts route gds eq picture sim scan-sim xcheck
+.PHONY: synth count floorplan place cts route base fix gds eq picture sim scan-sim xcheck
 .PHONY: signoff early early-synth floorplan-check clock-report latency-report latency-sweep ci clean FORCE
 .PHONY: views view-files views-check lane-report eq-final
 
@@ -195,13 +237,14 @@ gds:       $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.def
 
 eq: $(EQ_DIR)/pass
 
-# The final netlist against the RTL, in two proofs: the placed netlist
-# against the RTL, then the final netlist against the placed one
-eq-final: $(EQ_DIR)/pass $(EQ_LAYOUT_DIR)/pass
-	@test "$(EQ_NETLIST)" = "$(EQ_PLACED)" || { echo "eq-final: EQ_NETLIST must be $(EQ_PLACED)"; exit 1; }
+# The final netlist against the RTL, in two proofs: the synthesized netlist
+# against the RTL, then the final netlist against the synthesized one
+eq-final:
+	$(MAKE) eq EQ_NETLIST=$(SYNTH_NETLIST) EQ_DIR=$(BUILD)/eq_synth
+	$(MAKE) $(EQ_FIX_DIR)/pass
 
 picture: $(LAYOUT_DIR)/$(PICTURE_STAGE).odb
-	RESULTS_DIR=$(abspath $(LAYOUT_DIR)) PICTURE_STAGE=$(PICTURE_STAGE) PICTURE_SPARES=$(PICTURE_SPARES) \
+	RESULTS_DIR=$(abspath $(LAYOUT_DIR)) PICTURE_STAGE=$(PICTURE_STAGE) PICTURE_SPARES=$(PICTURE_SPARES) PICTURE_FIX=$(PICTURE_FIX) \
 	    QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit flow/picture.tcl
 
@@ -213,7 +256,6 @@ picture: $(LAYOUT_DIR)/$(PICTURE_STAGE).odb
 # and RUN names the run in the lane capture table.
 SIGNOFF_ARGS  ?=
 CHECKS_DIR    := $(BUILD)/checks
-FINAL_NETLIST := $(LAYOUT_DIR)/$(FINISH_STAGE).v
 
 run_check = if { $(2); } > $(CHECKS_DIR)/$(1).log 2>&1; then echo "PASS  $(1)"; \
             else echo "FAIL  $(1) (see $(CHECKS_DIR)/$(1).log)"; echo $(1) >> $(CHECKS_DIR)/failed; fi
@@ -224,7 +266,9 @@ signoff: gds $(FINAL_NETLIST)
 	@{ $(call run_check,signoff,signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)); } & \
 	{ $(call run_check,scan-sim,$(MAKE) scan-sim SCAN_NETLIST=$(FINAL_NETLIST)); \
 	  $(call run_check,xcheck,$(MAKE) xcheck); \
-	  $(call run_check,floorplan-check,$(MAKE) floorplan-check CHECK_DEF=$(abspath $(LAYOUT_DIR)/$(FINISH_STAGE).def)); \
+	  $(call run_check,map-cut,$(MAKE) map-cut); \
+	  $(call run_check,map-cut-final,$(MAKE) map-cut MAP_CUT_NETLIST=$(FINAL_NETLIST) MAP_CUT_DIR=$(BUILD)/map_cut_final); \
+	  $(call run_check,floorplan-check,$(MAKE) floorplan-check-final); \
 	  $(call run_check,clock-report,$(MAKE) clock-report CLOCK_STAGE=$(FINISH_STAGE)); \
 	  $(call run_check,latency-report,$(MAKE) latency-report); \
 	  $(call run_check,lane-report,$(MAKE) lane-report RUN='$(RUN)'); \
@@ -235,6 +279,7 @@ signoff: gds $(FINAL_NETLIST)
 	@tail -n 1 $(CHECKS_DIR)/signoff.log
 	@$(call run_check,views-check,$(MAKE) views-check)
 	@$(call run_check,lef-check,$(MAKE) lef-check)
+	@$(call run_check,mask-diff,$(MAKE) mask-diff)
 	@if [ -s $(CHECKS_DIR)/failed ]; then echo "make signoff: failed: $$(tr '\n' ' ' < $(CHECKS_DIR)/failed)"; exit 1; fi
 	@echo "make signoff: every check passed"
 
@@ -255,13 +300,10 @@ units:
 	    else echo "FAIL  $$unit (see $(UNITS_DIR)/$$unit.log)"; failed="$$failed $$unit"; fi; \
 	done; test -z "$$failed"
 
-# The reference abstract from release 2.0's commit, then the diff
-$(LEF_REFERENCE):
-	rm -rf $(LEF_REFERENCE_DIR)
-	mkdir -p $(LEF_REFERENCE_DIR)/src
-	git archive $(LEF_REFERENCE_COMMIT) | tar -x -C $(LEF_REFERENCE_DIR)/src
-	$(MAKE) -C $(LEF_REFERENCE_DIR)/src $(BUILD)/views/$(DESIGN).lef THREADS=$(THREADS) \
-	    > $(LEF_REFERENCE_DIR)/build.log 2>&1 || { tail -n 20 $(LEF_REFERENCE_DIR)/build.log; exit 1; }
+# The reference abstract from release 2.1's folder, then the diff
+$(LEF_REFERENCE): $(BASE_LAYOUT)/final.def
+	$(MAKE) -C $(BASE_DIR)/src build/views/$(DESIGN).lef THREADS=$(THREADS) \
+	    > $(BASE_DIR)/lef.log 2>&1 || { tail -n 20 $(BASE_DIR)/lef.log; exit 1; }
 
 # The pins' antenna properties describe the block's own wiring behind them,
 # which every new layout changes, so the outline, pins, layers and
@@ -271,14 +313,31 @@ lef-check: $(LEF_REFERENCE) views
 	grep -v ANTENNA $(LEF_REFERENCE) > $(VIEWS_DIR)/reference.geometry.lef
 	grep -v ANTENNA $(VIEWS_DIR)/$(DESIGN).lef > $(VIEWS_DIR)/$(DESIGN).geometry.lef
 	diff $(VIEWS_DIR)/reference.geometry.lef $(VIEWS_DIR)/$(DESIGN).geometry.lef
-	@echo "LEF PASS  outline, pins, layers and obstructions of $(VIEWS_DIR)/$(DESIGN).lef equal release 2.0's;" \
+	@echo "LEF PASS  outline, pins, layers and obstructions of $(VIEWS_DIR)/$(DESIGN).lef equal release 2.1's;" \
 	    "$$(diff $(LEF_REFERENCE) $(VIEWS_DIR)/$(DESIGN).lef | grep -c '^>') antenna property lines differ"
+
+# The masks that the fix changes: each GDS layer of the final layout against
+# release 2.1's. Only met1 to met4, their vias and the contacts from li1 to
+# met1 may differ, with the pin and label shapes of those metals.
+MASK_LAYERS := 67/44 68/20 68/44 69/20 69/44 70/20 70/44 71/20 68/16 69/16 70/16 71/16 68/5 69/5 70/5 71/5
+
+.PHONY: mask-diff floorplan-check-final
+
+mask-diff: $(LAYOUT_DIR)/final.gds $(BASE_LAYOUT)/final.def
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd reference=$(BASE_LAYOUT)/final.gds -rd layout=$(LAYOUT_DIR)/final.gds \
+	    -rd allowed=$(subst $(space),$(comma),$(MASK_LAYERS)) -r scripts/mask_diff.py
+
+# The final layout against release 2.1's floorplan
+floorplan-check-final: $(LAYOUT_DIR)/$(FINISH_STAGE).odb $(BASE_LAYOUT)/final.def
+	RESULTS_DIR=$(abspath $(LAYOUT_DIR)) CHECK_DEF=$(abspath $(LAYOUT_DIR)/$(FINISH_STAGE).def) \
+	    FLOORPLAN_DEF=$(abspath $(BASE_LAYOUT)/3_macros.def) openroad -no_init -exit scripts/check_floorplan.tcl
 
 #------------------------------------------------------------------------------
 # Spare cells
 #------------------------------------------------------------------------------
 # The report lists the spare groups of a layout and fails on a spare that is
 # missing, moved, joined to a functional net or left with an open input. The
+# fix's table lists the spares that it uses and their nets. The
 # planted faults show each of those failing it. The plan is generated from
 # the floorplan and from release 2.0's placed layout, which is built from its
 # own commit in a folder of its own.
@@ -286,7 +345,9 @@ SPARE_PLAN     := flow/spare_plan.txt
 SPARE_DEF      ?= $(LAYOUT_DIR)/$(FINISH_STAGE).def
 SPARE_TT_LIB   := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 SPARE_LEFS     := $(CELL_LEF) $(foreach sram,$(SRAMS),$(LAYOUT_DIR)/views/$(sram).lef)
-SPARE_REPORT   = python3 scripts/spare_report.py --plan $(SPARE_PLAN) $(addprefix --lef ,$(SPARE_LEFS))
+SPARE_USED     ?= $(FIX_TABLE)
+SPARE_REPORT   = python3 scripts/spare_report.py --plan $(SPARE_PLAN) $(addprefix --lef ,$(SPARE_LEFS)) \
+                 $(if $(SPARE_USED),--used $(SPARE_USED))
 SPARE_BASE_COMMIT := daaa9a3
 SPARE_BASE_DIR    := $(BUILD)/spare_base
 SPARE_BASE_DEF    := $(SPARE_BASE_DIR)/src/build/layout/7_place.def
@@ -295,7 +356,8 @@ SPARE_BASE_DEF    := $(SPARE_BASE_DIR)/src/build/layout/7_place.def
 
 spare-report: $(SPARE_DEF) $(SPARE_LEFS)
 	$(SPARE_REPORT) --liberty $(SPARE_TT_LIB) --def $(SPARE_DEF)
-	@python3 scripts/spare_faults.py --def $(SPARE_DEF) --work $(BUILD)/spare_faults -- $(SPARE_REPORT)
+	@python3 scripts/spare_faults.py --def $(SPARE_DEF) --work $(BUILD)/spare_faults \
+	    $(if $(SPARE_USED),--used $(SPARE_USED)) -- $(SPARE_REPORT)
 
 $(SPARE_BASE_DEF):
 	rm -rf $(SPARE_BASE_DIR)
@@ -371,11 +433,15 @@ views-check: views
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/ci
 	$(MAKE) units
+	$(MAKE) map-cut
 	$(MAKE) place
 	$(MAKE) floorplan-check
-	$(MAKE) spare-report SPARE_DEF=$(LAYOUT_DIR)/$(PLACE_STAGE).def
+	$(MAKE) spare-report SPARE_DEF=$(LAYOUT_DIR)/$(PLACE_STAGE).def SPARE_USED=
 	$(MAKE) eq
 	$(MAKE) early
+	$(MAKE) fix
+	$(MAKE) spare-report
+	$(MAKE) map-cut MAP_CUT_NETLIST=$(FINAL_NETLIST) MAP_CUT_DIR=$(BUILD)/map_cut_final
 
 clean:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(EQ_DIR) $(EQ_LAYOUT_DIR) $(VIEWS_DIR)
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(EQ_DIR) $(BUILD)/eq_synth $(EQ_FIX_DIR) $(VIEWS_DIR)

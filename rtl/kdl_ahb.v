@@ -190,12 +190,12 @@ module kdl_ahb (
     // Answer to an access that the core reset cut off
     //--------------------------------------------------------------------------
     // The state machine ends such an access with ERROR through ERR1 and ERR2.
-    // The answer holds the bus in those two cycles, in which a map write that
-    // a macro took before the reset crosses as a moved record: the record
-    // changes before the reset reaches the layers, and the skew of the reset
-    // tree is far below an hclk cycle. Then it lets the machine's READY
-    // through as OKAY if the record moved, or replays the two-cycle ERROR.
-    // The record is sampled whenever no access is open.
+    // The answer holds the bus in those two cycles, in which the record of a
+    // map write crosses: the last write moves it at most about 16 ns after
+    // the core reset asserts, and the machine sees the reset on the third
+    // hclk edge after it at the earliest. Then the answer lets the machine's
+    // READY through as OKAY if the record moved, or replays the two-cycle
+    // ERROR. The record is sampled whenever no access is open.
     localparam [1:0] PASS    = 2'b00;
     localparam [1:0] CUT     = 2'b01;
     localparam [1:0] REPLAY1 = 2'b10;

@@ -9,6 +9,10 @@ and fixed there, every input must be on its group's tie net, no output may
 drive a net, and no functional pin may sit on a tie net. The largest
 distance from a logic cell to the nearest spare of each type is measured
 against the plan's bounds. Exits 1 on any miss.
+
+With --used, the spares of a metal-only fix are read from its ECO table. Each
+pin that the table lists must be on exactly the table's net, and the pins it
+does not list keep their planned ties.
 """
 
 import argparse
@@ -131,6 +135,23 @@ def read_def(path):
     return components, nets, pins_of
 
 
+def read_used(path):
+    """Fix cell, instance and pin nets of each line of an ECO table."""
+    lines = []
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            items = [word.split("=", 1) for word in words[2:]]
+            if not items or any(len(item) != 2 or not item[0] or not item[1] for item in items):
+                raise SystemExit(f"spare_report: unread table line: {line.rstrip()}")
+            lines.append((words[0], unescape(words[1]), [(pin, unescape(net)) for pin, net in items]))
+    if not lines:
+        raise SystemExit(f"spare_report: {path} lists no cell")
+    return lines
+
+
 def read_leakage(path, masters):
     """cell_leakage_power of the named cells, in the library's unit."""
     leakage = {}
@@ -159,6 +180,7 @@ def main():
     parser.add_argument("--plan", required=True)
     parser.add_argument("--lef", required=True, action="append")
     parser.add_argument("--liberty", help="typical Liberty, for the spares' leakage")
+    parser.add_argument("--used", metavar="TABLE", help="ECO table of the spares that a fix uses")
     args = parser.parse_args()
 
     plan = read_plan(args.plan)
@@ -174,6 +196,28 @@ def main():
                 break
 
     faults = []
+
+    # Spares of the fix
+    used = {}
+    fix_nets = set()
+    rewires = 0
+    if args.used:
+        for fix_cell, instance, connections in read_used(args.used):
+            fix_nets.update(net for pin, net in connections)
+            if not instance.startswith("spare_"):
+                rewires += 1
+                continue
+            if instance in used:
+                faults.append(f"{instance} is used twice in the fix table")
+                continue
+            pins = dict(connections)
+            if len(pins) != len(connections):
+                faults.append(f"{instance} lists a pin twice in the fix table")
+            used[instance] = {"fix": fix_cell, "pins": pins}
+        for name, record in used.items():
+            if name not in plan["cells"]:
+                faults.append(f"{name} is used by {record['fix']} but not in the plan")
+    tie_nets = {cell["net"] for cell in plan["cells"].values() if cell["net"]}
 
     # Presence, master and place
     for name, cell in plan["cells"].items():
@@ -193,7 +237,8 @@ def main():
         if name.startswith("spare_") and name not in plan["cells"]:
             faults.append(f"{name} is not in the plan")
 
-    # Inputs on the group's tie net, outputs free, tie nets spare-only
+    # Inputs on the group's tie net, outputs free, tie nets spare-only. A pin
+    # that the fix table lists must be on the table's net instead.
     for name, cell in plan["cells"].items():
         if name not in components:
             continue
@@ -202,19 +247,34 @@ def main():
             faults.append(f"{name}: no LEF for {cell['master']}")
             continue
         connected = pins_of.get(name, {})
+        listed = used.get(name, {}).get("pins", {})
+        for pin in listed:
+            if pin not in master["inputs"] and pin not in master["outputs"]:
+                faults.append(f"{name}/{pin} of the fix table is no pin of {cell['master']}")
         for pin in master["inputs"]:
             net = connected.get(pin)
-            if net is None:
+            if pin in listed:
+                if net != listed[pin]:
+                    where = "open" if net is None else f"still on tie net {net}" if net in tie_nets else f"on {net}"
+                    faults.append(f"{name}/{pin} {where}, the fix table lists {listed[pin]}")
+            elif net is None:
                 faults.append(f"{name}/{pin} floating")
             elif net != cell["net"]:
                 faults.append(f"{name}/{pin} on {net}, planned {cell['net']}")
         for pin in master["outputs"]:
             net = connected.get(pin)
+            if pin in listed:
+                if net != listed[pin]:
+                    where = "open" if net is None else f"drives {net}"
+                    faults.append(f"{name}/{pin} {where}, the fix table lists {listed[pin]}")
+                continue
             if cell["type"] == "conb":
                 continue
             if net is not None:
                 faults.append(f"{name}/{pin} drives {net}")
-    tie_nets = {cell["net"] for cell in plan["cells"].values() if cell["net"]}
+        for pin, net in listed.items():
+            if net in tie_nets:
+                faults.append(f"{name}/{pin}: the fix table lists tie net {net}")
     for net in sorted(tie_nets):
         connections = nets.get(net)
         if connections is None:
@@ -230,8 +290,15 @@ def main():
                 faults.append(f"tie net {net} reaches {inst} of another group")
     for name, connected in pins_of.items():
         if name.startswith("spare_"):
+            listed = used.get(name, {}).get("pins", {})
             for pin, net in connected.items():
-                if net not in tie_nets:
+                if pin in listed or net in tie_nets:
+                    continue
+                if net in fix_nets and name not in used:
+                    faults.append(f"{name}/{pin} on fix net {net}, but the fix table does not use the spare")
+                elif net in fix_nets:
+                    faults.append(f"{name}/{pin} on fix net {net}, but the fix table does not list the pin")
+                else:
                     faults.append(f"{name}/{pin} on functional net {net}")
 
     # Groups
@@ -275,14 +342,36 @@ def main():
             print(f"Spare leakage at the Liberty's corner: {total * float(unit[0]):.3f} {unit[1]} "
                   f"(the sum of the cells' cell_leakage_power)")
 
+    # Spares of the fix
+    if args.used:
+        print()
+        print(f"Spares used by the fix in {args.used}")
+        print()
+        width = max([len("Fix cell")] + [len(record["fix"]) for record in used.values()])
+        print(f"{'Fix cell':{width}s}  {'Spare':24s} {'Group':8s} Type")
+        by_type = {}
+        by_group = {}
+        for name, record in used.items():
+            cell = plan["cells"].get(name, {"group": "-", "type": "-"})
+            print(f"{record['fix']:{width}s}  {name:24s} {cell['group']:8s} {cell['type']}")
+            by_type[cell["type"]] = by_type.get(cell["type"], 0) + 1
+            by_group[cell["group"]] = by_group.get(cell["group"], 0) + 1
+        print()
+        print(f"Used spares: {len(used)}, by type " + ", ".join(f"{type_name} {count}" for type_name, count in by_type.items()))
+        print("Used spares by group: " + ", ".join(f"{group} {count}" for group, count in by_group.items()))
+        print(f"Table lines that rewire other cells, not checked here: {rewires}")
+
     # Distances
     print()
+    if args.used:
+        print(f"Distances by type count the {sum(1 for name in present if name not in used)} unused spares only, "
+              f"since a used spare is no longer available")
     print(f"{'Type':8s} {'Largest distance (um)':>22s} {'Bound (um)':>11s}  Farthest cell")
     types = list(dict.fromkeys(cell["type"] for cell in plan["cells"].values()))
     for type_name in types:
         points = []
         for name, cell in plan["cells"].items():
-            if cell["type"] == type_name and name in components:
+            if cell["type"] == type_name and name in components and name not in used:
                 width, height = masters[cell["master"]]["size"]
                 points.append((components[name]["x"] / scale + width / 2, components[name]["y"] / scale + height / 2))
         if not points:
@@ -302,6 +391,8 @@ def main():
     ties = [(components[name]["x"] / scale, components[name]["y"] / scale)
             for name, cell in plan["cells"].items() if cell["type"] == "conb" and name in components]
     print()
+    if args.used:
+        print("Unit distances measure to each group half's tie cell, used or not, since a used conb_1 keeps its tie")
     # The bound holds in each unit's box. Over the unit's own cells, some of
     # which the placer puts at far macro pins, the figure is only printed.
     print(f"{'Unit':32s} {'In its box (um)':>16s} {'Bound (um)':>11s} {'Own cells (um)':>15s}")
@@ -338,6 +429,10 @@ def main():
     if faults:
         print(f"SPARES FAIL  {len(faults)} faults in {args.def_file}")
         return 1
+    if args.used:
+        print(f"SPARES PASS  {len(present)} spare cells in {len(plan['groups'])} groups as planned, {len(used)} of them "
+              f"used as {args.used} lists, in {args.def_file}")
+        return 0
     print(f"SPARES PASS  {len(present)} spare cells in {len(plan['groups'])} groups as planned in {args.def_file}")
     return 0
 
