@@ -241,8 +241,6 @@ module kdl_layer #(
             cmp_a      <= 1'b0;
             cmp_b      <= 1'b0;
             cmp_last   <= 1'b0;
-            map_read   <= 1'b0;
-            map_ack    <= 1'b0;
             resc_gnt   <= 1'b0;
             resc_read  <= 1'b0;
             resc_valid <= 1'b0;
@@ -271,8 +269,6 @@ module kdl_layer #(
             cmp_b      <= data_b;
             cmp_last   <= data_last;
 
-            map_read   <= map_look;
-            map_ack    <= map_read;
 
             resc_gnt   <= resc_accept;
             resc_read  <= resc_gnt;
@@ -288,15 +284,20 @@ module kdl_layer #(
         end
     end
 
-    // The map select and write enable change on clock edges alone, also in
-    // reset, so that the map and the map write record see the same write
+    // The map access stages change on clock edges alone, also in reset, so
+    // that the map and the map write record see the same write, and no stage
+    // that a reset clears lets a waiting map access in a second time.
     always @(posedge clk or negedge map_rst_n) begin
         if (!map_rst_n) begin
             map_look <= 1'b0;
             we0      <= 1'b0;
+            map_read <= 1'b0;
+            map_ack  <= 1'b0;
         end else begin
             map_look <= map_accept;
             we0      <= map_accept && map_we;
+            map_read <= map_look;
+            map_ack  <= map_read;
         end
     end
 
@@ -459,8 +460,9 @@ module kdl_layer #(
     // Map macro
     //--------------------------------------------------------------------------
 
-    // High in the cycle before the edge at which the macro takes a map write
-    assign map_written = we0;
+    // High in the cycle before the edge at which the macro takes a map write:
+    // the port selected by the map access and its write enable on
+    assign map_written = we0 && map_look;
 
     wire [31:0] dout0;
     wire [31:0] dout1;
