@@ -45,7 +45,7 @@ CTS_STAGE       := 9_cts
 ROUTE_STAGE     := 10_route
 
 # Release 2.2 is release 2.1's routed database, taken in as 12_release21,
-# with the fix of section 12's first known limitation wired from spare cells
+# with the fix of release 2.1's first known limitation wired from spare cells
 # in met1 to met4 by 13_fix. The main stages above still build the RTL from
 # scratch, for the placement checks of CI.
 BASE_STAGE    := 12_release21

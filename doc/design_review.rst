@@ -472,3 +472,140 @@ its result.
      - None
      - None needed
      - Sign-off slack on a patched layout
+
+5  Release 2.2 metal-only fix
+==============================
+
+The fix of release 2.1's first known limitation was reviewed in three parts,
+each by a reviewer with no part in the fix, against the requirements, the
+Kariba-DLR interface, sections 5 and 7, and the specification's sections 7
+to 10 and 12. Review A read the RTL and the first table (try 1 of run 024),
+in which the slave's next state was rewired. Review B read the answer logic
+that replaced it and the table of try 2, with the trial layout, its timing
+and netlist. Review C read the map port resets of try 3. The reviewers
+worked the cases by hand, by scripts on the trial DEF and netlists, by
+static timing of the trial layouts with their extracted parasitics, and by
+running the cut map write bench on the RTL and on a trial netlist. No timed
+simulation with back-annotated delays and no pattern generation were run.
+The table and RTL were changed for R-1, R-3, R-4, B-1, B-2 and B-9, and the
+tries after each review are in run 024.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 7 31 20
+
+   * - ID
+     - Case and finding
+     - Severity
+     - Fix
+     - Coverage
+   * - R-1
+     - core_rst_n near the write edge. The macro and the record sampled we0, which the reset cleared at once, through very different delays: 0.7 to 2.8 ns at ss, up to 0.8 ns at ff, in which a word that the map never took was answered OKAY.
+     - High
+     - Each detector takes the core reset into its layers' map access stages through a two-flop synchronizer, so they change on clock edges alone and the record and the map see the same value at every edge (try 3).
+     - Static timing of the final layout: removal and recovery of the 24 stages (run 025); review C. No timed simulation.
+   * - R-2
+     - Every cycle and phase at cycle level, two cut cycles, hresetn cases, both resets, writes in reset, back-to-back writes. All pass; the two cycles leave over 30 ns of margin. The RTL comment's reason for the margin was wrong.
+     - Low
+     - Comment rewritten with the bound of section 7.
+     - make map-cut, 14,829 cases pass on the RTL and the final netlist, 3,489 fail on release 2.1 (run 025)
+   * - R-3
+     - Slew of the first table at ss: the slave's old next-state nets, driven by NOR3 and A22O gates 100 to 200 um from the groups, at up to 1.55 ns against 0.75 ns.
+     - Medium
+     - The state machine is left alone; answer logic in the groups takes over the two port buffers (try 2).
+     - Fix stage report, no slew violation; sign-off electrical (run 025)
+   * - R-4
+     - The record's crossing had no bound in the constraints and no crossing entry; the bound that was added names the spare by instance and under -quiet.
+     - Medium
+     - Bound and crossing entry added. The spares keep their names, so the name holds; a new table must keep it, which is listed in section 12.
+     - Sign-off crossings and sdc (run 025)
+   * - R-5
+     - Scan: flops off the chains, the record never set by a scan load, and in the first table the slave's next state masked.
+     - Medium
+     - The answer logic masks only the two ports' paths. The loss is counted and listed (section 12).
+     - make scan-sim on the final netlist (run 025); no pattern generation
+   * - R-6
+     - Crossings and synchronizer placement: sound. The removal check of the record's reset had 0.015 ns at ff.
+     - Low
+     - A group buffer after the record's synchronizer.
+     - Sign-off slack, removal +0.087 ns at ff in the stage's timing
+   * - R-7
+     - Setup and hold of the new paths and the load on each we0: ample.
+     - None
+     - None needed
+     - Fix stage report; sign-off slack (run 025)
+   * - R-8
+     - Clock load: core_clk_leaf_319 neither earliest nor latest; the hclk leaf's sinks span 171 um against the 130 um rule.
+     - Low
+     - Listed (section 12).
+     - make clock-report (run 025)
+   * - R-9
+     - The first table equalled its RTL for every state, unreachable ones included.
+     - None
+     - None needed; later tables are proved by make eq-final
+     - make eq-final, EQUIVALENT (run 025)
+   * - R-10
+     - Seven sentences of the interface and specification had to change.
+     - Medium
+     - Rewritten: interface sections 5, 7 and 8, specification sections 7, 8, 9.5, 9.6, 12 and 13.
+     - This review
+   * - R-11
+     - A rule change (ERROR may leave the new word) would be simpler than hardware.
+     - None
+     - Not taken, because the fix was requested.
+     - None
+   * - R-12
+     - The tie cell used for a constant 1 also ties other spares.
+     - Low
+     - The spare report accepts a used tie cell whose LO stays a tie, and checks it.
+     - make spare-report, pass (run 025)
+   * - R-14
+     - The RTL of release 2.2 is in rtl/, so the mainline RTL is no longer release 2.1's.
+     - Low
+     - Release 2.1 builds from its commit (README section 2, integration notes).
+     - make base rebuilds its final DEF, sha256 3307168539dc
+   * - B-1
+     - The answer logic's form still had R-1's race, 0.4 to 3.3 ns wide at ss.
+     - High
+     - As R-1 (try 3).
+     - As R-1
+   * - B-2
+     - With only map_look and we0 on the map port reset, map_read's clear opened map_accept for about 5 ns at ss while map_req fell late through the crossing, so a write could be taken twice and move the record back: ERROR on a changed word.
+     - High
+     - map_read and map_ack take the map port reset too, and the record takes we0 and map_look together, exactly when the macro writes (try 3).
+     - Review C; static timing (run 025)
+   * - B-3, B-4
+     - The answer against the state machine at every cycle and phase, the table gate by gate, and every named net traced to its source: right.
+     - None
+     - None needed
+     - make map-cut on the final netlist; make eq-final (run 025)
+   * - B-5
+     - The old hreadyout gate could replace a spare NOR2 and is left driving nothing; the answer logic is split over two groups, with 0.66 ns of slew on its flops' outputs at ss.
+     - Low
+     - Kept: the old gate stands 290 um from the groups. Listed (section 12).
+     - Sign-off electrical (run 025)
+   * - B-6
+     - Stuck-at loss of the fix's cells and of the two ports in capture: about 320 faults, 0.06% of 531,510.
+     - Low
+     - Listed (section 12).
+     - No pattern generation
+   * - B-7
+     - The constraint names the synchronizer's spare by instance under -quiet.
+     - Low
+     - Listed (section 12), as R-4.
+     - Sign-off sdc (run 025)
+   * - B-8
+     - Worst hold now the record's removal check; hclk's clkbuf_leaf_1 becomes the latest hclk leaf by 30 ps, against the rule of section 9.5.
+     - Low
+     - Section 9.6 states it; harmless at 20 ns.
+     - Sign-off slack and clocks (run 025)
+   * - B-9
+     - Sentences of sections 9.5, 9.6, the interface and a comment were stale.
+     - Medium
+     - Rewritten.
+     - This review
+   * - B-10
+     - The trial's timing report left out hresp, port hold and shift mode.
+     - Low
+     - The stage reports every port path; sign-off times both modes.
+     - Sign-off slack, both modes (run 025)

@@ -147,7 +147,9 @@ sky130_fd_sc_hd__sdlclkp cells with scan_en on their test enable.
 
 core_rst_n and hresetn are active low. Each asserts asynchronously and is
 released through a two-flop synchronizer in its own domain, so the chip needs
-no timing relation between a reset and any clock. core_rst_n also resets
+no timing relation between a reset and any clock. From release 2.2, core_clk
+must run for at least three rising edges after core_rst_n falls, so that
+the maps' ports leave a write that the core had taken. core_rst_n also resets
 each lane through a synchronizer on its lane_clk. A domain leaves reset on
 the second rising edge of its clock after its reset pin rises. With
 test_mode at 1 the reset pins act directly on the registers.
@@ -165,7 +167,10 @@ core_rst_n   Core registers and counters at their reset         Lanes leave rese
              output FIFO empty, m_axis_tvalid 0, all lanes in   side answers ERROR until its copy of core_rst_n,
              reset. Every AHB transfer is answered ERROR with   passed through four hclk flops, releases on the
              one wait state, and an outstanding one is never    fourth rising edge of hclk.
-             performed later. Ring and map contents are kept.
+             performed later, except a map write that the
+             core had taken, which can end by the third
+             core_clk edge and is then answered OKAY (release
+             2.2). Ring and map contents are kept.
 hresetn      The hclk side is idle with hreadyout 1 and hresp   The hclk logic leaves reset on the second rising
              OKAY. Core registers, counters, maps and traffic   edge of hclk after hresetn rises. An address
              are not affected. An outstanding access is never   phase in those two cycles is taken, and its data

@@ -195,11 +195,12 @@ The slave takes 32-bit word accesses only. A transfer is taken when hsel,
 hready and an htrans of NONSEQ or SEQ are present. IDLE and BUSY get a
 zero-wait OKAY. The responses are given below. ERROR is the two-cycle AHB error
 response. An access answered with ERROR changes nothing. A map write that
-core_rst_n cuts off after the map's layer has started it is finished, within
-two core_clk cycles of the reset, and answered OKAY. Every other access that
-core_rst_n cuts off is answered ERROR. This holds at any cycle of the access
-and any phase of hclk against core_clk. Nothing is performed after a reset
-that had not started before it.
+the core has taken when core_rst_n cuts it off, also one still waiting for
+its map's port, can still be performed, by the third rising edge of
+core_clk after core_rst_n falls, and is then answered OKAY. Every other
+access that core_rst_n cuts off is answered ERROR and has changed nothing.
+This holds at any cycle of the access and any phase of hclk against
+core_clk, while core_clk runs. Nothing is performed later.
 
 =================================================================  ==================
 Access                                                             Response
@@ -342,9 +343,9 @@ core_rst_n        Core registers and counters at reset values, CTRL 0.         L
                   m_axis_tvalid 0. All lanes in reset. Each AHB transfer       copy of core_rst_n, passed through four hclk flops,
                   gets ERROR with one wait state, and IDLE a zero-wait         releases on the fourth rising edge of hclk after the
                   OKAY. An outstanding access ends with ERROR and is never     core's synchronized reset rises. The core is out of reset
-                  performed later, except a map write that a layer had         by then.
-                  started, which ends within two core_clk cycles and is
-                  answered OKAY. Ring and map contents kept.
+                  performed later, except a map write that the core had        by then.
+                  taken, which can end by the third core_clk edge and is
+                  then answered OKAY. Ring and map contents kept.
 hresetn           hclk side idle with hreadyout 1 and hresp OKAY. Core         The hclk logic leaves reset on the second rising edge of
                   registers, counters, maps and traffic unaffected. The        hclk after hresetn rises. hreadyout stays 1, so an
                   core half of the crossing is cleared by a synchronized       address phase in these two cycles is taken. Its data
@@ -375,8 +376,8 @@ below.
 Requests                                       Resource          Outcome
 =============================================  ================  ==========================================================
 Map access and lookups                         Map port 0        ERROR unless the detector is disabled and drained
-AHB access and core_rst_n                      Crossing          ERROR, never performed later. A map write that a
-                                                                 layer started first ends and is answered OKAY
+AHB access and core_rst_n                      Crossing          ERROR, never performed later. A map write that the
+                                                                 core took first can end, and is then answered OKAY
 AHB access and hresetn                         Crossing          Never performed after the reset (section 7)
 Two AHB accesses                               Crossing          One at a time, the second in wait states
 Gatherer read and merger write                 Ring address      Never the same address in a cycle. The gather is

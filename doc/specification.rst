@@ -380,6 +380,35 @@ resets each lane through a separate synchronizer. test_mode selects the reset
 pins in place of the synchronized resets. What each reset does alone is given
 in the Kariba-DLR interface document, section 7.
 
+A map write that core_rst_n cuts off is answered by what the maps did. Each
+layer's write strobe, high in the cycle before the edge at which its map
+takes a word, toggles a record in the register block. The record is cleared
+by hresetn alone, through a synchronizer of its own in core_clk, so that the
+core reset cannot erase a write that has taken effect. A layer's four map
+access stages (select, write enable, read and acknowledge) take the core
+reset through a two-flop synchronizer of their detector, so they change on
+clock edges alone and the map and the record always see the same write. A map write that the core has taken when
+the reset asserts, also one waiting for its map's port, can therefore still
+be performed, by the third rising edge of core_clk after the pin falls, and
+is recorded. map_req falls at the layers through the crossing's reset, up to
+14.3 ns after the pin at ss (run 025), so the last port cycle that can take
+the write is the second edge after the pin. A layer's strobe is its write
+enable and map select together, which is exactly when its macro writes.
+Because the read and acknowledge stages are cleared on edges too, none of
+them lets a waiting access in a second time while map_req falls through the
+crossing. In test mode the reset pin clears the four stages at once.
+
+The AHB slave samples the synchronized record while no access is open. Its
+state machine ends an access that the core reset cuts off with ERROR, as
+before, and the slave's answer logic holds hreadyout and hresp low while the
+machine passes ERR1 and ERR2. In those two cycles a record that moved has
+crossed: it moves at most about 29 ns after the reset pin falls at ss, and
+the answer decides at least 48 ns after it. The answer
+then lets the machine's READY through as OKAY if the record moved, or
+replays the two-cycle ERROR if it did not. Only a map write moves the
+record, so every other access that the core reset cuts off is answered
+ERROR.
+
 The AHB slave keeps hreadyout high through hresetn. A master may start a
 transfer in the first cycle after hresetn rises, while the synchronizer still
 holds the hclk logic for two edges. One flop, cleared by the hresetn pin
@@ -424,6 +453,14 @@ freeze (section 13) raised the core flops to 15,623, which is 1,042 a chain,
 because the 20 scan ports of the RTL fix the chain count. Release 2.0 has
 15,680 core flops, 1,045 or 1,046 a chain. Chains are stitched by location after the first global
 placement. Until then the scan outputs are tied low.
+
+In release 2.2 the twelve spare flops of the metal-only fix (section 9.6)
+are off the chains, with their scan inputs and enables tied low. Each
+captures its functional input at every test clock. The faults of the fix's
+cells are therefore not observed by scan, nor are the hreadyout and hresp
+paths behind the answer logic, and the map write record is not set by any
+scan load, so it stays unknown to a pattern generator. A layout built from
+the RTL puts these registers on the chains like any other.
 
 9  Floorplan
 ============
@@ -552,12 +589,13 @@ stopped and its scan enable off, and a spare clock gate is closed.
 Every group holds the same 33 cells, listed below. The mix follows two fixes
 (run 022). ECO 1 added 68 flops with asynchronous reset and 544 gates, of
 which inverters (91), NAND2 (83), OAI21 (47), NOR2 (43), OAI22 (36), AOI22
-(24), AND2 (20) and XOR2 (19) were the most. The fix of the first limitation
-of section 12, synthesized in a scratch copy only, needs 7 flops with
-asynchronous reset, one MUX2, one XOR2, one XNOR2 and about 15 simple gates in
-two places, beside the register block on core_clk and beside the AHB slave on
-hclk. Each part fits in one or two groups, while ECO 1 as a whole could not
-have been made from spares. The flops are the design's scan flop, so that a
+(24), AND2 (20) and XOR2 (19) were the most. A fix of release 2.1's first
+known limitation, synthesized then in a scratch copy only, needed 7 flops
+with asynchronous reset, one MUX2, one XOR2, one XNOR2 and about 15 simple
+gates in two places, beside the register block on core_clk and beside the
+AHB slave on hclk. Each part fitted in one or two groups, while ECO 1 as a
+whole could not have been made from spares. The fix that release 2.2 made
+from the spares is described in section 9.6. The flops are the design's scan flop, so that a
 fix can put one on a chain.
 
 ====================  ======  ==================================================
@@ -650,9 +688,73 @@ alone. The equivalence proofs drop the spares like any cell that no output
 observes, and sign-off needs no entry for them. The spare report of the
 final layout lists the groups and measures the distances, and fails on a
 spare that is missing, moved, resized, unfixed, joined to a functional net or
-left with an open input. A fix renames every spare that it uses out of the
-``spare_`` names and takes it off the plan, so that no check passes a used
-spare as unused.
+left with an open input. A fix keeps the names of the spares that it uses,
+because sign-off's frozen check would count a renamed spare as removed and
+added. Its table of connections is then the list of used spares, and the
+spare report checks each listed pin of a used spare on its fix net, each
+other pin on its tie, and every unused spare as planned and tied. The checks
+that leave out the ``spare_`` names therefore also leave out the used spares,
+which the fix lists with the coverage that they lose.
+
+9.6  Metal-only fix of release 2.2
+----------------------------------
+
+Release 2.2 is release 2.1's routed layout with the map write record and the
+map port resets of section 7 wired from spare cells. The fix's table
+(flow/eco_fix.txt) names each cell of the fix, the spare or existing cell
+that stands for it and the net of each of its pins. The fix stage rebuilds
+release 2.1 from its commit, stops unless the final DEF is release 2.1's,
+joins the listed pins to their nets, and routes the changed nets on met1 to
+met4 and their vias. A net that lost a pin is routed again whole, and a net
+that only gained pins keeps its wire and gets the new branches. Antenna
+violations of the new wires are repaired by layer jumps alone. No cell is
+added, removed, moved or resized, and the fill, the pins and met5 stay.
+
+The fix uses 63 spares in eight groups, listed below by part.
+
+=========================  ========================  =========================================================
+Part                       Groups                    Spares
+=========================  ========================  =========================================================
+Record, core_clk           g34_39                    3 sdfrtp_1, mux2_1, xor2_1, nand2_1, buf_2, conb_1
+Ion layers' strobes        g15_37, g21_37, g27_37    a22oi_1, nand2_1, and2_1, 2 buf_2, 2 buf_8
+Electron layers' strobes   g42_27, g42_33, g39_39    a22oi_1, nand2_1, and2_1, 3 buf_2
+Map port resets            g27_37, g21_37, g42_33    4 sdfrtp_1, 2 mux2_1, 4 inv_1, 3 buf_2, buf_8, 2 conb_1
+Answer, hclk               g34_44, g34_39            5 sdfrtp_1, 2 mux2_1, xor2_1, nand2_1, or2_1, 4 nor2_1,
+                                                     5 inv_1, 2 a22oi_1, o22ai_1, a21oi_1, 3 buf_2
+=========================  ========================  =========================================================
+
+Each layer's strobe is its we0 and map_look together, gathered by an AOI22
+beside each pair of layers and a NAND2 beside the third, and carried by
+group buffers to the register block's crossing half. The west group's
+single OR2 and BUF_8 and one of its BUF_2 are left for later fixes, because
+the cells at the north-west edge have no nearer ones. Each detector's map
+port reset stands beside its layers' map_look registers and drives the
+RESET_B of their twelve map access registers, with an inverter pair and a
+buffer for the removal checks at ff. The AHB slave's state machine is release
+2.1's, and the answer logic reads its state and held at their buffers and
+drives the buffers of the hreadyout and hresp ports. The old hreadyout gate
+is left driving nothing. The slave's next-state nets could not be rewired:
+their gates are weak and stand 100 to 200 um from the nearest group, and
+the first trial gave them slews of 1.07 to 1.37 ns (run 024).
+
+The used spare flops take their clocks from the nearest leaves of their
+domains: core_clk_leaf_319 for the record, core_clk_leaf_313 and
+core_clk_leaf_352 for the map port resets, and clkbuf_leaf_0 and
+clkbuf_leaf_1 of hclk for the answer. No core_clk leaf is the earliest or
+latest of the tree. hclk's seven leaves lie within 11 ps of each other, so
+the four flops make clkbuf_leaf_1 the latest by about 30 ps at ss, which
+costs nothing at 20 ns. The record's synchronizer takes hresetn from its
+buffer beside the slave, the map port resets take the core reset from a
+buffer beside their layers, and the hclk flops take the slave's
+synchronized reset through a group buffer. The twelve flops stay off the
+scan chains (section 8).
+
+The used spares keep their names (section 9.5), so the fix's table is the
+list of used spares for the spare report, and the sign-off frozen check sees
+every cell of release 2.1 in its place. The cell pins of the kit are on li1,
+and a spare's output has no contact until a fix uses it, so the fix also
+adds contacts from li1 to met1 at the pins that it joins. The masks that
+change are mcon, met1, via, met2, via2, met3, via3 and met4 (run 025).
 
 10  Clock trees and capture budgets
 ===================================
@@ -966,10 +1068,6 @@ run of the top-level bench reaches 2^27 events.
 
 The block as built has these limitations:
 
-* A map write that core_rst_n cuts off after the core performed it is
-  answered ERROR although it has taken effect (Kariba-DLR interface, section
-  5). This deviates from the planned rule that an access answered with ERROR
-  changes nothing.
 * A lane that sends only untimed words or framing errors for 64 core cycles is
   treated as quiet (section 3.1). An in-window hit that it sends after such a
   run can miss a gather that was launched meanwhile. Release 1.1 counts
@@ -987,6 +1085,32 @@ The block as built has these limitations:
 * A spare flop that a fix uses delays its core_clk leaf by about 25 to 70 ps,
   depending on its clock wire, and 12 groups lie farther than the leaf span
   of 130 um from an ungated leaf (run 023). The fix must be timed again.
+* The map write record of release 2.2 is verified at cycle level by the cut
+  map write bench on the RTL and the final netlist, and at the layout by
+  static timing. No simulation with back-annotated delays was run around
+  the accept and write edges. map_req falls asynchronously at the layers
+  during a core reset, and each layer's address register loads on its own
+  enable at the accept edge. Its margin over map_look and we0 at that edge
+  is 0.43 to 1.08 ns at ss and 0.15 to 0.35 ns at ff on the trial layout
+  (design review, finding C-3), and no check keeps it. Were it lost, a word
+  could be written at a stale address and answered OKAY.
+* From release 2.2, core_clk must run for three rising edges after
+  core_rst_n falls. A map write that the core had taken when core_clk
+  stopped in reset is performed when the clock starts again, after the
+  slave answered it ERROR.
+* The twelve spare flops of release 2.2 are off the scan chains. About 320
+  stuck-at faults, 0.06% of about 531,500, are not observed: those of the
+  fix's cells, of the old hreadyout gate that the fix leaves driving
+  nothing, and of the hreadyout and hresp paths, which are unknown in
+  capture unless hresetn is held low (design review, finding B-6). The map
+  write record is not set by any scan load. No pattern generator was run.
+* The constraints name the first stage of the record's synchronizer by its
+  spare instance, spare_g34_44_sdfrtp_0, under -quiet. A fix table that
+  moves it must change the constraints, or the crossing loses its bound
+  without a warning.
+* hclk's clkbuf_leaf_1 drives four more flops in release 2.2, its sinks
+  span 171 um against the tree's leaf span of 130 um, and it is the latest
+  hclk leaf by about 30 ps at ss.
 
 13  RTL freeze
 ==============
@@ -1046,4 +1170,14 @@ configuration                                     ungated registers and their le
 Macro gates open in the cycle after an access;    Design review, findings P-1, P-2 and P-5            kdl_map_ram,
 register block gates open in reset and on any                                                         kdl_ring_ram,
 access                                                                                                kdl_regs
+A map write record that hresetn alone clears,     Known limitation of release 2.1: a map write that   kdl_layer,
+and an access that core_rst_n cuts off is         core_rst_n cut off after a map took it was          kdl_detector,
+answered OKAY when the record moved (release      answered ERROR although it had taken effect         kdl_regs,
+2.2, metal-only fix)                                                                                  kdl_ahb,
+                                                                                                      kariba_dlr
+Map access stages on a synchronized map port      Design review, findings R-1 and B-2: a core reset   kdl_layer,
+reset of each detector, and the record from       cleared we0 at any time, so the map and the         kdl_detector
+we0 and map_look together (release 2.2)           record could disagree near the write edge, and
+                                                  map_read's clear could let a waiting access in
+                                                  twice
 ================================================  ==================================================  ==============

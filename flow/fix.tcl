@@ -162,7 +162,8 @@ tee -file $report -append {report_check_types -max_slew -max_capacitance -max_fa
 set fix_pins [get_pins -of_objects [get_cells spare_*] -filter "direction == input"]
 tee -file $report -append [list report_checks -to $fix_pins -corner slow -group_path_count 10 -format end]
 tee -file $report -append [list report_checks -to $fix_pins -corner fast -path_delay min -group_path_count 10 -format end]
-tee -file $report -append [list report_checks -to [get_ports {hreadyout hresp}] -corner slow -format end]
+tee -file $report -append [list report_checks -to [get_ports {hreadyout hresp}] -corner slow -group_path_count 2 -format end]
+tee -file $report -append [list report_checks -to [get_ports {hreadyout hresp}] -corner fast -path_delay min -group_path_count 2 -format end]
 set handle [open $report a]
 puts $handle $line
 close $handle

@@ -100,7 +100,8 @@ module kdl_ahb (
     //--------------------------------------------------------------------------
     // Transfer state
     //--------------------------------------------------------------------------
-    // Encoded so that hresp and hreadyout come from the state bits.
+    // Encoded so that hresp and hreadyout come from the state bits, except
+    // in the answer to an access that the core reset cut off.
     localparam [2:0] READY = 3'b010;
     localparam [2:0] OPEN  = 3'b000;
     localparam [2:0] WAIT  = 3'b001;
@@ -191,11 +192,11 @@ module kdl_ahb (
     //--------------------------------------------------------------------------
     // The state machine ends such an access with ERROR through ERR1 and ERR2.
     // The answer holds the bus in those two cycles, in which the record of a
-    // map write crosses: the last write moves it at most about 16 ns after
-    // the core reset asserts, and the machine sees the reset on the third
-    // hclk edge after it at the earliest. Then the answer lets the machine's
-    // READY through as OKAY if the record moved, or replays the two-cycle
-    // ERROR. The record is sampled whenever no access is open.
+    // map write crosses: the last write moves it at most about 29 ns after
+    // the core reset pin falls at ss, and the answer decides at least 48 ns
+    // after it. Then the answer lets the machine's READY through as OKAY if
+    // the record moved, or replays the two-cycle ERROR. The record is sampled
+    // whenever no access is open.
     localparam [1:0] PASS    = 2'b00;
     localparam [1:0] CUT     = 2'b01;
     localparam [1:0] REPLAY1 = 2'b10;
