@@ -609,3 +609,58 @@ tries after each review are in run 024.
      - Low
      - The stage reports every port path; sign-off times both modes.
      - Sign-off slack, both modes (run 025)
+   * - C-1
+     - With the map port reset on map_look and we0 alone, map_req fell at the layers 13.4 to 14.3 ns after the pin at ss, and we0 saw it about 1 ns after map_look: in that band the record moved with the macro deselected.
+     - High
+     - The record takes we0 and map_look together (try 3).
+     - Static timing of the final layout (run 025); no timed simulation
+   * - C-2
+     - The same as B-2: map_read's and map_ack's clears let a waiting access in twice.
+     - Medium
+     - As B-2 (try 3). With the fix, the reviewer's timing script found no path from the reset through either stage to map_look or we0.
+     - Static timing (run 025)
+   * - C-3
+     - At the accept edge each layer's address register loads on its own enable, which samples map_req's fall 0.43 to 1.08 ns ahead of map_look and we0 at ss (0.15 to 0.35 ns at ff). Not guaranteed with on-chip variation, and no check keeps it: a lost margin writes the word at a stale address, answered OKAY.
+     - Low
+     - Listed (section 12). Loading the address whenever no lookup uses the port would close it, but needs 48 enable pins tied high.
+     - None; a timed simulation of the accept edge was not run
+   * - C-4
+     - Two flops resolve the map port reset within 10.75 ns; no runt reaches the reset pins.
+     - None
+     - None needed
+     - Sign-off slack (run 025)
+   * - C-5
+     - Removal at least 0.087 ns at ff; the assertion through the stages' reset-to-Q arcs, not timed by default, passes by at least 0.91 ns at ff when timed.
+     - Low
+     - Recorded in run 024.
+     - Sign-off slack (run 025)
+   * - C-6
+     - A waiting write can be accepted up to 12.4 ns after the pin at ss, so "within two core_clk cycles" had 0.12 ns of margin.
+     - Medium
+     - The interface and specification give the bound as the third rising edge of core_clk after the pin falls.
+     - This review
+   * - C-7
+     - The bound on the record's last move was about 29 ns after the pin at ss, not 16 ns; the margin to the decision stays about 19 ns.
+     - Low
+     - Figures corrected in section 7 and in the slave's comment.
+     - This review
+   * - C-8
+     - If core_clk stops in reset during a map write, the write lands when the clock starts, after an ERROR.
+     - Low
+     - The integration notes ask for three core_clk edges after core_rst_n falls; listed (section 12).
+     - None
+   * - C-9
+     - Lookups cut by the core reset can give a runt port clock; not caused by the fix.
+     - Low
+     - None, as in release 2.1
+     - None
+   * - C-10
+     - No scan rule broken; the bypass is right; the tie cells' HI outputs are used as in R-12.
+     - None
+     - None needed
+     - make scan-sim, make spare-report (run 025)
+   * - C-11
+     - Section 9.6 and the integration notes were out of step with the table.
+     - Low
+     - Rewritten.
+     - This review
