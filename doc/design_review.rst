@@ -487,8 +487,9 @@ worked the cases by hand, by scripts on the trial DEF and netlists, by
 static timing of the trial layouts with their extracted parasitics, and by
 running the cut map write bench on the RTL and on a trial netlist. No timed
 simulation with back-annotated delays and no pattern generation were run.
-The table and RTL were changed for R-1, R-3, R-4, B-1, B-2 and B-9, and the
-tries after each review are in run 024.
+The table and RTL were changed for R-1, R-3, R-4, B-1, B-2 and C-1, the
+documents for R-10, B-9, C-6, C-7 and C-11, and the tries after each review
+are in run 024.
 
 .. list-table::
    :header-rows: 1

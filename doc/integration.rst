@@ -553,8 +553,48 @@ have no clock and stay off the scan chains, so a chip-level scan or
 equivalence tool sees 200 unclocked flops and 50 closed clock gates that no
 output observes, and a chip-level LVS sees their tie nets and open outputs.
 
-12  Open items
+12  Release 2.2
+===============
+
+Release 2.2 is release 2.1's routed layout with a fix made from its spare
+cells (Kariba-DLR block specification, section 9.6): a map write that
+core_rst_n cuts off is answered by what the map did (Kariba-DLR interface,
+section 5). No cell was added, removed, moved or resized, and the fill,
+pins, outline, met5 and the supply straps are release 2.1's. 63 spares are
+used, with their instance names kept, and met1 to met4, their vias and the
+contacts from li1 to met1 at the used spares' pins changed. The ports,
+pins, clocks and memories are release 2.1's, and the LEF's geometry equals
+release 2.1's (``make lef-check``).
+
+The views change as listed below.
+
+=========================  ====================================================
+View                       Change
+=========================  ====================================================
+kariba_dlr.gds             Layers mcon, met1, via, met2, via2, met3, via3 and
+                           met4 with their pin and label shapes; every other
+                           layer equals release 2.1's (``make mask-diff``)
+kariba_dlr.v, _pg.v        Used spares joined to the fix's nets
+kariba_dlr_{corner}.lib    Arcs timed on the patched layout
+kariba_dlr_{corner}.spef   Parasitics of the patched layout
+kariba_dlr_{mode}.sdc      Written from the patched layout
+kariba_dlr.lef             Pins' antenna properties where the fix's wires
+                           meet the pins' nets; geometry unchanged
+=========================  ====================================================
+
+The chip must keep core_clk running for three rising edges after core_rst_n
+falls (section 3.2). Its scan and equivalence tools see twelve of the
+spare flops clocked and reset, still off the chains, and 188 spare flops
+and 50 spare clock gates unclocked as before.
+
+13  Open items
 ==============
+
+Release 2.2 is signed off by run 025, the whole run of ``make signoff`` from
+a clean clone of the release commit, which rebuilt release 2.1 from commit
+85f3e21, applied the fix and ended ``SIGNOFF PASS`` with the frozen check
+against release 2.1 passed and every project check passed (section 12 and
+the record of run 025).
 
 Release 2.1 is signed off by run 023, the whole run of ``make signoff`` from
 a clean clone of commit 7e51b7f, which ended ``SIGNOFF PASS`` with every
