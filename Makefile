@@ -260,7 +260,7 @@ CHECKS_DIR    := $(BUILD)/checks
 run_check = if { $(2); } > $(CHECKS_DIR)/$(1).log 2>&1; then echo "PASS  $(1)"; \
             else echo "FAIL  $(1) (see $(CHECKS_DIR)/$(1).log)"; echo $(1) >> $(CHECKS_DIR)/failed; fi
 
-signoff: gds $(FINAL_NETLIST)
+signoff: gds $(FINAL_NETLIST) $(SYNTH_NETLIST)
 	rm -rf $(CHECKS_DIR)
 	mkdir -p $(CHECKS_DIR)
 	@{ $(call run_check,signoff,signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)); } & \
@@ -439,7 +439,7 @@ ci:
 	$(MAKE) spare-report SPARE_DEF=$(LAYOUT_DIR)/$(PLACE_STAGE).def SPARE_USED=
 	$(MAKE) eq
 	$(MAKE) early
-	$(MAKE) fix
+	$(MAKE) fix $(FINAL_NETLIST)
 	$(MAKE) spare-report
 	$(MAKE) map-cut MAP_CUT_NETLIST=$(FINAL_NETLIST) MAP_CUT_DIR=$(BUILD)/map_cut_final
 
