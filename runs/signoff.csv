@@ -6,16 +6,16 @@ kariba_dlr,bench_words_lost,0
 kariba_dlr,cell_area_um2,960778
 kariba_dlr,core_area_um2,6.63798e+06
 kariba_dlr,die_area_um2,6.85707e+06
-kariba_dlr,excepted_endpoints,7178
+kariba_dlr,excepted_endpoints,7188
 kariba_dlr,exceptions,34
-kariba_dlr,hold_slack_ns,0.11216
+kariba_dlr,hold_slack_ns,0.08099
 kariba_dlr,max_delays_ns,18.75
 kariba_dlr,period_ns,12.5
-kariba_dlr,power_mw,108.169
-kariba_dlr,setup_slack_ns,0.548884
-kariba_dlr,synth_cells,50612
-kariba_dlr,timed_endpoints,91103
-kariba_dlr,wire_length_um,4.0137e+06
+kariba_dlr,power_mw,108.247
+kariba_dlr,setup_slack_ns,0.548889
+kariba_dlr,synth_cells,50516
+kariba_dlr,timed_endpoints,91132
+kariba_dlr,wire_length_um,4.02492e+06
 kariba_dlr_eco1,bench_lane_slots_pct,100
 kariba_dlr_eco1,bench_mcp_rate_khz,4489
 kariba_dlr_eco1,bench_mcp_rate_worst_khz,1662

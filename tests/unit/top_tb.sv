@@ -12,6 +12,7 @@ module top_tb;
     reg        hclk = 1'b0;
     reg  [3:0] lane_clk = 4'b0000;
     reg        core_rst_n = 1'b0;
+    reg        test_mode  = 1'b0;
     reg        hresetn = 1'b0;
 
     always #6.25 core_clk = ~core_clk;
@@ -76,7 +77,7 @@ module top_tb;
         .hresp         (hresp),
         .hrdata        (hrdata),
         .scan_en       (1'b0),
-        .test_mode     (1'b0),
+        .test_mode     (test_mode),
         .scan_in       (20'd0),
         .scan_out      (scan_out)
     );
@@ -243,6 +244,57 @@ module top_tb;
         check(1'b0, 16'h0208, 32'd1, 1'b0);
         check(1'b0, 16'h0218, 32'd1, 1'b0);
         check(1'b0, 16'h021C, 32'd1, 1'b0);
+
+        // Map port resets: two core_clk edges after core_rst_n in function,
+        // at once in test mode
+        for (k = 0; k < 2; k = k + 1) begin
+            test_mode = k;
+            @(negedge core_clk);
+            core_rst_n = 1'b0;
+            #1;
+            if ({dut.g_detector[1].u_detector.map_rst_n, dut.g_detector[0].u_detector.map_rst_n} !== (k ? 2'b00 : 2'b11)) begin
+                $display("ERROR map port reset %b at once with test_mode %0d", {dut.g_detector[1].u_detector.map_rst_n,
+                         dut.g_detector[0].u_detector.map_rst_n}, k);
+                errors = errors + 1;
+            end
+            repeat (2) @(posedge core_clk);
+            #1;
+            if ({dut.g_detector[1].u_detector.map_rst_n, dut.g_detector[0].u_detector.map_rst_n} !== 2'b00) begin
+                $display("ERROR map port reset not asserted two edges after core_rst_n, test_mode %0d", k);
+                errors = errors + 1;
+            end
+            core_rst_n = 1'b1;
+            test_mode  = 1'b0;
+            repeat (6) @(posedge core_clk);
+        end
+
+        // The map write record's reset asserts with hresetn and releases two
+        // core_clk edges after it in function, at once in test mode
+        for (k = 0; k < 2; k = k + 1) begin
+            @(negedge core_clk);
+            hresetn = 1'b0;
+            #1;
+            if (dut.u_regs.record_rst_n !== 1'b0) begin
+                $display("ERROR record reset not asserted with hresetn, test_mode %0d", k);
+                errors = errors + 1;
+            end
+            test_mode = k;
+            @(negedge core_clk);
+            hresetn = 1'b1;
+            #1;
+            if (dut.u_regs.record_rst_n !== (k ? 1'b1 : 1'b0)) begin
+                $display("ERROR record reset %b at the release with test_mode %0d", dut.u_regs.record_rst_n, k);
+                errors = errors + 1;
+            end
+            repeat (2) @(posedge core_clk);
+            #1;
+            if (dut.u_regs.record_rst_n !== 1'b1) begin
+                $display("ERROR record reset held two edges after hresetn, test_mode %0d", k);
+                errors = errors + 1;
+            end
+            test_mode = 1'b0;
+            repeat (6) @(posedge hclk);
+        end
 
         if (errors == 0)
             $display("BENCH PASS");
