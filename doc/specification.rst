@@ -1063,6 +1063,17 @@ from deposited values, and fails on the mutant of bit 11 of a counter's
 high half stuck at 0, which sign-off's mutant check still lists because no
 run of the top-level bench reaches 2^27 events.
 
+Release 2.2 is release 2.1's layout with the metal-only fix of section 9.6.
+Its whole sign-off run 025 from a clean clone gave SIGNOFF PASS with the
+frozen check against release 2.1 passed (no cell added, removed, resized or
+moved, 122 nets rerouted), 108.247 mW on the workload, the planted faults
+caught (4 of 4), 26 of 30 mutants caught (86.7%) and 16 of 20 in control
+logic (80%), 99.2% of lines and 96.6% of branches covered, and every project
+check passed. The cut map write bench passed its 14,829 cases on the RTL and
+on the final netlist and fails 3,489 of them on release 2.1's RTL. The clock
+report gave core_clk 3.383 ns of insertion and 0.497 ns of skew at ss, and
+the latency report 105.472 ns.
+
 12  Known limitations
 =====================
 

@@ -35,6 +35,8 @@ Run  What                         Stage      WNS     TNS    Hold    Overflow  DR
 021  whole sign-off, PASS         sign-off   +0.665  0.00   +0.102  1         0          50,612
 022  spare cell trials 1 to 6     ECO        +0.45‡  0.00‡  +0.09‡  1         0          50,612 + 1,650
 023  whole sign-off, release 2.1  sign-off   +0.549  0.00   +0.112  1         0          50,612 + 1,650
+024  metal-only fix, tries 1-3    ECO        +0.45‡  0.00‡  +0.09‡  --        0          + 63 spares used
+025  whole sign-off, release 2.2  sign-off   +0.549  0.00   +0.081  --        0          + 63 spares used
 ===  ===========================  =========  ======  =====  ======  ========  =========  ===============
 
 \* synthesis's own layout estimate, not a placed figure.
