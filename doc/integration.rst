@@ -591,10 +591,11 @@ and 50 spare clock gates unclocked as before.
 ==============
 
 Release 2.2 is signed off by run 025, the whole run of ``make signoff`` from
-a clean clone of the release commit, which rebuilt release 2.1 from commit
+a clean clone of commit 61aab3b, which rebuilt release 2.1 from commit
 85f3e21, applied the fix and ended ``SIGNOFF PASS`` with the frozen check
-against release 2.1 passed and every project check passed (section 12 and
-the record of run 025).
+against release 2.1 passed and every project check passed, and by the
+sign-off release run of commit 6b0c8bf (section 12 and the record of run
+025).
 
 Release 2.1 is signed off by run 023, the whole run of ``make signoff`` from
 a clean clone of commit 7e51b7f, which ended ``SIGNOFF PASS`` with every

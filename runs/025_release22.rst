@@ -126,7 +126,31 @@ their synchronized resets, which run from a flop through two or three cells
 on neighbouring leaves. They are timed and met. The shift mode's setup at
 ss moved by 3 ps.
 
-4  Not run
+4  Release run and CI
+--------------------
+
+The sign-off release run, ``signoff run signoff/kariba_dlr.toml --release``
+on a clean clone of commit 6b0c8bf with an empty HOME after ``make gds`` and
+synthesis, ran from 04:32:03 to 05:02:44 UTC (31 minutes). It rebuilt
+release 2.1, checked its DEF, applied the fix, gave the same final DEF
+(sha256 prefix 21d120b8844b) and ended::
+
+    SIGNOFF PASS kariba_dlr: 32 passed; not applicable: rebuilt, levels
+
+with the lock check passed (3 of 3), the frozen check passed, and all 19
+recorded figures within their bounds of ``runs/signoff.csv`` (record 19 of
+19).
+
+``.ci/run`` passed (exit 0) on clean clones with an empty HOME: on commit
+61aab3b in 17 minutes 52 seconds beside run 025, and on commit 6b0c8bf in 21
+minutes 43 seconds beside the release run. The later commits change
+documents and records alone. Each CI run passed the cut map write bench on
+the RTL and on the final netlist with the same counts as run 025, the spare
+report on the placement of the RTL (7 of 7 faults) and on release 2.2's
+layout (9 of 9), the proof of the placed netlist and the nine unit benches,
+top_tb's new checks among them on 6b0c8bf.
+
+5  Not run
 ----------
 
 No simulation with back-annotated delays, no pattern generation, DRC across
