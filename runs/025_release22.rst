@@ -127,7 +127,7 @@ on neighbouring leaves. They are timed and met. The shift mode's setup at
 ss moved by 3 ps.
 
 4  Release run and CI
---------------------
+---------------------
 
 The sign-off release run, ``signoff run signoff/kariba_dlr.toml --release``
 on a clean clone of commit 6b0c8bf with an empty HOME after ``make gds`` and
