@@ -143,8 +143,9 @@ recorded figures within their bounds of ``runs/signoff.csv`` (record 19 of
 
 ``.ci/run`` passed (exit 0) on clean clones with an empty HOME: on commit
 61aab3b in 17 minutes 52 seconds beside run 025, and on commit 6b0c8bf in 21
-minutes 43 seconds beside the release run. The later commits change
-documents and records alone. Each CI run passed the cut map write bench on
+minutes 43 seconds beside the release run, and on commit 6a28cf4 alone in
+18 minutes 29 seconds. The commits between change documents and records
+alone. Each CI run passed the cut map write bench on
 the RTL and on the final netlist with the same counts as run 025, the spare
 report on the placement of the RTL (7 of 7 faults) and on release 2.2's
 layout (9 of 9), the proof of the placed netlist and the nine unit benches,
