@@ -1,4 +1,6 @@
-# kariba_dlr: the specification's limits for sign-off
+# kariba_dlr: the specification's limits for sign-off, speed grade of release
+# 3.0: core_clk and the lane clocks at 100 MHz (10 ns) at ss_100C_1v60, hclk at
+# 50 MHz, scan shift at 25 MHz
 
 kind = "block"
 kit  = "sky130hd"
@@ -37,20 +39,20 @@ corner   = "tt_025C_1v80"
 workload = "test=workload"
 
 [timing]
-max_delay_ns = 12.5
+max_delay_ns = 10.0
 
 # Clocks, functional mode: setup uncertainty is 3% of the period, hold 50 ps
 [[timing.clock]]
 name           = ["core_clk"]
 modes          = ["func"]
-period_ns      = 12.5
-uncertainty_ns = [0.05, 0.375]
+period_ns      = 10.0
+uncertainty_ns = [0.05, 0.3]
 
 [[timing.clock]]
 name           = ["lane_clk*"]
 modes          = ["func"]
-period_ns      = 12.5
-uncertainty_ns = [0.05, 0.375]
+period_ns      = 10.0
+uncertainty_ns = [0.05, 0.3]
 
 [[timing.clock]]
 name           = ["hclk"]
@@ -65,11 +67,13 @@ modes          = ["shift"]
 period_ns      = 40.0
 uncertainty_ns = [0.05, 1.2]
 
-# Lanes: center-aligned DDR, valid 2.2 ns either side of each lane_clk edge at the pins
+# Lanes: center-aligned DDR, valid 2.2 ns either side of each lane_clk edge at
+# the pins; with edges 5.0 ns apart the data may change from 2.2 ns to 2.8 ns
+# after an edge
 [[timing.port]]
 name       = ["lane_data*", "lane_frame*"]
 modes      = ["func"]
-input_ns   = [2.2, 4.05]
+input_ns   = [2.2, 2.8]
 both_edges = true
 against    = "pin"
 
@@ -106,10 +110,12 @@ driver     = "sky130_fd_sc_hd__buf_2"
 load_ff    = 20.0
 
 # Throughput in the sustained workload: the lower detector's resolved MCP rate,
-# hit words lost between the pins and the ring, and every lane's word slots filled
+# hit words lost between the pins and the ring, and every lane's word slots
+# filled. At 100 MHz the 48-cycle gather of the plan gives 2.0 M MCP hits/s per
+# detector while the lanes carry 100 M hit words/s.
 [[goal]]
 figure = "bench_mcp_rate_khz"
-min    = 1600
+min    = 2000
 
 [[goal]]
 figure = "bench_words_lost"
@@ -121,10 +127,10 @@ min    = 100
 
 # Throughput under the worst events at full lane load: every end at the
 # candidate depth and every layer's matches at their maximum, offered above
-# 1.6 M MCP hits/s per detector; the lower detector's resolved rate
+# 2.0 M MCP hits/s per detector; the lower detector's resolved rate
 [[goal]]
 figure = "bench_mcp_rate_worst_khz"
-min    = 1600
+min    = 2000
 
 # Outline at RTL freeze: the L whose core gives the starting utilization of 45%,
 # bounding box 2782.54 x 2464.32 um with the south-west notch for the TDC macro
@@ -132,9 +138,9 @@ min    = 1600
 figure = "die_area_um2"
 max    = 6857100
 
-# Power recovery: at most 126 mW on the sustained workload, 10% below the
-# 140.1 mW of release 1.2; with the macros' allowances of 54 mW fixed, the
-# rest goes from 86.1 mW to 72 mW at most
+# Power: at most 126 mW on the sustained workload, the block's budget since
+# release 2.0 (10% below release 1.2's 140.1 mW), kept at 100 MHz; with the
+# macros' allowances of 54 mW fixed, the cells have 72 mW at most
 [[goal]]
 figure = "power_mw"
 max    = 126.0
