@@ -5,14 +5,14 @@
 #------------------------------------------------------------------------------
 # Clocks
 #------------------------------------------------------------------------------
-create_clock -name core_clk -period 12.5 [get_ports core_clk]
+create_clock -name core_clk -period 10.0 [get_ports core_clk]
 foreach lane {0 1 2 3} {
-    create_clock -name lane_clk$lane -period 12.5 [get_ports "lane_clk\[$lane\]"]
+    create_clock -name lane_clk$lane -period 10.0 [get_ports "lane_clk\[$lane\]"]
 }
 create_clock -name hclk -period 20.0 [get_ports hclk]
 
 # uncertainty
-set_clock_uncertainty -setup 0.375 [get_clocks {core_clk lane_clk*}]
+set_clock_uncertainty -setup 0.300 [get_clocks {core_clk lane_clk*}]
 set_clock_uncertainty -setup 0.600 [get_clocks hclk]
 set_clock_uncertainty -hold  0.050 [all_clocks]
 
@@ -77,9 +77,9 @@ foreach lane {0 1 2 3} {
     }
     set pins [get_ports $names]
 
-    set_input_delay -clock $clock -max 4.05 $pins
+    set_input_delay -clock $clock -max 2.80 $pins
     set_input_delay -clock $clock -min 2.20 $pins
-    set_input_delay -clock $clock -clock_fall -max 4.05 -add_delay $pins
+    set_input_delay -clock $clock -clock_fall -max 2.80 -add_delay $pins
     set_input_delay -clock $clock -clock_fall -min 2.20 -add_delay $pins
 
     # A beat that changes after one edge is captured on the next, opposite
@@ -125,13 +125,13 @@ set_input_delay -clock hclk     0.0 [get_ports hresetn]
 # in each domain, so the pin is bounded, not timed to a clock. The input
 # delay is zero because the bound covers the whole path from the pin.
 set resets [get_ports {core_rst_n hresetn}]
-set_max_delay 12.5 -ignore_clock_latency -from $resets
+set_max_delay 10.0 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 #------------------------------------------------------------------------------
 # Test ports
 #------------------------------------------------------------------------------
-set_input_delay {*}$outside(core_clk) -max 3.125 [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside(core_clk) -max 2.5 [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside(core_clk) -min 0.0   [get_ports {scan_en test_mode}]
 
 # Chain i is clocked by the i-th clock below: one chain per lane, one for
@@ -165,14 +165,14 @@ set gray_stages [get_pins -hierarchical {
     *u_read_sync.stage1*/D
     *u_count_sync.stage1*/D
 }]
-set_max_delay 6.25 -ignore_clock_latency -to $gray_stages
+set_max_delay 5.0 -ignore_clock_latency -to $gray_stages
 set_false_path -hold -to $gray_stages
 
 # A FIFO word is read two core edges after its pointer is first sampled, so
 # one core period bounds it with margin.
 set fifo_words [get_cells -hierarchical *u_fifo.storage*]
 set fifo_heads [get_cells -hierarchical *u_fifo.head_data*]
-set_max_delay 12.5 -ignore_clock_latency -from $fifo_words -to $fifo_heads
+set_max_delay 10.0 -ignore_clock_latency -from $fifo_words -to $fifo_heads
 set_false_path -hold -from $fifo_words -to $fifo_heads
 
 # Register access handshake and lane reset state
@@ -181,23 +181,21 @@ set level_stages [get_pins -hierarchical {
     *u_ack_sync.stage1*/D
     *u_lane_sync.stage1*/D
 }]
-# The map write record's first stage in hclk. The metal-only fix of release
-# 2.2 makes it of a spare flop.
-lappend level_stages {*}[get_pins -quiet -hierarchical {*u_toggle_sync.stage1*/D spare_g34_44_sdfrtp_0/D}]
-set_max_delay 12.5 -ignore_clock_latency -to $level_stages
+lappend level_stages {*}[get_pins -hierarchical *u_toggle_sync.stage1*/D]
+set_max_delay 10.0 -ignore_clock_latency -to $level_stages
 set_false_path -hold -to $level_stages
 
 # The core's synchronized reset clears the hclk half of the register crossing
 # at once, and that half releases it through its own synchronizer.
 set core_reset [get_cells -hierarchical *u_core_rst.stage2*]
-set_max_delay 12.5 -ignore_clock_latency -from $core_reset -to [get_clocks hclk]
+set_max_delay 10.0 -ignore_clock_latency -from $core_reset -to [get_clocks hclk]
 set_false_path -hold -from $core_reset -to [get_clocks hclk]
 
 # The request fields stay still from the request until the acknowledge is
 # seen, and the response fields from the acknowledge until the request falls.
 set request_fields  [get_cells -hierarchical {*req_addr* *req_write* *req_wdata*}]
 set response_fields [get_cells -hierarchical {*ack_rdata* *ack_error*}]
-set_max_delay 12.5 -ignore_clock_latency -from $request_fields -to [get_clocks core_clk]
+set_max_delay 10.0 -ignore_clock_latency -from $request_fields -to [get_clocks core_clk]
 set_false_path -hold -from $request_fields -to [get_clocks core_clk]
-set_max_delay 12.5 -ignore_clock_latency -from $response_fields -to [get_clocks hclk]
+set_max_delay 10.0 -ignore_clock_latency -from $response_fields -to [get_clocks hclk]
 set_false_path -hold -from $response_fields -to [get_clocks hclk]

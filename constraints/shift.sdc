@@ -140,14 +140,14 @@ set gray_stages [get_pins -hierarchical {
     *u_read_sync.stage1*/D
     *u_count_sync.stage1*/D
 }]
-set_max_delay 6.25 -ignore_clock_latency -to $gray_stages
+set_max_delay 5.0 -ignore_clock_latency -to $gray_stages
 set_false_path -hold -to $gray_stages
 
 # A FIFO word is read two core edges after its pointer is first sampled, so
 # one functional core period bounds it with margin.
 set fifo_words [get_cells -hierarchical *u_fifo.storage*]
 set fifo_heads [get_cells -hierarchical *u_fifo.head_data*]
-set_max_delay 12.5 -ignore_clock_latency -from $fifo_words -to $fifo_heads
+set_max_delay 10.0 -ignore_clock_latency -from $fifo_words -to $fifo_heads
 set_false_path -hold -from $fifo_words -to $fifo_heads
 
 # Register access handshake and lane reset state
@@ -156,17 +156,15 @@ set level_stages [get_pins -hierarchical {
     *u_ack_sync.stage1*/D
     *u_lane_sync.stage1*/D
 }]
-# The map write record's first stage in hclk. The metal-only fix of release
-# 2.2 makes it of a spare flop.
-lappend level_stages {*}[get_pins -quiet -hierarchical {*u_toggle_sync.stage1*/D spare_g34_44_sdfrtp_0/D}]
-set_max_delay 12.5 -ignore_clock_latency -to $level_stages
+lappend level_stages {*}[get_pins -hierarchical *u_toggle_sync.stage1*/D]
+set_max_delay 10.0 -ignore_clock_latency -to $level_stages
 set_false_path -hold -to $level_stages
 
 # The request fields stay still from the request until the acknowledge is
 # seen, and the response fields from the acknowledge until the request falls.
 set request_fields  [get_cells -hierarchical {*req_addr* *req_write* *req_wdata*}]
 set response_fields [get_cells -hierarchical {*ack_rdata* *ack_error*}]
-set_max_delay 12.5 -ignore_clock_latency -from $request_fields -to [get_clocks core_clk]
+set_max_delay 10.0 -ignore_clock_latency -from $request_fields -to [get_clocks core_clk]
 set_false_path -hold -from $request_fields -to [get_clocks core_clk]
-set_max_delay 12.5 -ignore_clock_latency -from $response_fields -to [get_clocks hclk]
+set_max_delay 10.0 -ignore_clock_latency -from $response_fields -to [get_clocks hclk]
 set_false_path -hold -from $response_fields -to [get_clocks hclk]
