@@ -93,20 +93,19 @@ $(EQ_DIR)/pass: $(EQ_DIR)/inputs.sha
 	cd $$(realpath $(EQ_WORK)) && $(EQ_RUN) > run.log 2>&1 || { tail -n 20 run.log; exit 1; }
 	@grep -h 'Verdict' $(EQ_WORK)/run.log | tee $@
 
-# The final netlist of the metal-only fix against the synthesized netlist of
-# the fixed RTL, register by register. The clock tree copies clock gates,
-# which a job against the RTL with free registers finds no partner for, so
-# the synthesized netlist is proved against the RTL first. In a copy of the
-# final netlist the used spare flops take their registers' names and the
-# unused spares are dropped. Only the synthesized netlist is free of scan.
-EQ_FIX_INPUTS := tools/eqcheck_fix.yaml tools/drop_outputs.py scripts/pair_fix_netlist.py $(FIX_TABLE)
+# The final netlist against the synthesized netlist, register by register.
+# The clock tree copies clock gates, which a job against the RTL with free
+# registers finds no partner for, so the synthesized netlist is proved
+# against the RTL first. A copy of the final netlist drops the spares, which
+# drive nothing. Only the synthesized netlist is free of scan.
+EQ_FIX_INPUTS := tools/eqcheck_fix.yaml tools/drop_outputs.py scripts/pair_fix_netlist.py
 EQ_FIX_WORK   := $(EQ_FIX_DIR)/work
 
 $(EQ_FIX_DIR)/pass: $(EQ_FIX_DIR)/inputs.sha
 	rm -rf $@ $(EQ_FIX_WORK)
 	mkdir -p $(EQ_FIX_WORK)/in
 	python3 scripts/pair_fix_netlist.py --netlist $(FINAL_NETLIST) --synthesis $(SYNTH_NETLIST) \
-	    --table $(FIX_TABLE) --output $(EQ_FIX_DIR)/paired.v
+	    --output $(EQ_FIX_DIR)/paired.v
 	python3 tools/drop_outputs.py $(SYNTH_NETLIST) $(EQ_FIX_WORK)/in/synth.v --top $(DESIGN) --output scan_out
 	python3 tools/drop_outputs.py $(EQ_FIX_DIR)/paired.v $(EQ_FIX_WORK)/in/final.v --top $(DESIGN) --output scan_out
 	sed -e 's|@DESIGN@|$(DESIGN)|' -e 's|@THREADS@|$(THREADS)|' \
