@@ -17,6 +17,7 @@ LATENCY_DIR ?= $(BUILD)/latency
 RTL_FILES      := $(shell jq -r '.files[]' design.json)
 BENCH_TOP      := $(shell jq -r '.bench.top' design.json)
 BENCH_FILES    := $(shell jq -r '.bench.files[]' design.json)
+CORE_PERIOD_NS := $(shell jq -r '.clocks[] | select(.port == "core_clk") | .period_ns' design.json)
 FUNC_SDC       := constraints/func.sdc
 SHIFT_SDC      := constraints/shift.sdc
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
@@ -401,7 +402,7 @@ lane-report: $(LAYOUT_DIR)/$(FINISH_STAGE).odb
 	    --commit "$$(git rev-parse --short HEAD)$$(git status --porcelain | grep -q . && echo ' with local changes')"
 
 # The worst latency of the sustained-load runs plus the clock report's static
-# terms, against 125 ns
+# terms, against 10 core cycles
 LATENCY_RUNS := workload worst
 
 latency-report: $(foreach run,$(LATENCY_RUNS),$(LATENCY_DIR)/$(run).log)

@@ -3,16 +3,16 @@
 # latency_report.py : lane pin to ring write latency budget
 #------------------------------------------------------------------------------
 import argparse
+import json
 import math
 import os
 import re
 import sys
 
-CORE_PERIOD_NS = 12.5
-LIMIT_NS = 125.0
-ZERO_DELAY_BOUND_NS = 106.25
-CROSSING_BOUND_NS = 6.25
-SETUP_UNCERTAINTY_NS = 0.03 * CORE_PERIOD_NS
+LIMIT_CYCLES = 10
+ZERO_DELAY_BOUND_CYCLES = 8.5
+CROSSING_BOUND_CYCLES = 0.5
+SETUP_UNCERTAINTY_SHARE = 0.03
 LANES = 4
 
 LANE_CLOCKS = [f"lane_clk{lane}" for lane in range(LANES)]
@@ -33,6 +33,23 @@ class Parser(argparse.ArgumentParser):
         sys.exit(1)
 
 
+# core_clk period of the design's description, which the constraints and the
+# benches follow too
+def read_period(path):
+    try:
+        with open(path, encoding="utf-8") as description:
+            clocks = json.load(description)["clocks"]
+        periods = [clock["period_ns"] for clock in clocks if clock["port"] == "core_clk"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise ReportError(f"design description {path}: {error}")
+    if len(periods) != 1:
+        raise ReportError(f"design description {path}: expected one core_clk, found {len(periods)}")
+    period_ns = parse_number(str(periods[0]), f"{path}: core_clk period_ns")
+    if period_ns <= 0.0:
+        raise ReportError(f"{path}: core_clk period {period_ns} ns is not positive")
+    return period_ns
+
+
 def parse_number(text, where):
     try:
         value = float(text)
@@ -48,7 +65,7 @@ def parse_number(text, where):
 #------------------------------------------------------------------------------
 # Each log is one sustained-load run of the top-level bench with the ring
 # write probe, which prints the run's worst latency after the bench verdict.
-def read_simulation(path):
+def read_simulation(path, period_ns):
     try:
         with open(path, encoding="utf-8", errors="replace") as log:
             lines = log.read().splitlines()
@@ -79,16 +96,17 @@ def read_simulation(path):
     cycles = figures["latency_worst_cycles"]
     if worst_ns <= 0.0:
         raise ReportError(f"{path}: latency_worst_ns {worst_ns} is not positive")
-    if abs(cycles * CORE_PERIOD_NS - worst_ns) > 0.01:
-        raise ReportError(f"{path}: {cycles} cycles does not match {worst_ns} ns")
+    if abs(cycles * period_ns - worst_ns) > 0.01:
+        raise ReportError(f"{path}: {cycles} cycles does not match {worst_ns} ns "
+                          f"at {period_ns} ns a cycle")
     return worst_ns
 
 
-def read_simulations(paths):
+def read_simulations(paths, period_ns):
     worst_ns = 0.0
     worst_path = None
     for path in paths:
-        latency_ns = read_simulation(path)
+        latency_ns = read_simulation(path, period_ns)
         print(row(f"  {os.path.basename(path)}", latency_ns, "simulation"))
         if latency_ns > worst_ns:
             worst_ns = latency_ns
@@ -150,25 +168,35 @@ def main():
     parser.add_argument("--timing", action="append", default=[], metavar="FILE",
                         help="'name value' report of static timing terms, repeatable")
     parser.add_argument("--zero-delay-only", action="store_true",
-                        help="check the simulation alone, without the 125 ns bound")
+                        help="check the simulation alone, without the bound of 10 core cycles")
+    parser.add_argument("--design", default="design.json", metavar="FILE",
+                        help="design description that gives the core_clk period")
     args = parser.parse_args()
 
     print("Latency from a word's last beat at the pins to its ring write")
     print()
 
     try:
+        period_ns = read_period(args.design)
+        limit_ns = LIMIT_CYCLES * period_ns
+        zero_delay_bound_ns = ZERO_DELAY_BOUND_CYCLES * period_ns
+        crossing_bound_ns = CROSSING_BOUND_CYCLES * period_ns
+        setup_uncertainty_ns = SETUP_UNCERTAINTY_SHARE * period_ns
+        print(f"core_clk period {period_ns:g} ns, limit {LIMIT_CYCLES} cycles ({limit_ns:g} ns)")
+        print()
+
         print("Worst simulated latency per run:")
-        simulated_ns, simulated_path = read_simulations(args.simulation)
-        zero_delay_ok = simulated_ns <= ZERO_DELAY_BOUND_NS
+        simulated_ns, simulated_path = read_simulations(args.simulation, period_ns)
+        zero_delay_ok = simulated_ns <= zero_delay_bound_ns
 
         if args.zero_delay_only:
             if args.timing:
                 raise ReportError("--zero-delay-only takes no --timing report")
             print(row("Zero-delay simulation maximum", simulated_ns,
-                      f"{os.path.basename(simulated_path)}, {simulated_ns / CORE_PERIOD_NS:.3f} cycles"))
-            print(row("Zero-delay bound", ZERO_DELAY_BOUND_NS, "specification"))
+                      f"{os.path.basename(simulated_path)}, {simulated_ns / period_ns:.3f} cycles"))
+            print(row("Zero-delay bound", zero_delay_bound_ns, "specification"))
             print()
-            print("The 125 ns bound is not checked: no static timing terms were read.")
+            print(f"The {limit_ns:g} ns bound is not checked: no static timing terms were read.")
             if not zero_delay_ok:
                 raise ReportError("the simulation maximum exceeds the zero-delay bound")
             print("LATENCY ZERO-DELAY PASS")
@@ -176,7 +204,7 @@ def main():
 
         if not args.timing:
             raise ReportError("no static timing report given (--timing), "
-                              "so the 125 ns bound cannot be checked")
+                              f"so the {limit_ns:g} ns bound cannot be checked")
         terms, ignored = read_timing(args.timing)
     except ReportError as error:
         print(f"LATENCY FAIL: {error}")
@@ -185,22 +213,22 @@ def main():
     worst_lane = max(range(LANES), key=lambda lane: terms[LANE_TERMS[lane]])
     insertion_ns = terms[LANE_TERMS[worst_lane]]
     slack_ns = terms[CROSSING_TERM]
-    crossing_ns = CROSSING_BOUND_NS - slack_ns
+    crossing_ns = crossing_bound_ns - slack_ns
     skew_ns = terms[SKEW_TERM]
-    total_ns = simulated_ns + insertion_ns + crossing_ns + SETUP_UNCERTAINTY_NS + skew_ns
-    margin_ns = LIMIT_NS - total_ns
+    total_ns = simulated_ns + insertion_ns + crossing_ns + setup_uncertainty_ns + skew_ns
+    margin_ns = limit_ns - total_ns
 
     # terms
     print(row("Zero-delay simulation maximum", simulated_ns,
-              f"{os.path.basename(simulated_path)}, {simulated_ns / CORE_PERIOD_NS:.3f} cycles"))
+              f"{os.path.basename(simulated_path)}, {simulated_ns / period_ns:.3f} cycles"))
     print(row("Lane clock insertion, worst lane", insertion_ns,
               f"static timing, {LANE_CLOCKS[worst_lane]}"))
     print(row("Pointer crossing, bound less slack", crossing_ns,
               f"static timing, slack {slack_ns:.3f}, setup included"))
-    print(row("Setup uncertainty of core_clk", SETUP_UNCERTAINTY_NS, "constraints"))
+    print(row("Setup uncertainty of core_clk", setup_uncertainty_ns, "constraints"))
     print(row("core_clk skew", skew_ns, "static timing"))
-    print(row("Total", total_ns, f"{total_ns / CORE_PERIOD_NS:.3f} cycles"))
-    print(row("Limit", LIMIT_NS, "specification"))
+    print(row("Total", total_ns, f"{total_ns / period_ns:.3f} cycles"))
+    print(row("Limit", limit_ns, "specification"))
     print(row("Margin", margin_ns, ""))
     print()
 
@@ -215,11 +243,11 @@ def main():
     failures = []
     if not zero_delay_ok:
         failures.append(f"simulation maximum {simulated_ns:.3f} ns exceeds the "
-                        f"zero-delay bound of {ZERO_DELAY_BOUND_NS} ns")
+                        f"zero-delay bound of {zero_delay_bound_ns:g} ns")
     if slack_ns < 0.0:
         failures.append("the pointer crossing misses its maximum delay")
-    if total_ns > LIMIT_NS:
-        failures.append(f"total {total_ns:.3f} ns exceeds {LIMIT_NS} ns")
+    if total_ns > limit_ns:
+        failures.append(f"total {total_ns:.3f} ns exceeds {limit_ns:g} ns")
 
     print(f"FIGURE latency_total_ns {total_ns:.3f}")
     if failures:

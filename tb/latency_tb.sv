@@ -3,22 +3,24 @@
 //------------------------------------------------------------------------------
 `timescale 1ns/1fs
 
-module latency_tb;
+module latency_tb #(parameter real CORE_PERIOD_NS = 10.0);
 
   //----------------------------------------------------------------------------
   // Settings
   //----------------------------------------------------------------------------
-  localparam real    CORE_PERIOD   = 12.5;
-  localparam real    LANE_PERIOD   = 12.5;
+  localparam real    CORE_PERIOD   = CORE_PERIOD_NS;
+  localparam real    LANE_PERIOD   = CORE_PERIOD_NS;
   localparam int     PHASES        = 16;
   localparam int     SEGMENTS      = PHASES * PHASES;
   localparam int     SLOTS         = 24;
   localparam int     LANE_CYCLES   = 2 * SLOTS + 15;
   localparam real    SEGMENT_NS    = (LANE_CYCLES + 1) * CORE_PERIOD;
   localparam real    START_NS      = 500.0;
-  localparam real    BOUND_NS      = 106.25;
+  localparam real    BOUND_NS      = 8.5 * CORE_PERIOD;
+  localparam real    VALID_NS      = 2.2;
 
-  // The TDC stamps a hit this long before it launches beat 0.
+  // The TDC stamps a hit this long before it launches beat 0. Its bin is
+  // 12.5 ns / 4096 whatever the clock period.
   localparam real    TDC_DELAY_NS  = 40.0;
   localparam real    BINS_PER_NS   = 4096.0 / 12.5;
   localparam longint WRAP          = 64'h400_0000;
@@ -279,7 +281,7 @@ module latency_tb;
       lane_frame[lane] = frame;
       wait_until(edge_ns);
       lane_clk[lane] = 1'b1;
-      wait_until(edge_ns + 2.5);
+      wait_until(edge_ns + VALID_NS);
       lane_data[lane]  = 'x;
       lane_frame[lane] = 1'bx;
 
@@ -289,7 +291,7 @@ module latency_tb;
       lane_frame[lane] = frame;
       wait_until(edge_ns + LANE_PERIOD / 2);
       lane_clk[lane] = 1'b0;
-      wait_until(edge_ns + LANE_PERIOD / 2 + 2.5);
+      wait_until(edge_ns + LANE_PERIOD / 2 + VALID_NS);
       lane_data[lane]  = 'x;
       lane_frame[lane] = 1'bx;
     end

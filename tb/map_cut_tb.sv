@@ -3,31 +3,41 @@
 //------------------------------------------------------------------------------
 `timescale 1ns/1ps
 
-module map_cut_tb;
+module map_cut_tb #(parameter real CORE_PERIOD_NS = 10.0);
 
   //----------------------------------------------------------------------------
   // Settings
   //----------------------------------------------------------------------------
-  localparam real CORE_HALF    = 6.25;
-  localparam real CORE_PERIOD  = 12.5;
+  function automatic int gcd(int a, int b);
+    return b == 0 ? a : gcd(b, a % b);
+  endfunction
+
+  localparam real CORE_HALF    = CORE_PERIOD_NS / 2.0;
+  localparam real CORE_PERIOD  = CORE_PERIOD_NS;
   localparam real HCLK_PERIOD  = 20.0;
-  localparam int  CORE_RISE_PS = 6250;
-  localparam int  CORE_PS      = 12500;
+  localparam int  CORE_PS      = int'(CORE_PERIOD_NS * 1000.0);
+  localparam int  CORE_RISE_PS = CORE_PS / 2;
   localparam int  HCLK_PS      = 20000;
-  localparam int  SLOTS        = 5;
+  localparam int  SLOTS        = CORE_PS / gcd(CORE_PS, HCLK_PS);
   localparam int  MAX_REPORTS  = 30;
   localparam int  BUS_LIMIT    = 200;
 
   localparam logic [15:0] REG_MAP = 16'h1000;
 
-  // hclk rise minus core_clk rise on the aligned edges, ns
-  localparam real PHASES [8] = '{0.0, 1.6, 3.1, 4.7, 6.25, 7.8, 9.4, 10.9};
+  // hclk rise minus core_clk rise on the aligned edges, in eighths of the
+  // core period
+  localparam real PHASES [8] = '{0.0, 0.125 * CORE_PERIOD, 0.25 * CORE_PERIOD,
+                                 0.375 * CORE_PERIOD, 0.5 * CORE_PERIOD, 0.625 * CORE_PERIOD,
+                                 0.75 * CORE_PERIOD, 0.875 * CORE_PERIOD};
 
   // Points of each core cycle at which a reset falls, ns after its rising
   // edge. The last lies just ahead of the next edge. Each keeps at least
   // 0.15 ns from every clock edge at every phase, because a reset on an edge
   // is a race in a zero-delay simulation, and the bench fails such a point.
-  localparam real STEPS [5] = '{0.15, 3.25, 6.425, 9.55, 12.35};
+  // The points are fractions of the core period, and the margin holds at
+  // 10 ns, where every hclk edge falls on an eighth of it.
+  localparam real STEPS [5] = '{0.15, 0.265 * CORE_PERIOD, CORE_HALF + 0.15,
+                                0.765 * CORE_PERIOD, CORE_PERIOD - 0.15};
 
   // hresetn after core_rst_n, ns, from inside the cut answer to past its end
   localparam real HOST_DELAYS [12] = '{0.92, 11.28, 23.78, 37.2, 51.9, 68.78, 86.28, 103.78,
@@ -153,8 +163,10 @@ module map_cut_tb;
 
   // hclk rises on a grid of its phase against core_clk. A new phase
   // stretches one low phase, so the clock never runs fast. hclk_slot numbers
-  // each rising edge modulo 5, and slot 0 is the edge whose phase is the one
-  // asked, since five hclk periods are eight core periods.
+  // each rising edge modulo SLOTS, the hclk periods after which the phase
+  // against core_clk repeats, and slot 0 is the edge whose phase is the one
+  // asked. At a 10 ns core period SLOTS is 1, so every hclk edge has the
+  // phase asked.
   real    hclk_phase = 0.0;
   longint hclk_rise_ps = -HCLK_PS;
   int     hclk_slot;
@@ -661,7 +673,7 @@ module map_cut_tb;
 
     // Each phase starts with the hresetn cases, so that the record is seen
     // working after them. Each map starts its accesses on its own hclk slot,
-    // which moves the phase on by 7.5 ns a slot.
+    // where SLOTS is above 1.
     foreach (PHASES[index]) begin
       set_phase(PHASES[index]);
 

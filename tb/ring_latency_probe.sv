@@ -6,8 +6,7 @@
 module kdl_ring_latency_probe;
   import kdl_model_pkg::*;
 
-  localparam real CORE_PERIOD_NS = 12.5;
-  localparam real LIMIT_CYCLES   = 10.0;
+  localparam real LIMIT_CYCLES = 10.0;
 
   typedef struct {
     bit [31:0] ring_word;
@@ -90,7 +89,7 @@ module kdl_ring_latency_probe;
           words[detector]++;
           if (latency > worst_ns[detector])
             worst_ns[detector] = latency;
-          if (latency > LIMIT_CYCLES * CORE_PERIOD_NS) begin
+          if (latency > LIMIT_CYCLES * kariba_dlr_tb.period_ns) begin
             over_limit++;
             kariba_dlr_tb.check(0, $sformatf("latency probe: ring word %h took %.3f ns", ring_word,
                                              latency));
@@ -107,7 +106,7 @@ module kdl_ring_latency_probe;
       $display("latency probe: %0d and %0d words, worst %.3f and %.3f ns, %0d over %0.0f cycles, %0d not matched",
                words[0], words[1], worst_ns[0], worst_ns[1], over_limit, LIMIT_CYCLES, mismatches);
       $display("FIGURE latency_worst_ns %.3f", worst);
-      $display("FIGURE latency_worst_cycles %.3f", worst / CORE_PERIOD_NS);
+      $display("FIGURE latency_worst_cycles %.3f", worst / kariba_dlr_tb.period_ns);
     end
   end
 

@@ -3,13 +3,13 @@
 //------------------------------------------------------------------------------
 `timescale 1ns/1ps
 
-module xcheck_tb;
+module xcheck_tb #(parameter real CORE_PERIOD_NS = 10.0);
 
   //----------------------------------------------------------------------------
   // Settings
   //----------------------------------------------------------------------------
-  localparam real CORE_HALF   = 6.25;
-  localparam real LANE_HALF   = 6.25;
+  localparam real CORE_HALF   = CORE_PERIOD_NS / 2.0;
+  localparam real LANE_HALF   = CORE_PERIOD_NS / 2.0;
   localparam real AHB_HALF    = 10.0;
   localparam int  RESET_EDGES = 8;
   localparam int  RUN_EDGES   = 200;

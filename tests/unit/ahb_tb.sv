@@ -3,7 +3,7 @@
 //------------------------------------------------------------------------------
 `timescale 1ns/1ps
 
-module ahb_tb;
+module ahb_tb #(parameter real CORE_PERIOD_NS = 10.0);
 
     //--------------------------------------------------------------------------
     // Clocks, resets, watchdog
@@ -14,7 +14,7 @@ module ahb_tb;
     reg core_rst_n = 1'b0;
 
     always #10 hclk = ~hclk;
-    always #6.25 core_clk = ~core_clk;
+    always #(CORE_PERIOD_NS / 2.0) core_clk = ~core_clk;
 
     initial begin
         #4000000;

@@ -3,12 +3,12 @@
 //------------------------------------------------------------------------------
 `timescale 1ns/1ps
 
-module arb_tb;
+module arb_tb #(parameter real CORE_PERIOD_NS = 10.0);
 
     reg clk = 1'b0;
     reg rst_n = 1'b0;
 
-    always #6.25 clk = ~clk;
+    always #(CORE_PERIOD_NS / 2.0) clk = ~clk;
 
     initial begin
         #100000;

@@ -3,7 +3,7 @@
 //------------------------------------------------------------------------------
 `timescale 1ns/1ps
 
-module comb_tb;
+module comb_tb #(parameter real CORE_PERIOD_NS = 10.0);
 
     //--------------------------------------------------------------------------
     // Clock, reset, watchdog
@@ -11,7 +11,7 @@ module comb_tb;
     reg clk = 1'b0;
     reg rst_n = 1'b0;
 
-    always #6.25 clk = ~clk;
+    always #(CORE_PERIOD_NS / 2.0) clk = ~clk;
 
     initial begin
         #200000;

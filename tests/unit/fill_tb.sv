@@ -3,7 +3,7 @@
 //------------------------------------------------------------------------------
 `timescale 1ns/1ps
 
-module fill_tb;
+module fill_tb #(parameter real CORE_PERIOD_NS = 10.0);
 
     //--------------------------------------------------------------------------
     // Clocks, resets, watchdog
@@ -14,7 +14,7 @@ module fill_tb;
     reg        core_rst_n = 1'b0;
     reg        hresetn = 1'b0;
 
-    always #6.25 core_clk = ~core_clk;
+    always #(CORE_PERIOD_NS / 2.0) core_clk = ~core_clk;
     always #10 hclk = ~hclk;
 
     genvar g;
@@ -22,7 +22,7 @@ module fill_tb;
         for (g = 0; g < 4; g = g + 1) begin : g_lane_clock
             initial begin
                 #(1.3 + 2.1 * g);
-                forever #6.25 lane_clk[g] = ~lane_clk[g];
+                forever #(CORE_PERIOD_NS / 2.0) lane_clk[g] = ~lane_clk[g];
             end
         end
     endgenerate
@@ -133,23 +133,23 @@ module fill_tb;
         reg [31:0] word;
         begin
             @(negedge lane_clk[lane]);
-            #3.1;
+            #(CORE_PERIOD_NS / 4.0);
             lane_data[8*lane +: 8] = words[31:24];
             lane_frame[lane] = 1'b1;
             for (n = 0; n < count; n = n + 1) begin
                 word = words[32*n +: 32];
                 @(posedge lane_clk[lane]);
-                #3.1;
+                #(CORE_PERIOD_NS / 4.0);
                 lane_data[8*lane +: 8] = word[23:16];
                 @(negedge lane_clk[lane]);
-                #3.1;
+                #(CORE_PERIOD_NS / 4.0);
                 lane_data[8*lane +: 8] = word[15:8];
                 lane_frame[lane] = 1'b0;
                 @(posedge lane_clk[lane]);
-                #3.1;
+                #(CORE_PERIOD_NS / 4.0);
                 lane_data[8*lane +: 8] = word[7:0];
                 @(negedge lane_clk[lane]);
-                #3.1;
+                #(CORE_PERIOD_NS / 4.0);
                 if (n + 1 < count) begin
                     lane_data[8*lane +: 8] = words[32*(n+1) + 24 +: 8];
                     lane_frame[lane] = 1'b1;
@@ -180,21 +180,21 @@ module fill_tb;
     initial forever begin
         @(negedge lane_clk[filler_lane]);
         if (filler == 1 || filler == 2) begin
-            #3.1;
+            #(CORE_PERIOD_NS / 4.0);
             lane_frame[filler_lane]        = 1'b1;
             lane_data[8*filler_lane +: 8] = (filler == 2) ? LATE_WORD[31:24] : 8'd0;
             @(posedge lane_clk[filler_lane]);
-            #3.1;
+            #(CORE_PERIOD_NS / 4.0);
             lane_data[8*filler_lane +: 8] = (filler == 2) ? LATE_WORD[23:16] : 8'd0;
             @(negedge lane_clk[filler_lane]);
-            #3.1;
+            #(CORE_PERIOD_NS / 4.0);
             lane_frame[filler_lane]        = 1'b0;
             lane_data[8*filler_lane +: 8] = (filler == 2) ? LATE_WORD[15:8] : 8'd0;
             @(posedge lane_clk[filler_lane]);
-            #3.1;
+            #(CORE_PERIOD_NS / 4.0);
             lane_data[8*filler_lane +: 8] = (filler == 2) ? LATE_WORD[7:0] : 8'd0;
         end else if (filler == 3) begin
-            #3.1;
+            #(CORE_PERIOD_NS / 4.0);
             lane_frame[filler_lane] = 1'b1;
         end
     end
@@ -203,7 +203,7 @@ module fill_tb;
         begin
             filler = 0;
             @(negedge lane_clk[filler_lane]);
-            #3.1;
+            #(CORE_PERIOD_NS / 4.0);
             lane_frame[filler_lane]        = 1'b0;
             lane_data[8*filler_lane +: 8] = 8'd0;
         end

@@ -2,7 +2,7 @@
 // lane_driver.sv : DDR lane stimulus for unit testbenches
 //------------------------------------------------------------------------------
 module lane_driver #(
-    parameter real PERIOD_NS = 12.5
+    parameter real PERIOD_NS = 10.0
 ) (
     input  logic       lane_clk,
     output logic [7:0] lane_data,

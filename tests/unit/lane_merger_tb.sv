@@ -1,13 +1,13 @@
 //------------------------------------------------------------------------------
 // lane_merger_tb.sv : two lanes, merger and MCP queue testbench
 //------------------------------------------------------------------------------
-module lane_merger_tb;
+module lane_merger_tb #(parameter real CORE_PERIOD_NS = 10.0);
 
     // -------------------------------------------------------------------------
     // Clocks and resets
     // -------------------------------------------------------------------------
 
-    localparam real PERIOD_NS = 12.5;
+    localparam real PERIOD_NS = CORE_PERIOD_NS;
     localparam int  SLOT_BINS = 8192;
     localparam real SAMPLE_LEAD_NS = 0.1;
     localparam int  STALL_CYCLES = 64;
@@ -82,13 +82,13 @@ module lane_merger_tb;
     wire [3:0]  lane_count0;
     wire [3:0]  lane_count1;
 
-    lane_driver u_driver0 (
+    lane_driver #(.PERIOD_NS(PERIOD_NS)) u_driver0 (
         .lane_clk   (lane_clk0),
         .lane_data  (lane_data0),
         .lane_frame (lane_frame0)
     );
 
-    lane_driver u_driver1 (
+    lane_driver #(.PERIOD_NS(PERIOD_NS)) u_driver1 (
         .lane_clk   (lane_clk1),
         .lane_data  (lane_data1),
         .lane_frame (lane_frame1)

@@ -1,13 +1,13 @@
 //------------------------------------------------------------------------------
 // lane_rx_tb.sv : lane receiver unit testbench
 //------------------------------------------------------------------------------
-module lane_rx_tb;
+module lane_rx_tb #(parameter real CORE_PERIOD_NS = 10.0);
 
     // -------------------------------------------------------------------------
     // Clocks and resets
     // -------------------------------------------------------------------------
 
-    localparam real PERIOD_NS = 12.5;
+    localparam real PERIOD_NS = CORE_PERIOD_NS;
 
     real  lane_phase_ns = 3.3;
     logic clk           = 1'b0;
@@ -63,7 +63,7 @@ module lane_rx_tb;
     logic       pop_aged_only = 1'b1;
     wire        pop           = head_valid & pop_enable & (~pop_aged_only | head_aged);
 
-    lane_driver u_driver (
+    lane_driver #(.PERIOD_NS(PERIOD_NS)) u_driver (
         .lane_clk   (lane_clk),
         .lane_data  (lane_data),
         .lane_frame (lane_frame)
@@ -224,7 +224,7 @@ module lane_rx_tb;
             u_driver.send_word(hit(3'd6, 26'(40000 + 100 * beat + i)));
         end
         repeat (9 + beat) @(lane_clk);
-        #5.25;
+        #(PERIOD_NS / 2.0 - 1.0);
         core_rst_n = 1'b1;
         wait (first_out >= 0);
         accepted = 0;
@@ -315,7 +315,7 @@ module lane_rx_tb;
 
         // Errors on a lane clock 25% fast move the count by two in some core
         // cycles, and every one must still be counted.
-        lane_half_ns = 5.0;
+        lane_half_ns = 0.4 * PERIOD_NS;
         repeat (40) u_driver.send_cycle(1'b1, 1'b0, 8'h00, 8'h00);
         settle(20);
         lane_half_ns = PERIOD_NS / 2.0;

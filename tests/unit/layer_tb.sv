@@ -4,7 +4,7 @@
 
 `timescale 1ns/1ps
 
-module tb;
+module tb #(parameter real CORE_PERIOD_NS = 10.0);
 
     localparam DEPTH = 8;
 
@@ -15,7 +15,7 @@ module tb;
     reg clk = 1'b0;
     reg rst_n = 1'b0;
 
-    always #5 clk = ~clk;
+    always #(CORE_PERIOD_NS / 2.0) clk = ~clk;
 
     integer errors = 0;
     integer cycle = 0;

@@ -3,7 +3,7 @@
 //------------------------------------------------------------------------------
 `timescale 1ns/1ps
 
-module top_tb;
+module top_tb #(parameter real CORE_PERIOD_NS = 10.0);
 
     //--------------------------------------------------------------------------
     // Clocks, resets, watchdog
@@ -15,7 +15,7 @@ module top_tb;
     reg        test_mode  = 1'b0;
     reg        hresetn = 1'b0;
 
-    always #6.25 core_clk = ~core_clk;
+    always #(CORE_PERIOD_NS / 2.0) core_clk = ~core_clk;
     always #10 hclk = ~hclk;
 
     genvar g;
@@ -23,7 +23,7 @@ module top_tb;
         for (g = 0; g < 4; g = g + 1) begin : g_lane_clock
             initial begin
                 #(1.3 + 2.1 * g);
-                forever #6.25 lane_clk[g] = ~lane_clk[g];
+                forever #(CORE_PERIOD_NS / 2.0) lane_clk[g] = ~lane_clk[g];
             end
         end
     endgenerate
@@ -134,23 +134,23 @@ module top_tb;
         reg [31:0] word;
         begin
             @(negedge lane_clk[lane]);
-            #3.1;
+            #(CORE_PERIOD_NS / 4.0);
             lane_data[8*lane +: 8] = words[31:24];
             lane_frame[lane] = 1'b1;
             for (n = 0; n < count; n = n + 1) begin
                 word = words[32*n +: 32];
                 @(posedge lane_clk[lane]);
-                #3.1;
+                #(CORE_PERIOD_NS / 4.0);
                 lane_data[8*lane +: 8] = word[23:16];
                 @(negedge lane_clk[lane]);
-                #3.1;
+                #(CORE_PERIOD_NS / 4.0);
                 lane_data[8*lane +: 8] = word[15:8];
                 lane_frame[lane] = 1'b0;
                 @(posedge lane_clk[lane]);
-                #3.1;
+                #(CORE_PERIOD_NS / 4.0);
                 lane_data[8*lane +: 8] = word[7:0];
                 @(negedge lane_clk[lane]);
-                #3.1;
+                #(CORE_PERIOD_NS / 4.0);
                 if (n + 1 < count) begin
                     lane_data[8*lane +: 8] = words[32*(n+1) + 24 +: 8];
                     lane_frame[lane] = 1'b1;
