@@ -123,11 +123,12 @@ SIM_CELLS := -v $(KIT)/sky130_fd_sc_hd/verilog/primitives.v \
 
 sim:
 	$(SIM_TOOL) sim --threads $(THREADS) --top $(BENCH_TOP) --timescale 1ns/1ps $(SIM_CELLS) \
-	    $(wildcard tb/models/*.v) $(RTL_FILES) $(BENCH_FILES) +test=$(TEST)
+	    $(wildcard tb/models/*.v) $(RTL_FILES) $(BENCH_FILES) +test=$(TEST) +period_ns=$(CORE_PERIOD_NS)
 
 # Map writes cut off by a reset. MAP_CUT_RTL runs the bench on another copy
 # of rtl/, and MAP_CUT_NETLIST on a gate-level netlist in place of the RTL.
-# The simulator may exit 0 on a failing bench, so the log decides.
+# The simulator may exit 0 on a failing bench, so the log decides. Every
+# bench below takes the core_clk period of design.json as CORE_PERIOD_NS.
 MAP_CUT_RTL     ?= .
 MAP_CUT_NETLIST ?=
 MAP_CUT_DIR     := $(BUILD)/map_cut
@@ -137,7 +138,7 @@ MAP_CUT_DESIGN   = $(if $(MAP_CUT_NETLIST),$(MAP_CUT_NETLIST),$(addprefix $(MAP_
 
 map-cut:
 	mkdir -p $(MAP_CUT_DIR)
-	$(SIM_TOOL) sim --threads 4 --top map_cut_tb --timescale 1ns/1ps $(SIM_CELLS) \
+	$(SIM_TOOL) sim --threads 4 --top map_cut_tb --timescale 1ns/1ps -GCORE_PERIOD_NS=$(CORE_PERIOD_NS) $(SIM_CELLS) \
 	    $(if $(MAP_CUT_NETLIST),-nospecify) $(wildcard tb/models/*.v) $(MAP_CUT_DESIGN) tb/map_cut_tb.sv \
 	    > $(MAP_CUT_DIR)/map_cut.log 2>&1 || { tail -n 20 $(MAP_CUT_DIR)/map_cut.log; exit 1; }
 	@grep -h '^MAP CUT' $(MAP_CUT_DIR)/map_cut.log || true
@@ -159,7 +160,7 @@ UNIT_SRC ?= .
 .PHONY: unit
 
 unit:
-	$(SIM_TOOL) sim --threads $(THREADS) --top $(UNIT_TOP) --timescale 1ns/1ps \
+	$(SIM_TOOL) sim --threads $(THREADS) --top $(UNIT_TOP) --timescale 1ns/1ps -GCORE_PERIOD_NS=$(CORE_PERIOD_NS) \
 	    $(UNIT_SRC)/model/kdl_model_pkg.sv $(UNIT_SRC)/tests/unit/layer_gate_cell.v \
 	    $(UNIT_SRC)/tests/unit/lane_driver.sv $(wildcard tb/models/*.v) \
 	    $(addprefix $(UNIT_RTL)/,$(RTL_FILES)) $(UNIT_SRC)/tests/unit/$(UNIT).sv $(UNIT_ARGS)
@@ -179,20 +180,21 @@ scan-sim: $(SCAN_NETLIST)
 	    +incdir+$(BUILD)/scan_sim $(wildcard tb/models/*.v) $(SCAN_NETLIST) tb/scan_shift_tb.sv
 
 xcheck:
-	$(SIM_TOOL) sim --threads 4 --top xcheck_tb --timescale 1ns/1ps $(SIM_CELLS) \
+	$(SIM_TOOL) sim --threads 4 --top xcheck_tb --timescale 1ns/1ps -GCORE_PERIOD_NS=$(CORE_PERIOD_NS) $(SIM_CELLS) \
 	    $(wildcard tb/models/*.v) $(RTL_FILES) tb/xcheck_tb.sv
 
 #------------------------------------------------------------------------------
 # Lane-to-ring latency
 #------------------------------------------------------------------------------
 # The sustained-load runs of the top-level bench, with the ring write probe
-# bound in. A failing run leaves its log but no target.
+# bound in. A failing run leaves its log but no target. The logs depend on
+# design.json, which holds the period.
 LATENCY_PROBE := tb/ring_latency_probe.sv
 
-$(LATENCY_DIR)/%.log: $(RTL_FILES) $(BENCH_FILES) $(LATENCY_PROBE)
+$(LATENCY_DIR)/%.log: $(RTL_FILES) $(BENCH_FILES) $(LATENCY_PROBE) design.json
 	mkdir -p $(LATENCY_DIR)
 	$(SIM_TOOL) sim --threads 2 --top $(BENCH_TOP) --timescale 1ns/1ps $(SIM_CELLS) \
-	    $(wildcard tb/models/*.v) $(RTL_FILES) $(BENCH_FILES) $(LATENCY_PROBE) +test=$* \
+	    $(wildcard tb/models/*.v) $(RTL_FILES) $(BENCH_FILES) $(LATENCY_PROBE) +test=$* +period_ns=$(CORE_PERIOD_NS) \
 	    > $@.new 2>&1 || { tail -n 20 $@.new; exit 1; }
 	mv $@.new $@
 
@@ -200,8 +202,9 @@ $(LATENCY_DIR)/%.log: $(RTL_FILES) $(BENCH_FILES) $(LATENCY_PROBE)
 LATENCY_SWEEP_FILES := rtl/kdl_sync.v rtl/kdl_lane_fifo.v rtl/kdl_lane_rx.v rtl/kdl_mcp_queue.v \
                        rtl/kdl_merger.v tb/latency_tb.sv
 
-$(LATENCY_DIR)/sweep.log: $(LATENCY_SWEEP_FILES)
+$(LATENCY_DIR)/sweep.log: $(LATENCY_SWEEP_FILES) design.json
 	mkdir -p $(LATENCY_DIR)
-	$(SIM_TOOL) sim --threads 2 --timescale 1ns/1fs --top latency_tb $(LATENCY_SWEEP_FILES) \
+	$(SIM_TOOL) sim --threads 2 --timescale 1ns/1fs --top latency_tb -GCORE_PERIOD_NS=$(CORE_PERIOD_NS) \
+	    $(LATENCY_SWEEP_FILES) \
 	    > $@.new 2>&1 || { tail -n 20 $@.new; exit 1; }
 	mv $@.new $@
