@@ -45,25 +45,16 @@ PLACE_STAGE     := 8_place
 CTS_STAGE       := 9_cts
 ROUTE_STAGE     := 10_route
 
-# Release 2.2 is release 2.1's routed database, taken in as 12_release21,
-# with the fix of release 2.1's first known limitation wired from spare cells
-# in met1 to met4 by 13_fix. The main stages above still build the RTL from
-# scratch, for the placement checks of CI.
-BASE_STAGE    := 12_release21
-FIX_STAGE     := 13_fix
-FIX_TABLE     := flow/eco_fix.txt
-FINISH_STAGE  := $(FIX_STAGE)
-LAYOUT_STAGES := $(MAIN_STAGES) $(FIX_STAGE)
+FINISH_STAGE  := 12_eco
+LAYOUT_STAGES := $(MAIN_STAGES)
 
 FLOW_SHARED   := flow/settings.tcl flow/queries.tcl
 EXTRA_1_setup := flow/views.tcl $(foreach sram,$(SRAMS),$(LAYOUT_DIR)/views/$(sram).lib $(LAYOUT_DIR)/views/$(sram).lef)
 EXTRA_7_spares := flow/spare_plan.txt
 EXTRA_8_place  := flow/scan_stitch.tcl
-EXTRA_13_fix   := $(FIX_TABLE) $(foreach sram,$(SRAMS),$(LAYOUT_DIR)/views/$(sram).lib $(LAYOUT_DIR)/views/$(sram).lef)
 GDS_SCRIPT    := flow/stream.py
 PICTURE_STAGE ?= $(PLACE_STAGE)
 PICTURE_SPARES ?= 0
-PICTURE_FIX    ?= 0
 
 stage_script = flow/$(patsubst $(firstword $(subst _, ,$(1)))_%,%,$(1)).tcl
 
@@ -91,21 +82,16 @@ VIEWS := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .v _pg.v .lef) \
          $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
 
 #------------------------------------------------------------------------------
-# Reference abstract
+# Release 2.2
 #------------------------------------------------------------------------------
-# The LEF must equal that of release 2.1, so that the chip floorplan stands.
-# The reference is built in release 2.1's own folder (see below).
-LEF_REFERENCE := $(BUILD)/release21/src/build/views/$(DESIGN).lef
-
-#------------------------------------------------------------------------------
-# Release 2.1
-#------------------------------------------------------------------------------
-# The routed database of release 2.1 is built from its own commit in a folder
-# of its own, and its final DEF must be the released one, or the fix stops.
-BASE_COMMIT  := 85f3e21
-BASE_DEF_SHA := 3307168539dc20419263dbbbe63b9ea3bbd86b718a88e17621d98ae80edb2fbe
-BASE_DIR     := $(BUILD)/release21
-BASE_LAYOUT  := $(BASE_DIR)/src/build/layout
+# The block keeps release 2.2's outline, pins and pin order. Sign-off compares
+# the final layout with an extract of release 2.2's final DEF, which
+# 'make outline-extract RELEASE22_DEF=...' writes from a DEF built on its
+# commit, and only from the released one.
+RELEASE22_COMMIT  := 6b0c8bf
+RELEASE22_DEF_SHA := 21d120b8844b06aacb07bf789f307ba85eaa939605ccc68205be9d2ac2cc9b0c
+RELEASE22_EXTRACT := signoff/$(DESIGN).release22.def
+RELEASE22_DEF     ?= $(BUILD)/release22/src/build/layout/final.def
 
 #------------------------------------------------------------------------------
 # Content stamps
@@ -141,7 +127,6 @@ $(LAYOUT_DIR)/$(1).sha: $(2) $$(EXTRA_$(1)) FORCE
 endef
 $(foreach n,$(shell seq $(words $(MAIN_STAGES))),\
     $(eval $(call layout_stamp,$(word $(n),$(MAIN_STAGES)),$(word $(n),$(STAGE_SOURCES)))))
-$(eval $(call layout_stamp,$(FIX_STAGE),$(LAYOUT_DIR)/$(BASE_STAGE).odb))
 
 $(LAYOUT_DIR)/gds.sha: $(LAYOUT_DIR)/final.def FORCE
 	$(call stamp,$(LAYOUT_DIR)/final.def $(GDS_SCRIPT),$(GDS_RUN))
@@ -157,24 +142,21 @@ $(EQ_FIX_DIR)/inputs.sha: $(FINAL_NETLIST) $(SYNTH_NETLIST) FORCE
 	$(call stamp,$(FINAL_NETLIST) $(SYNTH_NETLIST) $(EQ_FIX_INPUTS),$(EQ_RUN))
 
 #------------------------------------------------------------------------------
-# Start of the fix
+# Extract of release 2.2
 #------------------------------------------------------------------------------
-$(BASE_LAYOUT)/final.def:
-	rm -rf $(BASE_DIR)
-	mkdir -p $(BASE_DIR)/src
-	git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR)/src
-	$(MAKE) -C $(BASE_DIR)/src gds THREADS=$(THREADS) > $(BASE_DIR)/build.log 2>&1 \
-	    || { tail -n 20 $(BASE_DIR)/build.log; exit 1; }
+# Release 2.2's final DEF is built from its own commit in a folder of its own
+# (about an hour: it rebuilds release 2.1 and applies the fix), and the
+# extract is written only from the released DEF.
+$(BUILD)/release22/src/build/layout/final.def:
+	rm -rf $(BUILD)/release22
+	mkdir -p $(BUILD)/release22/src
+	git archive $(RELEASE22_COMMIT) | tar -x -C $(BUILD)/release22/src
+	$(MAKE) -C $(BUILD)/release22/src gds THREADS=$(THREADS) > $(BUILD)/release22/build.log 2>&1 \
+	    || { tail -n 20 $(BUILD)/release22/build.log; exit 1; }
 
-$(LAYOUT_DIR)/$(BASE_STAGE).odb: $(BASE_LAYOUT)/final.def
-	@echo "$(BASE_DEF_SHA)  $<" | sha256sum --check --quiet \
-	    || { echo "release 2.1's final DEF $< is not sha256 $(BASE_DEF_SHA)"; exit 1; }
-	@mkdir -p $(@D)
-	cp $(BASE_LAYOUT)/12_eco.odb $@
-	cp $(BASE_LAYOUT)/12_eco.def $(LAYOUT_DIR)/$(BASE_STAGE).def
-
-base: $(LAYOUT_DIR)/$(BASE_STAGE).odb
-fix:  $(LAYOUT_DIR)/$(FIX_STAGE).odb
+outline-extract: $(RELEASE22_DEF)
+	python3 scripts/outline_extract.py --def $(RELEASE22_DEF) --sha256 $(RELEASE22_DEF_SHA) \
+	    --release "release 2.2 (commit $(RELEASE22_COMMIT))" --output $(RELEASE22_EXTRACT)
 
 #------------------------------------------------------------------------------
 # SRAM views
@@ -221,7 +203,7 @@ $(VIEWS_DIR)/$(DESIGN).gds: $(LAYOUT_DIR)/final.gds
 #------------------------------------------------------------------------------
 # Targets
 #------------------------------------------------------------------------------
-.PHONY: synth count floorplan place cts route base fix gds eq picture sim scan-sim xcheck
+.PHONY: synth count floorplan place cts route gds eq picture sim scan-sim xcheck outline-extract
 .PHONY: signoff early early-synth floorplan-check clock-report latency-report latency-sweep ci clean FORCE
 .PHONY: views view-files views-check lane-report eq-final
 
@@ -245,7 +227,7 @@ eq-final:
 	$(MAKE) $(EQ_FIX_DIR)/pass
 
 picture: $(LAYOUT_DIR)/$(PICTURE_STAGE).odb
-	RESULTS_DIR=$(abspath $(LAYOUT_DIR)) PICTURE_STAGE=$(PICTURE_STAGE) PICTURE_SPARES=$(PICTURE_SPARES) PICTURE_FIX=$(PICTURE_FIX) \
+	RESULTS_DIR=$(abspath $(LAYOUT_DIR)) PICTURE_STAGE=$(PICTURE_STAGE) PICTURE_SPARES=$(PICTURE_SPARES) \
 	    QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit flow/picture.tcl
 
@@ -279,8 +261,6 @@ signoff: gds $(FINAL_NETLIST) $(SYNTH_NETLIST)
 	wait
 	@tail -n 1 $(CHECKS_DIR)/signoff.log
 	@$(call run_check,views-check,$(MAKE) views-check)
-	@$(call run_check,lef-check,$(MAKE) lef-check)
-	@$(call run_check,mask-diff,$(MAKE) mask-diff)
 	@if [ -s $(CHECKS_DIR)/failed ]; then echo "make signoff: failed: $$(tr '\n' ' ' < $(CHECKS_DIR)/failed)"; exit 1; fi
 	@echo "make signoff: every check passed"
 
@@ -290,7 +270,7 @@ signoff: gds $(FINAL_NETLIST) $(SYNTH_NETLIST)
 UNIT_BENCHES := $(sort $(basename $(notdir $(wildcard tests/unit/*_tb.sv))))
 UNITS_DIR    := $(BUILD)/units
 
-.PHONY: units lef-check
+.PHONY: units
 
 units:
 	@mkdir -p $(UNITS_DIR)
@@ -301,44 +281,19 @@ units:
 	    else echo "FAIL  $$unit (see $(UNITS_DIR)/$$unit.log)"; failed="$$failed $$unit"; fi; \
 	done; test -z "$$failed"
 
-# The reference abstract from release 2.1's folder, then the diff
-$(LEF_REFERENCE): $(BASE_LAYOUT)/final.def
-	$(MAKE) -C $(BASE_DIR)/src build/views/$(DESIGN).lef THREADS=$(THREADS) \
-	    > $(BASE_DIR)/lef.log 2>&1 || { tail -n 20 $(BASE_DIR)/lef.log; exit 1; }
+.PHONY: floorplan-check-final
 
-# The pins' antenna properties describe the block's own wiring behind them,
-# which every new layout changes, so the outline, pins, layers and
-# obstructions are compared without them, and the changed antenna lines are
-# counted for the chip's antenna check.
-lef-check: $(LEF_REFERENCE) views
-	grep -v ANTENNA $(LEF_REFERENCE) > $(VIEWS_DIR)/reference.geometry.lef
-	grep -v ANTENNA $(VIEWS_DIR)/$(DESIGN).lef > $(VIEWS_DIR)/$(DESIGN).geometry.lef
-	diff $(VIEWS_DIR)/reference.geometry.lef $(VIEWS_DIR)/$(DESIGN).geometry.lef
-	@echo "LEF PASS  outline, pins, layers and obstructions of $(VIEWS_DIR)/$(DESIGN).lef equal release 2.1's;" \
-	    "$$(diff $(LEF_REFERENCE) $(VIEWS_DIR)/$(DESIGN).lef | grep -c '^>') antenna property lines differ"
-
-# The masks that the fix changes: each GDS layer of the final layout against
-# release 2.1's. Only met1 to met4, their vias and the contacts from li1 to
-# met1 may differ, with the pin and label shapes of those metals.
-MASK_LAYERS := 67/44 68/20 68/44 69/20 69/44 70/20 70/44 71/20 68/16 69/16 70/16 71/16 68/5 69/5 70/5 71/5
-
-.PHONY: mask-diff floorplan-check-final
-
-mask-diff: $(LAYOUT_DIR)/final.gds $(BASE_LAYOUT)/final.def
-	QT_QPA_PLATFORM=offscreen klayout -zz -rd reference=$(BASE_LAYOUT)/final.gds -rd layout=$(LAYOUT_DIR)/final.gds \
-	    -rd allowed=$(subst $(space),$(comma),$(MASK_LAYERS)) -r scripts/mask_diff.py
-
-# The final layout against release 2.1's floorplan
-floorplan-check-final: $(LAYOUT_DIR)/$(FINISH_STAGE).odb $(BASE_LAYOUT)/final.def
+# The final layout against its own floorplan
+floorplan-check-final: $(LAYOUT_DIR)/$(FINISH_STAGE).odb
 	RESULTS_DIR=$(abspath $(LAYOUT_DIR)) CHECK_DEF=$(abspath $(LAYOUT_DIR)/$(FINISH_STAGE).def) \
-	    FLOORPLAN_DEF=$(abspath $(BASE_LAYOUT)/3_macros.def) openroad -no_init -exit scripts/check_floorplan.tcl
+	    openroad -no_init -exit scripts/check_floorplan.tcl
 
 #------------------------------------------------------------------------------
 # Spare cells
 #------------------------------------------------------------------------------
 # The report lists the spare groups of a layout and fails on a spare that is
-# missing, moved, joined to a functional net or left with an open input. The
-# fix's table lists the spares that it uses and their nets. The
+# missing, moved, joined to a functional net or left with an open input. A
+# fix's table (SPARE_USED) lists the spares that it uses and their nets. The
 # planted faults show each of those failing it. The plan is generated from
 # the floorplan and from release 2.0's placed layout, which is built from its
 # own commit in a folder of its own.
@@ -346,7 +301,7 @@ SPARE_PLAN     := flow/spare_plan.txt
 SPARE_DEF      ?= $(LAYOUT_DIR)/$(FINISH_STAGE).def
 SPARE_TT_LIB   := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 SPARE_LEFS     := $(CELL_LEF) $(foreach sram,$(SRAMS),$(LAYOUT_DIR)/views/$(sram).lef)
-SPARE_USED     ?= $(FIX_TABLE)
+SPARE_USED     ?=
 SPARE_REPORT   = python3 scripts/spare_report.py --plan $(SPARE_PLAN) $(addprefix --lef ,$(SPARE_LEFS)) \
                  $(if $(SPARE_USED),--used $(SPARE_USED))
 SPARE_BASE_COMMIT := daaa9a3
@@ -440,9 +395,6 @@ ci:
 	$(MAKE) spare-report SPARE_DEF=$(LAYOUT_DIR)/$(PLACE_STAGE).def SPARE_USED=
 	$(MAKE) eq
 	$(MAKE) early
-	$(MAKE) fix $(FINAL_NETLIST)
-	$(MAKE) spare-report
-	$(MAKE) map-cut MAP_CUT_NETLIST=$(FINAL_NETLIST) MAP_CUT_DIR=$(BUILD)/map_cut_final
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(EQ_DIR) $(BUILD)/eq_synth $(EQ_FIX_DIR) $(VIEWS_DIR)

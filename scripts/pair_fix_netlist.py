@@ -2,15 +2,16 @@
 #------------------------------------------------------------------------------
 # pair_fix_netlist.py : patched netlist named for a proof against synthesis
 #------------------------------------------------------------------------------
-"""Writes a copy of the patched layout's netlist in which the spare flops that
-the fix uses take the names of their registers in the synthesized netlist of
-the fixed RTL, and the spares that the fix leaves unused are dropped.
+"""Writes a copy of a final layout's netlist in which the spare flops that a
+metal-only fix uses take the names of their registers in the synthesized
+netlist, and the unused spares are dropped. Without a fix's table every spare
+but the tie cells is dropped.
 
 The proof of the copy against the synthesized netlist then pairs registers
 by name. An unused spare drives nothing, so dropping it changes no output.
 The tie cells stay, because the used spares keep the ties of their scan
 pins.
-The fix table gives each used spare's register (its first column), and the
+A fix's table gives each used spare's register (its first column), and the
 synthesized netlist must hold exactly one register whose name starts with
 it followed by $.
 """
@@ -66,11 +67,11 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True, help="netlist of the patched layout")
     parser.add_argument("--synthesis", required=True, help="synthesized netlist of the fixed RTL")
-    parser.add_argument("--table", required=True, help="the fix's table")
+    parser.add_argument("--table", help="a metal-only fix's table of used spares")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
-    used = read_table(args.table)
+    used = read_table(args.table) if args.table else {}
     with open(args.synthesis) as handle:
         registers = [bare(match.group(4)) for match in
                      (INSTANCE.match(statement) for statement in split_statements(handle.read()))

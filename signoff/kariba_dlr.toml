@@ -11,17 +11,14 @@ def   = "build/layout/final.def"
 gds   = "build/layout/final.gds"
 
 #------------------------------------------------------------------------------
-# Metal-only fix
+# Outline and pins of release 2.2
 #------------------------------------------------------------------------------
-# Release 2.2 is release 2.1's routed layout with the fix wired from spare
-# cells. The check holds what must not move: cells, fill, pins and outline,
-# and the layers above met4. The fix changes met1 to met4 and their vias, and
-# the contacts from li1 to met1 at the pins of the spares that it uses.
+# Release 3.0 is a new layout in release 2.2's place on the chip. The extract
+# holds release 2.2's outline, rows and pins (specification, section 9.6).
 [frozen]
-start  = "build/release21/src/build/layout/final.def"
-keep   = ["base_layers", "pins", "pin_order", "outline", "ports"]
-layers = ["via4", "met5"]
-reason = "metal-only fix of release 2.1 (85f3e21): every cell, fill cell, pin and the outline stay, and met5 is untouched"
+start  = "signoff/kariba_dlr.release22.def"
+keep   = ["pins", "pin_order", "outline", "ports"]
+reason = "the 100 MHz grade drops into release 2.2's place in the chip floorplan: same outline, pins, pin order and ports"
 
 #------------------------------------------------------------------------------
 # Faults
