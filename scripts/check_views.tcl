@@ -460,7 +460,7 @@ if {[string match liberty:* $part]} {
 
     read_verilog $wrapper
     link_design ${design_name}_wrapper
-    create_clock -name core_clk -period 12.5 [get_ports core_clk]
+    create_clock -name core_clk -period 10.0 [get_ports core_clk]
     set_propagated_clock [get_clocks core_clk]
     set_output_delay 0 -clock core_clk [get_ports m_axis_tvalid]
     set_load $model_load [get_ports m_axis_tvalid]
