@@ -180,6 +180,31 @@ foreach first $macro_boxes {
 puts "macros: $channel_count channels under soft blockages"
 
 #------------------------------------------------------------------------------
+# South corners of the maps
+#------------------------------------------------------------------------------
+# At a map's south corners the west or east face pins meet the south face's
+# dout0, din0 and addr1 pins. At 10 ns the repaired logic there took every
+# track: global routing overflowed by one or two tracks at map0w's south
+# corners. A soft blockage of channel_mouth around each south corner leaves
+# those tracks to the pins' wires.
+set corner_count 0
+dict for {role inst} $macro_inst {
+    if {![string match map* $role]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set y0 [expr {[$box yMin] / double($dbu)}]
+    foreach x [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]] {
+        set region [list [expr {max($x - $channel_mouth, $core_left)}] [expr {max($y0 - $channel_mouth, $core_bottom)}] \
+            [expr {min($x + $channel_mouth, $core_right)}] $y0]
+        create_blockage -region $region -soft
+        puts [format "corner blockage %-6s %.1f %.1f %.1f %.1f" $role {*}$region]
+        incr corner_count
+    }
+}
+puts "macros: $corner_count south map corners under soft blockages"
+
+#------------------------------------------------------------------------------
 # Taps
 #------------------------------------------------------------------------------
 tapcell -tapcell_master $tap_master -distance $tap_distance \

@@ -218,7 +218,7 @@ set scan_twin {
 #------------------------------------------------------------------------------
 set signal_layers met1-met4
 set clock_layers  met3-met4
-set place_density 0.60
+set place_density 0.55
 set slew_margin   10
 set test_case_ports {scan_en test_mode}
 set cap_margin    10
