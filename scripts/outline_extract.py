@@ -1,11 +1,14 @@
 #!/usr/bin/env python3
 #------------------------------------------------------------------------------
-# outline_extract.py : outline, rows and pins of a released DEF
+# outline_extract.py : outline, rows, macros and pins of a released DEF
 #------------------------------------------------------------------------------
-"""Writes the die, rows, tracks and pins of a final DEF as a DEF of its own.
+"""Writes the die, rows, tracks, macros and pins of a final DEF as a DEF of its
+own.
 
 The sign-off configuration compares a new layout's outline, pins, pin order
-and ports with this extract. The input must have the given sha256, so that the
+and ports with this extract. The macros are kept because the comparison
+reads the extract as a netlist, which must hold some cell; the standard
+cells and the wiring are left out. The input must have the given sha256, so that the
 extract names the release that it stands for.
 """
 
@@ -46,6 +49,11 @@ def main():
         sys.exit(f"OUTLINE FAIL  {args.def_file} has no PINS section")
     pins = lines[start:end + 1]
 
+    # Macros, the only components kept
+    macros = [line for line in lines if re.match(r"\s+- \S+ sky130_sram_\S+ \+ (FIXED|PLACED)", line)]
+    if not macros:
+        sys.exit(f"OUTLINE FAIL  {args.def_file} has no macro")
+
     # The supply nets that the pins name
     special = sorted(set(re.findall(r"\+ NET (\S+) \+ SPECIAL", "\n".join(pins))))
 
@@ -54,11 +62,12 @@ def main():
         sys.exit(f"OUTLINE FAIL  {args.def_file} has no DIEAREA or no rows")
 
     with open(args.output, "w") as out:
-        out.write(f"# Outline, rows, tracks and pins of {args.release}, written by\n")
+        out.write(f"# Outline, rows, tracks, macros and pins of {args.release}, written by\n")
         out.write(f"# scripts/outline_extract.py from its final DEF (sha256 {digest}).\n")
         out.write("# Generated file: do not edit.\n")
         out.write("\n".join(header) + "\n")
-        out.write("COMPONENTS 0 ;\nEND COMPONENTS\n")
+        out.write(f"COMPONENTS {len(macros)} ;\n")
+        out.write("\n".join(macros) + "\nEND COMPONENTS\n")
         out.write("\n".join(pins) + "\n")
         out.write(f"SPECIALNETS {len(special)} ;\n")
         for net in special:
@@ -67,7 +76,8 @@ def main():
         out.write("END SPECIALNETS\nNETS 0 ;\nEND NETS\nEND DESIGN\n")
 
     count = sum(1 for line in pins if line.lstrip().startswith("- "))
-    print(f"OUTLINE PASS  {args.output}: {rows} rows, {count} pins, {len(special)} supply nets of {args.release}")
+    print(f"OUTLINE PASS  {args.output}: {rows} rows, {len(macros)} macros, {count} pins, "
+          f"{len(special)} supply nets of {args.release}")
 
 
 if __name__ == "__main__":
