@@ -295,8 +295,8 @@ floorplan-check-final: $(LAYOUT_DIR)/$(FINISH_STAGE).odb
 # missing, moved, joined to a functional net or left with an open input. A
 # fix's table (SPARE_USED) lists the spares that it uses and their nets. The
 # planted faults show each of those failing it. The plan is generated from
-# the floorplan and from release 2.0's placed layout, which is built from its
-# own commit in a folder of its own.
+# the floorplan and from the placed layout of release 3.0's first routed
+# trial, which is built from its own commit in a folder of its own.
 SPARE_PLAN     := flow/spare_plan.txt
 SPARE_DEF      ?= $(LAYOUT_DIR)/$(FINISH_STAGE).def
 SPARE_TT_LIB   := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
@@ -304,9 +304,9 @@ SPARE_LEFS     := $(CELL_LEF) $(foreach sram,$(SRAMS),$(LAYOUT_DIR)/views/$(sram
 SPARE_USED     ?=
 SPARE_REPORT   = python3 scripts/spare_report.py --plan $(SPARE_PLAN) $(addprefix --lef ,$(SPARE_LEFS)) \
                  $(if $(SPARE_USED),--used $(SPARE_USED))
-SPARE_BASE_COMMIT := daaa9a3
+SPARE_BASE_COMMIT := 7836761
 SPARE_BASE_DIR    := $(BUILD)/spare_base
-SPARE_BASE_DEF    := $(SPARE_BASE_DIR)/src/build/layout/7_place.def
+SPARE_BASE_DEF    := $(SPARE_BASE_DIR)/src/build/layout/$(PLACE_STAGE).def
 
 .PHONY: spare-report spare-faults spare-plan
 
@@ -324,7 +324,7 @@ $(SPARE_BASE_DEF):
 
 spare-plan: $(SPARE_BASE_DEF) $(LAYOUT_DIR)/6_pdn.odb
 	python3 scripts/spare_plan.py --floorplan $(LAYOUT_DIR)/6_pdn.def --placed $(SPARE_BASE_DEF) \
-	    $(addprefix --lef ,$(SPARE_LEFS)) --output $(SPARE_PLAN) --source "release 2.0 ($(SPARE_BASE_COMMIT))"
+	    $(addprefix --lef ,$(SPARE_LEFS)) --output $(SPARE_PLAN) --source "release 3.0's trial layout ($(SPARE_BASE_COMMIT))"
 
 # constraints on the placed design, or on the netlist before there is one
 early: $(LAYOUT_DIR)/$(PLACE_STAGE).odb
@@ -369,6 +369,28 @@ latency-sweep: $(LATENCY_DIR)/sweep.log
 
 floorplan-check: $(LAYOUT_DIR)/$(PLACE_STAGE).odb
 	RESULTS_DIR=$(abspath $(LAYOUT_DIR)) CHECK_DEF=$(CHECK_DEF) openroad -no_init -exit scripts/check_floorplan.tcl
+
+# Every path into and out of the SRAM macros at ss_100C_1v60, with the
+# slow-corner factor on the macro arcs in place of the constraints' 10%.
+# SRAM_MARGIN_PLANT=NS sets a net delay of NS ns into one map address pin, to
+# see the check fail.
+SRAM_MARGIN_DIR   ?= $(BUILD)/sram_margin
+SRAM_MARGIN_DB    ?= $(LAYOUT_DIR)/final.def
+SRAM_MARGIN_SPEF  ?= $(BUILD)/signoff/$(DESIGN)/parasitics/ss_100C_1v60.spef
+SRAM_MARGIN_SDC   ?= $(FUNC_SDC)
+SRAM_MARGIN_PLANT ?=
+
+.PHONY: sram-margin
+
+sram-margin:
+	@mkdir -p $(SRAM_MARGIN_DIR)
+	SRAM_MARGIN_DB=$(abspath $(SRAM_MARGIN_DB)) SRAM_MARGIN_SPEF=$(abspath $(SRAM_MARGIN_SPEF)) \
+	    SDC_FILE=$(abspath $(SRAM_MARGIN_SDC)) SRAM_MARGIN_PLANT=$(SRAM_MARGIN_PLANT) NUM_CORES=$(THREADS) \
+	    openroad -exit -no_init -no_splash scripts/sram_margin.tcl > $(SRAM_MARGIN_DIR)/sram_margin.log 2>&1 \
+	    || { sed -n '/^Macro /,/^$$/p' $(SRAM_MARGIN_DIR)/sram_margin.log; \
+	         grep -E '^(PASS|FAIL|INFO|SRAM)' $(SRAM_MARGIN_DIR)/sram_margin.log; exit 1; }
+	@sed -n '/^Macro /,/^$$/p' $(SRAM_MARGIN_DIR)/sram_margin.log
+	@grep -E '^(PASS|FAIL|INFO|SRAM)' $(SRAM_MARGIN_DIR)/sram_margin.log
 
 # Views of the final layout, then their read-back against sign-off's report
 views:

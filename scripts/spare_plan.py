@@ -5,9 +5,9 @@
 """Writes the spare cell plan that the layout's spare stage places.
 
 Reads the floorplan DEF (rows, taps, macros, blockages and regions, before
-any standard cell is placed) and a placed DEF of an earlier release, whose
+any standard cell is placed) and a placed DEF of the same floorplan, whose
 units show where fixes are likeliest and how far each cell lies from the
-nearest group. Prints the plan's figures and writes the plan as a table of
+nearest group. Spare cells in the placed DEF are not counted as logic. Prints the plan's figures and writes the plan as a table of
 groups and cells.
 """
 
@@ -431,7 +431,7 @@ def write_plan(args, groups, cells, figures, distances, unit_boxes, unit_distanc
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--floorplan", required=True, help="DEF before placement, with taps")
-    parser.add_argument("--placed", required=True, help="placed DEF of the earlier release")
+    parser.add_argument("--placed", required=True, help="placed DEF of the same floorplan")
     parser.add_argument("--lef", required=True, action="append", help="cell or macro LEF, repeated")
     parser.add_argument("--output", required=True)
     parser.add_argument("--source", default="", help="what the placed DEF is, for the plan's header")
@@ -445,7 +445,7 @@ def main():
     _, placed, _, _ = read_def(args.placed)
     logic = [component for component in placed
              if component["placed"] and component["master"].startswith(PREFIX)
-             and not NOT_LOGIC.search(component["master"])]
+             and not NOT_LOGIC.search(component["master"]) and not component["name"].startswith("spare_")]
 
     # Dense share over the units, placed first
     groups = []
