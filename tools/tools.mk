@@ -38,6 +38,19 @@ $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).sha
 endef
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_rule,$(stage))))
 
+# Failing setup endpoints of a stage by unit and class, with the flow's
+# settings and estimated parasitics
+RECORD_STAGE ?= $(PLACE_STAGE)
+RECORD_DIR   ?= $(BUILD)/record
+
+path-record: $(LAYOUT_DIR)/$(RECORD_STAGE).odb
+	mkdir -p $(RECORD_DIR)
+	RESULTS_DIR=$(abspath $(LAYOUT_DIR)) SDC_FILE=$(abspath $(FUNC_SDC)) NUM_CORES=$(THREADS) \
+	    RECORD_STAGE=$(RECORD_STAGE) RECORD_OUT=$(abspath $(RECORD_DIR))/$(RECORD_STAGE).tsv \
+	    $(PNR_TOOL) -exit -no_init -no_splash -threads $(THREADS) scripts/path_record.tcl \
+	    > $(RECORD_DIR)/$(RECORD_STAGE).log 2>&1 || { tail -n 20 $(RECORD_DIR)/$(RECORD_STAGE).log; exit 1; }
+	@grep -h '^PATH RECORD' $(RECORD_DIR)/$(RECORD_STAGE).log
+
 # netlist of any stage, for the equivalence check
 $(LAYOUT_DIR)/%.v: $(LAYOUT_DIR)/%.odb
 	STAGE_DB=$< STAGE_NETLIST=$@ $(PNR_TOOL) -exit -no_init -no_splash tools/write_netlist.tcl \
