@@ -353,6 +353,99 @@ west, addr1[3:1] and csb1 on the east, and dout1, clk1 and addr1[0] on the
 north. The ring is alike, with clk0 on the west. Lookup B's address register
 therefore sits at the map's south-east corner.
 
+6.1  Slow-corner factor of the macro arcs
+-----------------------------------------
+
+The kit gives both macros a typical view alone (TT, 1.8 V, 25 C). To time
+them at ss_100C_1v60, each kind of macro arc is scaled by a factor derived
+from two sources. The figures of this section were printed by
+``scripts/sram_factor.py`` in run 026.
+
+The first source is the kit's set of views of a related OpenRAM macro,
+sram_1rw1r_32_256_8_sky130, which has the maps' 1rw1r organization. Its read
+access (clock to dout, mean of the table) and the checks of its inputs are
+listed below for each view.
+
+============  ================  ======  ==========  =========  ===========================
+View          Read access (ns)  Ratio   Setup (ns)  Hold (ns)  Use
+============  ================  ======  ==========  =========  ===========================
+TT_1p8V_25C   0.507             1.000   0.165       -0.052     Reference
+SS_1p8V_25C   0.558             1.100   0.165       -0.052     Process term
+FF_1p8V_25C   0.456             0.900   0.165       -0.052     Not used at the slow corner
+TT_1p7V_25C   0.537             1.059   0.165       -0.052     Voltage term
+TT_1p9V_25C   0.481             0.948   0.165       -0.052     Voltage term
+TT_1p8V_0C    0.388             0.765   0.165       -0.052     Left out, not credible
+TT_1p8V_100C  6.685             13.178  0.165       -0.052     Left out, not credible
+============  ================  ======  ==========  =========  ===========================
+
+Both temperature views are left out. The read access at 100 C is 13.2 times
+the typical one, with output slews 11 to 13 times longer, and at 0 C it is
+24% shorter. The kit's cells of the kinds listed further below change by
+0.8% on average between tt_025C_1v80 and tt_100C_1v80, so neither view can
+describe the same circuit. The temperature term is taken from those cells
+instead (1.008). The SS and FF views are the TT view scaled by exactly 1.10
+and 0.90 in every entry, which makes them a fixed margin rather than a
+simulated corner. They are still the macro's only process figure. The
+voltage term at 1.6 V is 1.125, from a quadratic through the 1.7, 1.8 and
+1.9 V views. Setup and hold are the same in every view, the 100 C view
+included, so the views say nothing of how the checks scale. From the views,
+the read access at ss_100C_1v60 is 1.100 x 1.125 x 1.008 = 1.247 times the
+typical one.
+
+The second source is the kit's own cells of the kinds that make up the
+macros' periphery: decoder gates, word line and output drivers, and
+registers. Their delays at ss_100C_1v60 and tt_025C_1v80 are compared at
+input slews of 0.01 to 0.122 ns and loads of 1.5 to 38 fF, which cover the
+macros' own tables (slews up to 0.04 ns, loads up to 28 fF). The ratios are
+listed below.
+
+================  =========================  =====  =====  =====
+Family            Cells                      Mean   Min    Max
+================  =========================  =====  =====  =====
+Inverters         inv_1, inv_2, inv_4        1.582  1.274  2.165
+NAND gates        nand2_1, nand2_2, nand3_1  1.820  1.275  2.417
+NOR gates         nor2_1, nor2_2             1.671  1.374  1.933
+Buffers           buf_2, buf_4, buf_8        1.739  1.538  1.995
+Flop, clock to Q  dfxtp_1                    1.947  1.824  2.092
+All                                          1.741  1.274  2.417
+================  =========================  =====  =====  =====
+
+Over the same slews, the setup time of dfxtp_1 on D rises from 0.083 ns to
+0.197 ns (2.36 times), and its hold time falls from -0.043 ns to -0.087 ns.
+
+Each kind of arc takes the larger of the two estimates, rounded up, because
+the cells are characterized at the corner itself while the macro views hold
+a fixed process margin and no credible temperature. The factors and the
+derates that apply them are listed below.
+
+========================  ===========  =====  ======  =================================
+Arc                       Macro views  Cells  Factor  Derate on the macros
+========================  ===========  =====  ======  =================================
+Read access, clk to dout  1.247        1.741  1.75    Late cell delay 1.84
+Setup of every input      none         2.36   2.4     Late cell check 2.4
+Hold of every input       none         2.00   1.0     None (early cell delay stays 0.90)
+========================  ===========  =====  ======  =================================
+
+The read access derate is the factor times the 1.05 that the constraints
+give every cell, and it replaces their 1.10 on the macros. The macros
+register their inputs in flops like dfxtp_1, so their setup scales as its
+does. A scaled hold time would be more negative, and so looser than the
+typical one, which is kept. The early derate of 0.90 stays as well, because
+the slow corner only lengthens the read access. The cells' ratio runs from
+1.27 to 2.42 with slew and load, so an arc inside a macro can scale beyond
+its factor, and every figure that rests on the factor is an estimate.
+
+``make sram-margin`` times every macro pin with a check or a read arc at
+ss_100C_1v60 with these derates, the extracted parasitics and the functional
+constraints. It fails on any negative slack and on any input that it cannot
+read or time. The minimum period and pulse width of the clock pins are not
+part of it. At the read factor they become 3.60 ns and 1.80 ns on the ring
+(1.956 ns and 0.978 ns typical), against a period of 10 ns and a half period
+of 5 ns. On release 2.2's layout at 10 ns (run 026) no macro path fails. The
+worst setup slack is 1.569 ns, from the electron ring's read data (dout1)
+into the gatherer, which would reach zero at a read factor of about 5.7. The
+worst hold slack is 0.762 ns, into the same ring's read address (addr1).
+
 7  Clocks, resets and modes
 ===========================
 
