@@ -233,7 +233,8 @@ picture: $(LAYOUT_DIR)/$(PICTURE_STAGE).odb
 
 # The sign-off command and every project script on the final layout. The
 # project's scripts run beside the command, the views are read back against
-# its report once it has ended, and every check runs even when one before it
+# its report and the macro margin is timed on its parasitics once it has
+# ended, and every check runs even when one before it
 # failed. Each check logs to a file of its own, and the target fails if any
 # check failed. SIGNOFF_ARGS=--record writes the figures to runs/signoff.csv,
 # and RUN names the run in the lane capture table.
@@ -261,6 +262,7 @@ signoff: gds $(FINAL_NETLIST) $(SYNTH_NETLIST)
 	wait
 	@tail -n 1 $(CHECKS_DIR)/signoff.log
 	@$(call run_check,views-check,$(MAKE) views-check)
+	@$(call run_check,sram-margin,$(MAKE) sram-margin)
 	@if [ -s $(CHECKS_DIR)/failed ]; then echo "make signoff: failed: $$(tr '\n' ' ' < $(CHECKS_DIR)/failed)"; exit 1; fi
 	@echo "make signoff: every check passed"
 
