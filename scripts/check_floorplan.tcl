@@ -563,11 +563,11 @@ while {[llength $stack] > 0} {
             if {!$inverted} {
                 dict set enable_sinks [$inst getName] 1
             }
-        } elseif {[regexp {__(clk)?(bufbuf|buf|inv|dlygate4sd\d|dlymetal6s\ds|dlybuf4s\d+kapwr|dlybuf4s\d+)_\d+$} \
+        } elseif {[regexp {__(clk)?(bufbuf|bufinv|buf|inv|dlygate4sd\d|dlymetal6s\ds|dlybuf4s\d+kapwr|dlybuf4s\d+)_\d+$} \
                        $master_name -> clock kind]} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend stack [list [$output getNet] [expr {$kind eq "inv" ? !$inverted : $inverted}]]
+                    lappend stack [list [$output getNet] [expr {$kind in {inv bufinv} ? !$inverted : $inverted}]]
                 }
             }
         }
