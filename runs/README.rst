@@ -37,9 +37,15 @@ Run  What                         Stage      WNS     TNS    Hold    Overflow  DR
 023  whole sign-off, release 2.1  sign-off   +0.549  0.00   +0.112  1         0          50,612 + 1,650
 024  metal-only fix, tries 1-3    ECO        +0.45‡  0.00‡  +0.09‡  --        0          + 63 spares used
 025  whole sign-off, release 2.2  sign-off   +0.549  0.00   +0.081  --        0          + 63 spares used
+026  SRAM margin, 2.2 at 10 ns    timing     +1.569§ 0.00§  +0.762§ --        --         + 63 spares used
+027  paths at 10 ns, 2.2 / RTL    placement  -1.876  -210.9  --     --        --         52,079
+028  layout trials 1 to 5, 10 ns  ECO        +0.095  0.00   +0.111  0         0          52,079 + 1,716
 ===  ===========================  =========  ======  =====  ======  ========  =========  ===============
 
 \* synthesis's own layout estimate, not a placed figure.
+
+§ macro paths only, at ss_100C_1v60 with the macros' slow-corner factor
+(specification, section 6.1). The hold figure is at ss, not ff.
 
 † placement of the RTL at commit 0ed41c4, before the review fixes of run 007.
 
