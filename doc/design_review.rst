@@ -665,3 +665,95 @@ are in run 024.
      - Low
      - Rewritten.
      - This review
+
+6  Release 3.0 at 100 MHz
+=========================
+
+Release 3.0 runs release 2.2's RTL with core_clk and the lane clocks at 10 ns
+on a new layout. It was reviewed against the requirements, the
+specification, the Kariba-DLR interface, the RTL, the constraints of both
+modes, the spare plan and the records of runs 026 and 027, as committed at
+444360f. The cycle budgets, the crossings, the map write record and its
+answer, the resets, scan, hold, the macro factor and power were worked at
+10 ns by hand. Figures for the layout come from the sign-off report and
+timing folder of the first routed trial (trial 4 of run 028), and from
+queries on its database and extracted parasitics: the lane and clock report,
+``make sram-margin``, a trace of the scan chains in its netlist and a timing
+query of the map port paths. The sign-off bench, power, IR, the scan shift
+simulation and a timed simulation were not run on that layout in this
+review. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 7 31 20
+
+   * - ID
+     - Case and finding
+     - Severity
+     - Fix
+     - Coverage
+   * - T-1
+     - The MCP queue makes an entry due ceil(WINDOW / 4096) + 10 cycles after its ring write, which counts 4096 TDC bins to a core cycle. That holds at 12.5 ns. At 10 ns a cycle is 3,277 bins of 3.0518 ps (the bin that the interface and the locked testbench keep), so at WINDOW = 0xFFFF the entry is due after 16 + 10 = 26 cycles, while the window alone lasts 20. The gather can then open 6 cycles after the window's end instead of 10. A lane that is quiet at that moment is not waited for. Case: MCP on lane 0 at pin time 0, written to the ring after 5 cycles, and lane 1 idle until a u1 hit stamped T0 + 195 ns whose last beat reaches the pins x ns later than its stamp implies. The hit's pointer is seen in the core about 2 cycles after its last beat, and the gather is due at 310 ns. It is missed without a count when x exceeds about 95 ns, against about 168 ns at 12.5 ns. The interface asks each lane to be in time order and bounds no forwarding delay, and it does not say whether the TDC bin stays 3.05 ps at 100 MHz or becomes 10 ns / 4096.
+     - Medium
+     - The interface states the TDC bin of release 3.0. If it stays 3.05 ps, the due count becomes ceil(WINDOW * 5 / 2^14) + 10, which is exactly WINDOW / 3276.8 rounded up (a 19-bit product in the merger), or the interface bounds a hit's extra forwarding delay to about 90 ns. If the bin follows the clock, the interface's bin, wrap (163.84 us) and window span change instead.
+     - None. The locked testbench sends every word at its stamp, so no run has a late hit on a quiet lane.
+   * - T-2
+     - Scan ports in the functional mode. Each lane chain starts on a falling-edge flop, and func.sdc gives scan_in a quarter period (2.5 ns) from the rising edge, so the first link has 5 - 2.5 = 2.5 ns for about 2.9 mm from the north edge plus the flop's scan setup (0.905 ns for sdfrtn_1 at ss). scan_in[3] to lane 3's fall_frame holds the worst setup slack of the block, 0.095 ns at ss, and scan_in[2] has 0.198 ns. At 12.5 ns the same budget left 3.125 ns. The path carries no function in this mode (scan_en is 0), so a later layout or ECO can fail sign-off on a test wire.
+     - Low
+     - Reference the lane chains' functional-mode scan_in delays to the falling edge (-clock_fall), which matches the edge that captures them and leaves 7.5 ns, with the reason above the line. Shift mode is unchanged at 40 ns.
+     - Sign-off slack of trial 4, 0.095 ns at ss
+   * - T-3
+     - Power at 100 MHz. Release 2.2 measured 108.247 mW, of which 54 mW is the fixed macro allowance, so its cells drew 54.247 mW. Scaled by 1.25 they draw 67.81 mW, for 121.81 mW against 126 mW. The margin of 4.19 mW holds only while the cells' switched capacitance grows by less than 6.2%. Synthesis at 10 ns gives 52,079 cells against 50,516 in release 2.2 (3.1% more), before the repair buffers of the new layout, and trial 4 did not run the power check.
+     - Medium
+     - Run sign-off power on the workload on the layout that is released, before release. If it misses, look first at the repair buffers and the clock tree of the new layout.
+     - Sign-off power, not run on any 10 ns layout
+   * - T-4
+     - Documents at 444360f. The specification's sections 4, 5 and 7 still give 80 MHz figures (80 MHz / 36, 125 ns and 12.5 ns steps, a 6.25 ns Gray bound, 12.5 ns in the clock table). The interface gives lane_clk as 80 MHz and the time bin as 12.5 ns / 4096 with no word on release 3.0, and its stall rule of 64 cycles is now 640 ns, not 800 ns.
+     - Low
+     - Rewrite those sections for release 3.0, giving both speed grades where they differ, and settle the bin with T-1.
+     - This review
+   * - T-5
+     - Latency at 10 ns. The nine cycles of the budget are 90 ns, and the zero-delay bound is 85 ns. The tenth cycle's terms are 1.5 + 5.0 + 0.3 + 0.6 = 7.4 ns plus the synchronizer's setup, under 10 ns. On trial 4 at ss they are 1.042 ns of lane insertion, 1.902 ns of crossing (slack 3.098 ns of 5 ns), 0.3 ns and 0.454 ns of core_clk skew, 3.70 ns in all, so the worst simulated 75 ns gives 78.7 ns against 100 ns.
+     - None
+     - None needed
+     - Lane-to-ring sweep and sustained-load runs at 10 ns, 75 ns (commit c93ae2d). Lane and clock report on trial 4 at ss and ff, every item passed
+   * - T-6
+     - Cycle budgets at D = 6 are unchanged in cycles: gather 36, search 29, combine 31 and half loop 35.5 cycles, so the slowest stage allows 100 MHz / 36 = 2.78 M MCP hits/s against 2.0 M/s (50 cycles). The worst-event run offers an event every 48 cycles, 2,083 kHz at 10 ns, above the goal of 2000 kHz.
+     - None
+     - None needed
+     - Unit benches at 10 ns (commit c93ae2d). The top-level workload and worst runs were not run on the 10 ns layout in this review
+   * - T-7
+     - Lane FIFO and Gray crossings at 100 M words/s per detector. Each lane brings at most half a word a core cycle and the merger pops one, at any phase, as at 12.5 ns. The read pointer can change every core cycle, 10 ns apart, and its bits arrive within the 5 ns bound, so a sample is never two codes apart. A stored word is read at least two core edges (20 ns) after its pointer is first sampled, against the 10 ns bound and 0.6 ns of skew. Trial 4 uses 1.90 ns of the Gray bound at ss.
+     - None
+     - None needed
+     - Sign-off slack and crossings of the bounds (trial 4). Lane-to-ring sweep at 10 ns, no loss
+   * - T-8
+     - Address margin of C-3 on the new layout. A write at a stale address needs addr0's enable to see map_req fall while map_look and we0 both still see it high. Timed on trial 4, the enable samples the fall 0.78 to 0.97 ns ahead at ss and 0.16 to 0.30 ns at ff, and 0.08 ns at ff when the address paths take the early derate. The engine gate samples earlier still, so it cannot drop the edge alone. The margin is a difference of path delays and does not depend on the period, but a new layout can move it and no check holds it.
+     - Low
+     - As in C-3. A check in the flow that times the difference per layer and fails below zero would keep it for later layouts.
+     - None; timing queries of this review on trial 4
+   * - T-9
+     - Map write record and answer at 10 ns. The last map write is at most the third core_clk edge after core_rst_n falls, 30 ns plus 3.32 ns of insertion at ss and the record flop's path, about 35 ns. The answer samples the record at least about 48 ns after the pin, set by hclk (20 ns) through the core reset's copy, ERR1 and ERR2, which did not change. The rule of three core_clk edges after core_rst_n falls now needs 30 ns. The record's crossing bound is 10 ns against an hclk period of 20 ns.
+     - None
+     - None needed
+     - Cut map write bench at 10 ns, 17,024 cases pass (commit c93ae2d). Sign-off slack of the bound and removal into the record's synchronizer, 0.152 ns at ff (trial 4)
+   * - T-10
+     - Reset release at 10 ns. Each lane's synchronizer releases its falling-edge flops half a period later, and the worst recovery is 1.259 ns at ss (lane 3's fall_frame). The reset pins meet their 10 ns bound, and the map port reset still releases two edges after the core reset.
+     - None
+     - None needed
+     - Sign-off slack, recovery and removal at every corner (trial 4)
+   * - T-11
+     - Scan at 40 ns. The netlist of trial 4 has four lane chains of 301 flops, each with its 9 falling-edge flops first, an hclk chain of 99 and 15 core chains of 1,045 or 1,046. The map write record's flops are on the chains, the 200 spare flops are off, and no chain ends on a first stage. Shift setup is at least 0.791 ns at ss and hold 0.111 ns at ff.
+     - None
+     - None needed
+     - Chain trace of this review on trial 4's netlist and sign-off slack in shift mode. The scan shift simulation was not run on that netlist
+   * - T-12
+     - Hold at ff after the upsizing at 10 ns. The worst functional hold is 0.111 ns (lane 3's rise_data[1] to a scan input), removal 0.152 ns, and lane capture hold at least 1.99 ns. None is below zero.
+     - None
+     - None needed
+     - Sign-off slack at ff and the lane report (trial 4)
+   * - T-13
+     - Macro factor. ``make sram-margin`` on trial 4 with its SPEF at ss (read factor 1.84, setup factor 2.40) gives a worst setup of 2.038 ns at the electron ring's dout1[5] into the gatherer and a worst hold of 0.906 ns, with no failing path. The minimum period at the factor is 3.60 ns against 10 ns.
+     - None
+     - None needed
+     - make sram-margin on trial 4, pass (this review)
