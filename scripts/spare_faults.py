@@ -10,7 +10,8 @@ output joined to a functional net, one spare resized, one spare left free
 to move, and one functional input joined to a spare tie net. With the ECO
 table of a fix, these faults take unused spares, and two more are planted:
 one listed input of a used spare put back on its tie net, and one input of
-an unused spare joined to a net of the fix.
+an unused spare joined to a net of the fix. Where the report checks the
+stubs of unused outputs, one more spare output loses its contact and stub.
 """
 
 import argparse
@@ -47,9 +48,15 @@ def plant(text, kind, cell, pin, net=None):
         changed = re.sub(r"(\n\s+- %s \S+ [^;]*?\( )(\d+)" % re.escape(cell),
                          lambda match: match.group(1) + str(int(match.group(2)) + 460), text, count=1)
     elif kind == "functional":
-        # the spare's output joins the first signal net of the design
+        # the spare's output leaves its stub net, if any, and joins the first
+        # signal net of the design
+        text = re.sub(r" \( %s %s \)" % (re.escape(cell), pin), "", text)
         match = re.search(r"\nNETS \d+ ;\n\s+- (\S+) ((?:\( [^)]+\) )+)", text)
         changed = text[:match.end(2)] + "( %s %s ) " % (cell, pin) + text[match.end(2):]
+    elif kind == "no_stub":
+        # the stub net keeps its pin and loses its wiring
+        changed = re.sub(r"(\n\s+- %s_%s \( %s %s \)[^;]*?)\s*\+ ROUTED [^;]*;" % ((re.escape(cell), pin) * 2),
+                         r"\1 ;", text, count=1)
     elif kind == "tie_load":
         # the first functional cell's input joins the spare's tie net
         match = re.search(r"\n\s+- (%s_tie_\d+) ((?:\( [^)]+\) )+)" % re.escape(cell.rsplit("_", 2)[0]), text)
@@ -100,6 +107,16 @@ def main():
         ("unfixed", gates[-1], None, None, f"{gates[-1]} is PLACED"),
         ("tie_load", spares[0], functional, None, f"tie net {spares[0].rsplit('_', 2)[0]}_tie_"),
     ]
+
+    # Stubs of unused outputs
+    if "--stubs" in args.report:
+        stubbed = [(name, pin) for name, pin in re.findall(r"\n\s+- (spare_\S+)_(\w+) \( \1 \2 \) [^;]*\+ ROUTED ", text)
+                   if name not in used]
+        if not stubbed:
+            print("FAULTS FAIL  no spare output with a stub in the DEF")
+            return 1
+        name, pin = stubbed[0]
+        cases.append(("no_stub", name, pin, None, f"{name}/{pin}: no contact"))
 
     # Faults of a fix
     if args.used:

@@ -13,6 +13,11 @@ against the plan's bounds. Exits 1 on any miss.
 With --used, the spares of a metal-only fix are read from its ECO table. Each
 pin that the table lists must be on exactly the table's net, and the pins it
 does not list keep their planned ties.
+
+An unused spare output may sit on a net of its own, named after the spare
+and its pin, that reaches no other pin. With --stubs every unused output
+must: its net's wiring must hold a contact from li1 to met1 on the pin and a
+met1 stub from that contact. The technology LEF must then be among --lef.
 """
 
 import argparse
@@ -24,6 +29,8 @@ import sys
 # Reading
 #------------------------------------------------------------------------------
 PREFIX = "sky130_fd_sc_hd__"
+METALS = ("li1", "met1", "met2", "met3", "met4", "met5")
+ORIENTS = ("N", "S", "E", "W", "FN", "FS", "FE", "FW")
 NOT_LOGIC = re.compile(r"__(tapvpwrvgnd|fill|decap|diode)_")
 
 
@@ -57,24 +64,41 @@ def read_plan(path):
     return plan
 
 
-def read_lef(path, masters):
-    """Size and input pins of each macro in a LEF."""
+def read_lef(path, masters, vias):
+    """Size, pins and li1 pin shapes of each macro in a LEF, and the layers of its vias."""
     macro = None
     pin = None
+    via = None
+    layer = None
     with open(path) as handle:
         for line in handle:
             words = line.split()
             if not words:
                 continue
+            if macro is None and words[0] == "VIA" and len(words) > 1:
+                via = words[1]
+                vias[via] = []
+                continue
+            if via is not None:
+                if words[0] == "LAYER":
+                    vias[via].append(words[1].rstrip(";"))
+                elif words[0] == "END" and len(words) > 1 and words[1] == via:
+                    via = None
+                continue
             if words[0] == "MACRO":
                 macro = words[1]
-                masters.setdefault(macro, {"size": None, "inputs": [], "outputs": []})
+                masters.setdefault(macro, {"size": None, "inputs": [], "outputs": [], "li1": {}})
             elif macro is None:
                 continue
+            elif pin is not None and words[0] == "LAYER":
+                layer = words[1].rstrip(";")
+            elif pin is not None and words[0] == "RECT" and layer == "li1":
+                masters[macro]["li1"].setdefault(pin["name"], []).append([float(value) for value in words[1:5]])
             elif words[0] == "SIZE":
                 masters[macro]["size"] = (float(words[1]), float(words[3]))
             elif words[0] == "PIN":
                 pin = {"name": words[1], "direction": None, "use": "SIGNAL"}
+                layer = None
             elif pin is not None and words[0] == "DIRECTION":
                 pin["direction"] = words[1]
             elif pin is not None and words[0] == "USE":
@@ -94,10 +118,44 @@ def unescape(name):
     return name.replace("\\", "")
 
 
-def read_def(path):
+def read_wiring(text, via_layers):
+    """Contacts (via, x, y) and segments (layer, x1, y1, x2, y2) of a net's routing."""
+    vias = []
+    segments = []
+    match = re.search(r"\+ (?:ROUTED|FIXED|COVER) (.*?)(?: \+ (?!ROUTED|FIXED|COVER)[A-Z]+ |;\s*$)", text)
+    if not match:
+        return vias, segments
+    for path in match.group(1).split(" NEW "):
+        tokens = re.findall(r"\( [^)]*\)|\S+", path)
+        layer = tokens[0]
+        x = y = None
+        skip = False
+        for token in tokens[1:]:
+            if skip:
+                skip = False
+            elif token in ("RECT", "VIRTUAL", "MASK", "TAPERRULE"):
+                skip = True
+            elif token in ("ROUTED", "FIXED", "COVER", "TAPER") or token in ORIENTS:
+                continue
+            elif token.startswith("("):
+                values = token.strip("() ").split()
+                next_x = x if values[0] == "*" else int(values[0])
+                next_y = y if values[1] == "*" else int(values[1])
+                if x is not None and (next_x, next_y) != (x, y):
+                    segments.append((layer, x, y, next_x, next_y))
+                x, y = next_x, next_y
+            else:
+                vias.append((token, x, y))
+                others = [name for name in via_layers.get(token, []) if name in METALS and name != layer]
+                layer = others[0] if others else None
+    return vias, segments
+
+
+def read_def(path, via_layers):
     components = {}
     nets = {}
     pins_of = {}
+    wiring = {}
     section = None
     record = ""
     with open(path) as handle:
@@ -107,7 +165,7 @@ def read_def(path):
             if not words:
                 continue
             if section is None:
-                if words[0] in ("COMPONENTS", "NETS"):
+                if words[0] in ("COMPONENTS", "NETS", "VIAS"):
                     section = words[0]
                 continue
             if words[0] == "END" and len(words) > 1 and words[1] == section:
@@ -117,7 +175,11 @@ def read_def(path):
             if not stripped.endswith(";"):
                 continue
             record, text = "", record.strip()
-            if section == "COMPONENTS":
+            if section == "VIAS":
+                layers = re.search(r"\+ LAYERS (\S+) (\S+) (\S+)", text)
+                via_layers[text.split()[1]] = re.findall(r"\+ (?:RECT|POLYGON) (\S+)", text) \
+                    + (list(layers.groups()) if layers else [])
+            elif section == "COMPONENTS":
                 fields = text.split()
                 name = unescape(fields[1])
                 match = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", text)
@@ -132,7 +194,43 @@ def read_def(path):
                 nets[name] = connections
                 for inst, pin in connections:
                     pins_of.setdefault(inst, {})[pin] = name
-    return components, nets, pins_of
+                if name.startswith("spare_") and len(connections) == 1:
+                    wiring[name] = text
+    return components, nets, pins_of, wiring
+
+
+def on_pin(component, master, pin, x, y, scale):
+    """Whether a contact cut centred at (x, y) in DEF units lies on the pin's li1."""
+    width, height = master["size"]
+    half = 0.085
+    local_x = x / scale - component["x"] / scale
+    local_y = y / scale - component["y"] / scale
+    orient = component["orient"]
+    if orient in ("S", "FN"):
+        local_x = width - local_x
+    if orient in ("S", "FS"):
+        local_y = height - local_y
+    if orient not in ("N", "S", "FN", "FS"):
+        return False
+    rects = master["li1"].get(pin, [])
+    corners = [(local_x + dx, local_y + dy) for dx in (-half, half) for dy in (-half, half)]
+    return all(any(x1 - 1e-6 <= cx <= x2 + 1e-6 and y1 - 1e-6 <= cy <= y2 + 1e-6 for x1, y1, x2, y2 in rects)
+               for cx, cy in corners)
+
+
+def check_stub(component, master, pin, text, via_layers, scale):
+    """Empty if the stub net's wiring holds a contact on the pin and a met1 stub from it, else the miss."""
+    vias, segments = read_wiring(text, via_layers)
+    contacts = [(x, y) for via, x, y in vias if "mcon" in via_layers.get(via, [])]
+    if not contacts:
+        return "no contact from li1 to met1"
+    contacts = [(x, y) for x, y in contacts if on_pin(component, master, pin, x, y, scale)]
+    if not contacts:
+        return "contact off the pin's li1"
+    for layer, x1, y1, x2, y2 in segments:
+        if layer == "met1" and ((x1, y1) in contacts or (x2, y2) in contacts):
+            return ""
+    return "contact without a met1 stub"
 
 
 def read_used(path):
@@ -181,13 +279,15 @@ def main():
     parser.add_argument("--lef", required=True, action="append")
     parser.add_argument("--liberty", help="typical Liberty, for the spares' leakage")
     parser.add_argument("--used", metavar="TABLE", help="ECO table of the spares that a fix uses")
+    parser.add_argument("--stubs", action="store_true", help="every unused spare output must have its contact and stub")
     args = parser.parse_args()
 
     plan = read_plan(args.plan)
     masters = {}
+    via_layers = {}
     for path in args.lef:
-        read_lef(path, masters)
-    components, nets, pins_of = read_def(args.def_file)
+        read_lef(path, masters, via_layers)
+    components, nets, pins_of, wiring = read_def(args.def_file, via_layers)
     scale = 1000.0
     with open(args.def_file) as handle:
         for line in handle:
@@ -218,6 +318,7 @@ def main():
             if name not in plan["cells"]:
                 faults.append(f"{name} is used by {record['fix']} but not in the plan")
     tie_nets = {cell["net"] for cell in plan["cells"].values() if cell["net"]}
+    stub_outputs = []
 
     # Presence, master and place
     for name, cell in plan["cells"].items():
@@ -268,9 +369,13 @@ def main():
                     where = "open" if net is None else f"drives {net}"
                     faults.append(f"{name}/{pin} {where}, the fix table lists {listed[pin]}")
                 continue
-            if cell["type"] == "conb":
+            if cell["type"] == "conb" and net in tie_nets:
                 continue
-            if net is not None:
+            if net is None:
+                stub_outputs.append((name, pin, None))
+            elif net == f"{name}_{pin}" and nets.get(net) == [(name, pin)]:
+                stub_outputs.append((name, pin, check_stub(components[name], master, pin, wiring[net], via_layers, scale)))
+            else:
                 faults.append(f"{name}/{pin} drives {net}")
         for pin, net in listed.items():
             if net in tie_nets:
@@ -292,7 +397,7 @@ def main():
         if name.startswith("spare_"):
             listed = used.get(name, {}).get("pins", {})
             for pin, net in connected.items():
-                if pin in listed or net in tie_nets:
+                if pin in listed or net in tie_nets or net == f"{name}_{pin}" and nets[net] == [(name, pin)]:
                     continue
                 if net in fix_nets and name not in used:
                     faults.append(f"{name}/{pin} on fix net {net}, but the fix table does not use the spare")
@@ -420,6 +525,17 @@ def main():
         print()
         print(f"Nearest ungated core_clk leaf of a group: median {reach[len(reach) // 2]:.0f} um, "
               f"largest {reach[-1]:.0f} um, {sum(1 for value in reach if value > 130)} groups beyond 130 um")
+
+    # Contacts and stubs of the unused outputs
+    stubbed = sum(1 for name, pin, problem in stub_outputs if problem == "")
+    print()
+    print(f"Unused spare outputs with a contact from li1 to met1 and a met1 stub: {stubbed} of {len(stub_outputs)}")
+    if args.stubs:
+        for name, pin, problem in stub_outputs:
+            if problem is None:
+                faults.append(f"{name}/{pin} has no stub net {name}_{pin}")
+            elif problem:
+                faults.append(f"{name}/{pin}: {problem}")
 
     print()
     for fault in faults[:40]:
