@@ -68,7 +68,7 @@ module kdl_mcp_queue (
     // -------------------------------------------------------------------------
 
     // The due flag is set on the cycle count matching the stored target, which
-    // lies at most 24 cycles ahead of the push and so within one count period.
+    // lies at most 28 cycles ahead of the push and so within one count period.
     genvar i;
     generate
         for (i = 0; i < 8; i = i + 1) begin : g_entry

@@ -236,8 +236,11 @@ module kdl_merger (
     reg [4:0]  push_wait;
 
     // Due comes window_cycles + 10 cycles after the write cycle. The push is
-    // one cycle late and the due flag is registered, hence 8 here.
-    wire [4:0] window_cycles = {1'b0, cfg_window[15:12]} + {4'd0, |cfg_window[11:0]};
+    // one cycle late and the due flag is registered, hence 8 here. A core
+    // cycle of 10 ns is 3276.8 TDC bins of 12.5 ns / 4096, so the window
+    // takes ceil(5 * cfg_window / 2^14) cycles, at most 20.
+    wire [18:0] window_scaled = {1'b0, cfg_window, 2'b00} + {3'b000, cfg_window} + 19'd16383;
+    wire [4:0]  window_cycles = window_scaled[18:14];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

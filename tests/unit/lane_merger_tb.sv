@@ -367,7 +367,7 @@ module lane_merger_tb #(parameter real CORE_PERIOD_NS = 10.0);
             end
             pending.start     = wp_model - 9'(k);
             pending.time_bins = ring_wdata[25:0];
-            pending.due       = cycle + longint'(cfg_window[15:12]) + longint'(cfg_window[11:0] != 0) + 10;
+            pending.due       = cycle + (longint'(cfg_window) * 5 + 16383) / 16384 + 10;
             pending.expired   = 1'b0;
             pending_valid     = 1'b1;
             mcp_hits++;
@@ -608,6 +608,15 @@ module lane_merger_tb #(parameter real CORE_PERIOD_NS = 10.0);
         end
         wait_lanes(30);
         check_drained("lane0-off");
+
+        // longest window: due 20 + 10 cycles after the MCP hit's write
+        cfg_window = 16'hFFFF;
+        base = base + 200 * SLOT_BINS;
+        for (int s = 0; s < 40; s++) begin
+            u_driver0.send_word(hit(s % 4, base + s * SLOT_BINS));
+        end
+        wait_lanes(60);
+        check_drained("longest-window");
 
         // ring holds Y, O, MCP: start two entries back
         gather_enable = 1'b0;
