@@ -39,13 +39,16 @@ SRAM_LIBS := $(foreach sram,$(SRAMS),$(KIT)/sky130_sram_macros/lib/$(sram)_TT_1p
 # Stage N_name runs flow/name.tcl on the database of the stage before it and
 # writes $(LAYOUT_DIR)/N_name.odb. It also reads the shared flow files and any
 # extra files listed for it.
-MAIN_STAGES     := 1_setup 2_floorplan 3_macros 4_pins 5_scan 6_pdn 7_spares 8_place 9_cts 10_route 11_finish 12_eco
+MAIN_STAGES     := 1_setup 2_floorplan 3_macros 4_pins 5_scan 6_pdn 7_spares 8_place 9_cts 10_route 11_finish 12_eco \
+                   13_spare_stubs
 FLOORPLAN_STAGE := 7_spares
 PLACE_STAGE     := 8_place
 CTS_STAGE       := 9_cts
 ROUTE_STAGE     := 10_route
 
-FINISH_STAGE  := 12_eco
+# The last stage gives every unused spare output a contact and a met1 stub
+# on the routed database (specification, section 9.5)
+FINISH_STAGE  := 13_spare_stubs
 LAYOUT_STAGES := $(MAIN_STAGES)
 
 FLOW_SHARED   := flow/settings.tcl flow/queries.tcl
@@ -304,7 +307,8 @@ SPARE_DEF      ?= $(LAYOUT_DIR)/$(FINISH_STAGE).def
 SPARE_TT_LIB   := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 SPARE_LEFS     := $(CELL_LEF) $(foreach sram,$(SRAMS),$(LAYOUT_DIR)/views/$(sram).lef)
 SPARE_USED     ?=
-SPARE_REPORT   = python3 scripts/spare_report.py --plan $(SPARE_PLAN) $(addprefix --lef ,$(SPARE_LEFS)) \
+SPARE_STUBS    ?= --lef $(TECH_LEF) --stubs
+SPARE_REPORT   = python3 scripts/spare_report.py --plan $(SPARE_PLAN) $(addprefix --lef ,$(SPARE_LEFS)) $(SPARE_STUBS) \
                  $(if $(SPARE_USED),--used $(SPARE_USED))
 SPARE_BASE_COMMIT := 7836761
 SPARE_BASE_DIR    := $(BUILD)/spare_base
@@ -416,7 +420,7 @@ ci:
 	$(MAKE) map-cut
 	$(MAKE) place
 	$(MAKE) floorplan-check
-	$(MAKE) spare-report SPARE_DEF=$(LAYOUT_DIR)/$(PLACE_STAGE).def SPARE_USED=
+	$(MAKE) spare-report SPARE_DEF=$(LAYOUT_DIR)/$(PLACE_STAGE).def SPARE_USED= SPARE_STUBS=
 	$(MAKE) eq
 	$(MAKE) early
 
