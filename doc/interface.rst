@@ -16,9 +16,9 @@ Its ports are listed below.
 ===============  ===  =====  ======================  =================================
 Port             Dir  Width  Clock                   Function
 ===============  ===  =====  ======================  =================================
-core_clk         in   1                              Core clock, 80 MHz
+core_clk         in   1                              Core clock, 100 MHz (80 MHz before release 3.0)
 core_rst_n       in   1      async assert            Core and lane reset, active low
-lane_clk         in   4                              Forwarded lane clocks, 80 MHz
+lane_clk         in   4                              Forwarded lane clocks, 100 MHz (80 MHz before release 3.0)
 lane_data        in   32     lane_clk[i], DDR        Lane i on bits 8i+7..8i
 lane_frame       in   4      lane_clk[i], DDR        Word framing of lane i
 m_axis_tdata     out  64     core_clk                Output word
@@ -134,7 +134,7 @@ Bits     Field    Meaning
 31       type     1 for a TDC measurement, 0 for any other frame
 30:27    channel  Detector in bit 30, end in bits 29:27
 26       edge     0 leading, 1 trailing
-25:0     time     Bins of 12.5 ns / 4096 = 3.0518 ps, wrapping every 204.8 us
+25:0     time     Bins of 12.5 ns / 4096 = 3.0518 ps at every grade, wrapping every 204.8 us
 =======  =======  ================================================================
 
 Times are compared modulo 2^26. Time a is later than time b when

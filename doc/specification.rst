@@ -18,10 +18,13 @@ of each layer against a calibrated time-sum map, and combines the layers into a
 position. It sends x, y and the MCP time out on a 64-bit AXI4-Stream. An
 AHB-Lite slave loads the maps and holds configuration and counters.
 
-The block is one flat level, ``kariba_dlr``, in sky130hd at 80 MHz at
-ss_100C_1v60. It holds 50,313 standard cells at D = 6 (run 007) and eight
-OpenRAM SRAM macros. Ports, word formats, registers and reset behaviour are
-given in the Kariba-DLR interface document.
+The block is one flat level, ``kariba_dlr``, in sky130hd at ss_100C_1v60.
+Releases 1.x and 2.x run core_clk and the lane clocks at 80 MHz. Release 3.0
+is the 100 MHz grade, with both at 10 ns on release 2.2's outline and pins
+(section 14). Release 3.0 holds 52,079 standard cells at D = 6 after
+synthesis at 10 ns (run 027) and eight OpenRAM SRAM macros. Ports, word
+formats, registers and reset behaviour are given in the Kariba-DLR interface
+document.
 
 2  Data path
 ============
@@ -115,8 +118,10 @@ the MCP time, a due cycle and an expired flag onto the detector's queue.
 * The start is a - k, where k is the largest j in 1..K for which the entry at
   a - j, written in the same epoch, is later than the MCP hit. k is 0 if there
   is none, so the gather begins at the earliest-written younger hit.
-* The entry is due (ceil(WINDOW / 4096) + 10) core cycles after the MCP word's
-  ring write.
+* The entry is due (ceil(5 * WINDOW / 16384) + 10) core cycles after the MCP
+  word's ring write. A core cycle of 10 ns is 3276.8 TDC bins of
+  12.5 ns / 4096, so the first term is the window's length in cycles, at most
+  20. Releases 1.x and 2.x, at 12.5 ns, use ceil(WINDOW / 4096).
 * When the merger writes the ring at a queued entry's start address, that entry
   is marked expired. An epoch start marks all queued entries expired.
 
@@ -228,9 +233,10 @@ stalled, so queued windows are then overwritten, expire and are counted.
 4  Throughput and candidate depth
 =================================
 
-A detector must resolve 1.6 M MCP hits/s while its two lanes deliver 80 M hit
-words/s. At 80 MHz that is 50 core cycles per MCP hit and one ring write per
-cycle. Gather, search and combine work on three MCP hits at once, through the
+A detector must resolve 2.0 M MCP hits/s while its two lanes deliver 100 M
+hit words/s (1.6 M and 80 M at 80 MHz). At 100 MHz that is 50 core cycles per
+MCP hit and one ring write per cycle, as at 80 MHz, so every cycle count of
+this section holds at both grades. Gather, search and combine work on three MCP hits at once, through the
 double-buffered halves and the combiner's buffer, so the slowest stage sets
 the rate. With N = D * ceil(D/2) search steps, a search takes N + 9 cycles
 from its start to its results, and the next search starts two cycles after
@@ -255,9 +261,9 @@ Half loop   (6*D + D*ceil(D/2) + 17) / 2  35.5   43.5   48.5   58     80.5
 
 Above D = 8 the gather, the search and the half loop all exceed 50 cycles, so
 the requirements' range of 6 to 12 is cut to 6 to 8. At D = 8 the half loop
-sets 48.5 cycles per MCP hit, 1.65 M MCP hits/s. At D = 6 every stage fits the
-50-cycle budget in its worst case, and the gather allows 80 MHz / 36 =
-2.2 M MCP hits/s. The combiner does not depend on D. The search figures were
+sets 48.5 cycles per MCP hit, 2.06 M MCP hits/s at 100 MHz. At D = 6 every
+stage fits the 50-cycle budget in its worst case, and the gather allows
+100 MHz / 36 = 2.8 M MCP hits/s (2.2 M at 80 MHz). The combiner does not depend on D. The search figures were
 checked with the layer testbench, which gives 41 cycles from start to done
 for 8 x 8 candidates and 18 for 3 x 5. At D = 6 a probe of the top-level
 worst run saw 70 cycles from a gather's launch to the take of its half and
@@ -291,47 +297,49 @@ registers (run 007), most of the growth in the combiner's second lane.
 =================================
 
 A word's last beat at the pins must reach its ring write within 10 core cycles
-(125 ns), because the gatherer opens a window on that count. The steps below
-are counted in core cycles with the lane and core clocks at any relative phase.
+(100 ns at 10 ns, 125 ns at 12.5 ns), because the gatherer opens a window on
+that count. The steps below are counted in core cycles with the lane and core
+clocks at any relative phase, and given in ns at 10 ns.
 
 =================================================================  ======  =======
 Step                                                               Cycles  ns
 =================================================================  ======  =======
-Last beat on the falling edge, word written at the next rising     1       12.5
-Gray write pointer through two synchronizer stages, with phase     3       37.5
-Head register loaded                                               1       12.5
-Age wait of a lone head                                            2       25.0
-Merger decision registered into the ring write port                1       12.5
-Ring write                                                         1       12.5
-Total                                                              9       112.5
+Last beat on the falling edge, word written at the next rising     1       10
+Gray write pointer through two synchronizer stages, with phase     3       30
+Head register loaded                                               1       10
+Age wait of a lone head                                            2       20
+Merger decision registered into the ring write port                1       10
+Ring write                                                         1       10
+Total                                                              9       90
 =================================================================  ======  =======
 
 The word is written half a lane cycle after its last beat, so the first step
-uses 6.25 ns of its 12.5 ns. A zero-delay simulation must therefore show at
-most 106.25 ns (8.5 cycles) at any lane phase. The table is one cycle
-pessimistic. The wait for the core_clk phase and the first synchronizer stage
-fall in the same core cycle, so the synchronizer step takes at most 2 cycles.
-The lane-to-ring simulation (``tb/latency_tb.sv``), with 16 phases per lane
-under full, skewed and one-lane-stopped loads, measured at most 93.75 ns
-(7.5 cycles).
+uses 5 ns of its 10 ns. A zero-delay simulation must therefore show at most
+85 ns (8.5 cycles) at any lane phase. The table is one cycle pessimistic. The
+wait for the core_clk phase and the first synchronizer stage fall in the same
+core cycle, so the synchronizer step takes at most 2 cycles. The lane-to-ring
+simulation (``tb/latency_tb.sv``), with 16 phases per lane under full, skewed
+and one-lane-stopped loads, measured at most 75.0 ns (7.5 cycles) at 10 ns,
+as it measured 93.75 ns (7.5 cycles) at 12.5 ns.
 
 The tenth cycle holds what a zero-delay simulation does not see. Its terms are
-shown below, as budgeted and as measured in run 006 at ss_100C_1v60.
+shown below as budgeted at 10 ns. The latency report
+(``scripts/latency_report.py``) adds the measured terms of the final layout
+to the simulations' worst latency, and section 14 gives its figure.
 
-=============================================  =============  ===============
-Term                                           Budget (ns)    Run 006 (ns)
-=============================================  =============  ===============
-Lane clock insertion to the FIFO write side    1.5            1.17
-Pointer crossing, bounded by a maximum delay   6.25           1.66
-Setup uncertainty of core_clk                  0.375          0.375
-Setup time of the first synchronizer stage     static timing  in the crossing
-core_clk skew                                  0.6            0.73
-Total                                          8.725 + setup  3.94
-=============================================  =============  ===============
+=============================================  =============
+Term                                           Budget (ns)
+=============================================  =============
+Lane clock insertion to the FIFO write side    1.5
+Pointer crossing, bounded by a maximum delay   5.0
+Setup uncertainty of core_clk                  0.3
+Setup time of the first synchronizer stage     static timing
+core_clk skew                                  0.6
+Total                                          7.4 + setup
+=============================================  =============
 
-The crossing term is the 6.25 ns bound less the slack of 4.59 ns. With these
-terms the latency report (``scripts/latency_report.py``) gives 97.685 ns
-against 125 ns.
+With the budgets alone the bound holds: 85 + 7.4 ns and a setup time below
+7.6 ns stay within 100 ns.
 
 6  Memories
 ===========
@@ -456,16 +464,19 @@ phase.
 =========================  =============  ==========  ==========  ============================
 Clock                      Port           Functional  Shift       Domain
 =========================  =============  ==========  ==========  ============================
-core_clk                   core_clk       12.5 ns     40 ns       All but the two below
-lane_clk0 to lane_clk3     lane_clk[3:0]  12.5 ns     40 ns       Capture, framing, FIFO write
+core_clk                   core_clk       10 ns       40 ns       All but the two below
+lane_clk0 to lane_clk3     lane_clk[3:0]  10 ns       40 ns       Capture, framing, FIFO write
 hclk                       hclk           20 ns       40 ns       AHB slave, crossing half
 =========================  =============  ==========  ==========  ============================
 
 Setup uncertainty is 3% of each period and hold uncertainty 50 ps. Hold is also
 met at ff_n40C_1v95. In the ``shift`` mode all clocks run at 40 ns, scan_en
-and test_mode are 1, and only shift paths are timed. The Gray-coded lane
-pointers and counts get a maximum delay of 6.25 ns, half a core period, so that
-all bits arrive within one capture cycle. Section 5 relies on this bound.
+and test_mode are 1, and only shift paths are timed. The functional periods
+are those of release 3.0. Releases 1.x and 2.x run core_clk and the lane
+clocks at 12.5 ns. The Gray-coded lane pointers and counts get a maximum delay
+of 5.0 ns, half a core period, so that all bits arrive within one capture
+cycle. Section 5 relies on this bound. Every other crossing bound is one core
+period, 10 ns.
 
 The resets are core_rst_n and hresetn, both active low, asserted asynchronously
 and released through a two-flop synchronizer in each domain. core_rst_n also
@@ -726,20 +737,23 @@ dense group is left out. Each group moves to the nearest clear place within
 150 um or is dropped. Groups keep out of each macro and its 80 um channel, the
 soft-blocked channels between macros and the south-east corner, and each
 lane's capture region with 20 um around it. The plan fixes the place of every
-cell. It is generated from the floorplan and release 2.0's placed layout,
-and its figures are given below.
+cell. It is generated from the floorplan and a placed layout of the same
+floorplan, whose own spares are not counted as logic. Release 2.1's plan
+came from release 2.0's placement. Release 3.0's plan was derived again from
+the placement of its layout trial 4 (run 028, commit 7836761), since the
+synthesis at 10 ns and the new placement settings moved the units. The
+figures of both plans are given below.
 
-========================================  =====================================
-Quantity                                  Plan (release 2.0's placement)
-========================================  =====================================
-Groups                                    50 (28 dense, 22 on the grid)
-Spare cells                               1,650
-Spare cell area                           15,077 um2, 1.74% of 867,712 um2
-Utilization of the L core with spares     45.8% (floorplan check)
-Largest distance, any logic cell          1,200 um bound, 1,115 to 1,153 um
-Largest distance in a dense unit's box    350 um bound, 79 to 205 um
-Logic cells farther than 400 um           1,422 to 1,474 of 62,563 by type
-========================================  =====================================
+========================================  ==============================  ==============================
+Quantity                                  Release 3.0 (trial 4)           Release 2.1 (release 2.0)
+========================================  ==============================  ==============================
+Groups                                    52 (32 dense, 20 on the grid)   50 (28 dense, 22 on the grid)
+Spare cells                               1,716                           1,650
+Spare cell area                           15,680 um2, 1.80% of 870,489    15,077 um2, 1.74% of 867,712
+Largest distance, any logic cell          1,115 to 1,153 um (bound 1,200) 1,115 to 1,153 um
+Largest distance in a dense unit's box    102 to 212 um (bound 350)       79 to 205 um
+Logic cells farther than 400 um           1,298 to 1,377 of 63,997        1,422 to 1,474 of 62,563
+========================================  ==============================  ==============================
 
 Distances are Manhattan, from a cell's centre to the nearest spare of each
 type, and every type has nearly the same figure because every group holds
@@ -791,6 +805,10 @@ which the fix lists with the coverage that they lose.
 
 9.6  Metal-only fix of release 2.2
 ----------------------------------
+
+This section describes release 2.2. Release 3.0 synthesizes the same map
+write record and map port resets from the RTL as ordinary logic, with every
+flop on the scan chains, and its spares are all unused.
 
 Release 2.2 is release 2.1's routed layout with the map write record and the
 map port resets of section 7 wired from spare cells. The fix's table
@@ -849,6 +867,47 @@ and a spare's output has no contact until a fix uses it, so the fix also
 adds contacts from li1 to met1 at the pins that it joins. The masks that
 change are mcon, met1, via, met2, via2, met3, via3 and met4 (run 025).
 
+9.7  Contacts of spare outputs
+-----------------------------
+
+The kit's cell pins are on li1, so a spare output has no contact to met1
+until something is wired to it, and release 2.2's fix had to add contacts
+(section 9.6). From release 3.0 every spare output that no fix uses carries
+a contact from li1 to met1 on its pin and a met1 stub along the pin's met1
+track, so that a later metal-only fix changes met1 to met4 and their vias
+but not the mcon layer. The contact is a via of the technology LEF's L1M1_PR
+family. The contact and the stub are the wiring of a net that the output
+drives alone, named after the spare and its pin (for example
+spare_g34_39_nand2_1_Y). The tie cells' LO outputs drive the tie nets and get
+their contacts from routing.
+
+The last stage of the layout (13_spare_stubs) makes the stubs on the routed
+database, after the timing fixes. For each output it takes the router's
+access points that lie on li1 and on a met1 track. For each point it tries a
+stub 0.46 um long toward the next met2 track on the right, then on the left,
+then 0.23 um long each way, which still meets met1's minimum area of
+0.083 um2, up to 32 candidates. A candidate is kept where the router's
+checker marks nothing, so that no other wire moves. An output whose
+candidates are all marked takes its preferred stub, and one incremental pass
+of the router moves the other wires aside while the stub stays. The stage
+fails on an output without a stub, on a checker marker that was not there
+before, on an antenna violation or on an added cell. The spare report fails
+unless every unused output is on its own net and that net holds a contact
+within the pin's li1 and a met1 segment from the contact.
+
+A fix that uses a spare output must join its loads to the output's net and
+rename that net, so that the router adds branches to the stub and keeps the
+contact. The fix stage of release 2.2 moved the output pin to a new net
+instead, which would remove the stub and draw a new contact.
+
+The stage was tried first on release 2.2's routed layout (run 028, section
+4), where all 1,487 unused outputs got a stub, 1,453 of them clean and 34 by
+the router, with 0 checker markers before and after, and sign-off's
+structure, antenna, routing, DRC and LVS checks passed. Joining one stubbed
+output there to a spare input then changed met1 alone, where the same edit
+on release 2.2 as built added one mcon contact. The figures of release 3.0's
+own layout are given in section 14.
+
 10  Clock trees and capture budgets
 ===================================
 
@@ -856,10 +915,12 @@ change are mcon, met1, via, met2, via2, met3, via3 and met4 (run 025).
 ------------------
 
 Lane data and frame are centre-aligned DDR, valid from 2.2 ns before to 2.2 ns
-after each lane_clk edge at the pins. A beat lasts half a period, 6.25 ns, so
-against the edge that launches it a beat is valid from 6.25 - 2.2 = 4.05 ns
-(maximum input delay), and the beat before it holds until 2.2 ns after that
-edge (minimum input delay). The falling-edge beats go to negative-edge flops. The capture
+after each lane_clk edge at the pins. A beat lasts half a period, 5.0 ns at
+10 ns, so against the edge that launches it a beat is valid from
+5.0 - 2.2 = 2.8 ns (maximum input delay), and the beat before it holds until
+2.2 ns after that edge (minimum input delay). At 12.5 ns the maximum input
+delay was 4.05 ns. The window at the capture flops is the same at both
+grades. The falling-edge beats go to negative-edge flops. The capture
 margin at the flops, at ss and ff, is derived below.
 
 =============================================  ========  ========
@@ -867,8 +928,8 @@ Term                                           Setup ns  Hold ns
 =============================================  ========  ========
 Valid time at the pins about the edge          2.2       2.2
 Data-to-clock mismatch, pin to capture flop    -0.6      -0.6
-Uncertainty                                    -0.375    -0.05
-Left for the capture flop                      1.225     1.55
+Uncertainty                                    -0.3      -0.05
+Left for the capture flop                      1.3       1.55
 =============================================  ========  ========
 
 The insertion delay of at most 1.5 ns cancels between data and clock, within
@@ -941,8 +1002,8 @@ The tap and copy figures include the delay buffers ahead of them (692 in run
 report (section 11).
 
 The stream ports share this tree. With 5.0 ns of output delay, a register to
-m_axis path has 12.5 - 5.0 - 0.375 = 7.125 ns, so 3.6 ns remain after 3.5 ns
-of insertion. The output FIFO is therefore placed at the east edge.
+m_axis path has 10 - 5.0 - 0.3 = 4.7 ns at 100 MHz, so 1.2 ns remain after
+3.5 ns of insertion. The output FIFO is therefore placed at the east edge.
 
 10.3  Lane and fabric clocks
 ----------------------------
@@ -1184,37 +1245,47 @@ The block as built has these limitations:
   counted by their own counters.
 * The spare groups keep out of the macro channels, so a cell in a channel,
   such as a layer unit's data register at a north map's dout1 pins or a port
-  buffer above the maps, can lie up to 1,176 um from the nearest spare of a
-  type (run 023). A fix there drives its wires through a group's buf_8.
+  buffer above the maps, can lie up to 1,153 um from the nearest spare of a
+  type (release 3.0's plan). A fix there drives its wires through a group's
+  buf_8.
 * A spare flop that a fix uses delays its core_clk leaf by about 25 to 70 ps,
-  depending on its clock wire, and 12 groups lie farther than the leaf span
-  of 130 um from an ungated leaf (run 023). The fix must be timed again.
-* The map write record of release 2.2 is verified at cycle level by the cut
-  map write bench on the RTL and the final netlist, and at the layout by
-  static timing. No simulation with back-annotated delays was run around
-  the accept and write edges. map_req falls asynchronously at the layers
-  during a core reset, and each layer's address register loads on its own
-  enable at the accept edge. Its margin over map_look and we0 at that edge
-  is 0.43 to 1.08 ns at ss and 0.15 to 0.35 ns at ff on the trial layout
-  (design review, finding C-3), and no check keeps it. Were it lost, a word
-  could be written at a stale address and answered OKAY.
+  depending on its clock wire (run 023). The fix must be timed again.
+* The map write record is verified at cycle level by the cut map write bench
+  on the RTL and the final netlist, and at the layout by static timing. No
+  simulation with back-annotated delays was run around the accept and write
+  edges. map_req falls asynchronously at the layers during a core reset, and
+  each layer's address register loads on its own enable at the accept edge.
+  Its margin over map_look and we0 at that edge does not depend on the
+  period. On release 3.0's trial 4 it is 0.78 to 0.97 ns at ss and 0.16 to
+  0.30 ns at ff, 0.08 ns at ff with the early derate on the address paths
+  (design review, findings C-3 and T-8), and no check keeps it. Were it
+  lost, a word could be written at a stale address and answered OKAY.
 * From release 2.2, core_clk must run for three rising edges after
   core_rst_n falls. A map write that the core had taken when core_clk
   stopped in reset is performed when the clock starts again, after the
   slave answered it ERROR.
-* The twelve spare flops of release 2.2 are off the scan chains. About 320
-  stuck-at faults, 0.06% of about 531,500, are not observed: those of the
-  fix's cells, of the old hreadyout gate that the fix leaves driving
-  nothing, and of the hreadyout and hresp paths, which are unknown in
-  capture unless hresetn is held low (design review, finding B-6). The map
-  write record is not set by any scan load. No pattern generator was run.
-* The constraints name the first stage of the record's synchronizer by its
-  spare instance, spare_g34_44_sdfrtp_0, under -quiet. A fix table that
-  moves it must change the constraints, or the crossing loses its bound
-  without a warning.
-* hclk's clkbuf_leaf_1 drives four more flops in release 2.2, its sinks
-  span 171 um against the tree's leaf span of 130 um, and it is the latest
-  hclk leaf by about 30 ps at ss.
+* No pattern generator was run, so the stuck-at coverage of the chains is
+  not measured. In release 3.0 the map write record and the map port resets
+  are on the chains, and the hreadyout and hresp paths are still unknown in
+  capture unless hresetn is held low.
+* The cut map write bench runs hclk at exactly two core periods at 10 ns,
+  so every hclk edge meets the same core_clk phase. Its cases start at 8
+  phases of the core period, where at 12.5 ns the rotation of hclk against
+  core_clk gave 40.
+* The top-level bench's dr6 test times the disable and its map accesses in
+  ns. With release 2.2's due count it failed at 10 ns: the detector had
+  drained when the map read after the refused write reached the core, and
+  the read was answered OKAY, as section 7 asks of a drained detector. With
+  release 3.0's due count the detector drains later and the test passes, so
+  its verdict depends on the period and on the pipeline's drain time.
+* In the functional mode the scan inputs of lanes 2 and 3 are timed with
+  2.5 ns of input delay, 25% of 10 ns, to the first falling-edge flop of
+  their chain beside the notch, about 2.9 mm from their pins on the north
+  edge. These paths set the block's worst setup slack, although they carry
+  nothing in that mode (design review, finding T-2).
+* The macros' slow-corner factors of section 6.1 rest on a related macro's
+  views and on the standard cells, not on a characterization of the eight
+  macros. Every macro timing figure is an estimate.
 
 13  RTL freeze
 ==============
@@ -1284,4 +1355,13 @@ reset of each detector, and the record from       cleared we0 at any time, so th
 we0 and map_look together (release 2.2)           record could disagree near the write edge, and
                                                   map_read's clear could let a waiting access in
                                                   twice
+The MCP queue's due count takes 3276.8 TDC bins   Design review, finding T-1: at 10 ns the rule of    kdl_merger,
+a core cycle (release 3.0)                        4096 bins a cycle made an entry due up to 6         kdl_mcp_queue
+                                                  cycles before its window had passed
 ================================================  ==================================================  ==============
+
+Release 3.0 lifted the freeze for changes that its path record (run 027) or
+a review finding names. The path record named none, since synthesis at
+10 ns, repair and the ECO stage closed every class, and the review named the
+due count above. The freeze holds again from release 3.0's first whole
+sign-off run.

@@ -68,3 +68,38 @@ derived again from its placement (specification, section 9.5). No further
 trial was needed for timing. The lane FIFO heads and the merger's pop
 decision, which led the first placement's misses (run 027), met after
 repair.
+
+4  Stub trial on release 2.2's layout
+-------------------------------------
+
+The spare stub stage (``flow/spare_stubs.tcl``) was first run on a copy of
+release 2.2's routed database (stage 13_fix of release 2.2's release run),
+with 8 threads. A first version that drew a stub at every output's preferred
+access point gave 334 checker markers (274 shorts, 33 metal spacing and 27
+cut spacing). The stage as committed (9ffc8e1) tries up to 32 candidates per
+output and leaves the rest to the router.
+
+==============================================  ===========  ===========
+Quantity                                        Release 2.2  With stubs
+==============================================  ===========  ===========
+Unused outputs with contact and stub            0 of 1,487   1,487
+Placed clean, placed by the router              --           1,453, 34
+Other nets that the router moved                --           21
+Router checker markers                          0            0
+Antenna nets, cells added                       0            0, 0
+mcon contacts                                   263,031      264,518
+Stage time                                      --           35 s
+==============================================  ===========  ===========
+
+Sign-off's structure (7 of 7), antenna (1 of 1), routing (6 of 6), LVS (11
+of 11) and DRC (3 of 3, 0 violations) checks passed on the trial, with a
+configuration of its own that named the trial's DEF and GDS. Timing, power,
+IR and the frozen check were not run on it. The spare report with its stub
+option failed on release 2.2 as built (0 of 1,487) and passed on the trial,
+and its planted faults, a spare without its stub among them, were caught (10
+of 10). A contact moved 1.38 um off its pin by hand was caught too. To show
+the purpose, the stub net of spare_g03_27_buf_0/X was joined to
+spare_g03_27_inv_0/A, which left its tie, and the tie net was routed again
+whole: the per-layer comparison with the stubbed GDS showed met1 alone
+changed (1.47 um2, 2 shapes) and no mcon added or removed. The same edit on
+release 2.2 as built added one mcon contact at the buffer's output.
