@@ -40,29 +40,4 @@ if {[setting_from_env PICTURE_SPARES 0]} {
         -display_option {Instances/StdCells/* false}
     set image [stage_file ${stage}_spares png]
 }
-# The fix picture draws the nets that the fix's table names, as clock nets,
-# and no other wire. The net types change only in this session.
-if {[setting_from_env PICTURE_FIX 0]} {
-    set fix_nets [dict create]
-    set handle [open $project_dir/flow/eco_fix.txt]
-    foreach line [split [read $handle] "\n"] {
-        if {[regexp {^\s*(#|$)} $line]} {
-            continue
-        }
-        foreach item [lrange [regexp -all -inline {\S+} $line] 2 end] {
-            regexp {^[^=]+=(.+)$} $item -> net_name
-            dict set fix_nets $net_name 1
-        }
-    }
-    close $handle
-    foreach net [[ord::get_db_block] getNets] {
-        if {[dict exists $fix_nets [$net getName]]} {
-            $net setSigType CLOCK
-        } elseif {[$net getSigType] eq "CLOCK"} {
-            $net setSigType SIGNAL
-        }
-    }
-    lappend options -display_option {Nets/Signal false} -display_option {Instances/StdCells/* false}
-    set image [stage_file ${stage}_fix png]
-}
 save_image -width 1600 {*}$options $image
