@@ -3,7 +3,8 @@
 #------------------------------------------------------------------------------
 # A flow stage (RECORD_STAGE, with the flow's settings and estimated
 # parasitics), or a sign-off database (RECORD_DB, RECORD_SPEF, RECORD_SDC and
-# RECORD_LIBS). RECORD_OUT names the table, one row per failing endpoint.
+# RECORD_LIBS). RECORD_OUT names the table, one row per endpoint whose slack
+# is below RECORD_SLACK_MAX (0, the failing ones, unless given).
 
 if {[info exists env(RECORD_STAGE)]} {
     source [file join [file dirname [info script]] .. flow settings.tcl]
@@ -63,8 +64,9 @@ proc unit_of {name} {
 set out [open $env(RECORD_OUT) w]
 puts $out [join {endpoint startpoint slack_ns unit class depth wire_um adder_cells exception} \t]
 
+set slack_max [expr {[info exists env(RECORD_SLACK_MAX)] ? $env(RECORD_SLACK_MAX) : 0.0}]
 set ends [sta::find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
-              -slack_max 0.0 -sort_by_slack]
+              -slack_max $slack_max -sort_by_slack]
 foreach end $ends {
     set pins  [lmap point [get_property $end points] { get_property $point pin }]
     set start [get_property $end startpoint]
@@ -127,4 +129,4 @@ foreach end $ends {
                          [format %.0f $span] $adders $exception] \t]
 }
 close $out
-puts "PATH RECORD [llength $ends] failing endpoints written to $env(RECORD_OUT)"
+puts "PATH RECORD [llength $ends] endpoints below $slack_max ns written to $env(RECORD_OUT)"
