@@ -1,21 +1,21 @@
 name,figure,value
 kariba_dlr,bench_lane_slots_pct,100
-kariba_dlr,bench_mcp_rate_khz,4489
-kariba_dlr,bench_mcp_rate_worst_khz,1662
+kariba_dlr,bench_mcp_rate_khz,5208
+kariba_dlr,bench_mcp_rate_worst_khz,2083
 kariba_dlr,bench_words_lost,0
-kariba_dlr,cell_area_um2,960778
+kariba_dlr,cell_area_um2,965804
 kariba_dlr,core_area_um2,6.63798e+06
 kariba_dlr,die_area_um2,6.85707e+06
-kariba_dlr,excepted_endpoints,7188
+kariba_dlr,excepted_endpoints,7192
 kariba_dlr,exceptions,34
-kariba_dlr,hold_slack_ns,0.08099
-kariba_dlr,max_delays_ns,18.75
-kariba_dlr,period_ns,12.5
-kariba_dlr,power_mw,108.247
-kariba_dlr,setup_slack_ns,0.548889
-kariba_dlr,synth_cells,50516
-kariba_dlr,timed_endpoints,91132
-kariba_dlr,wire_length_um,4.02492e+06
+kariba_dlr,hold_slack_ns,0.102273
+kariba_dlr,max_delays_ns,15
+kariba_dlr,period_ns,10
+kariba_dlr,power_mw,124.398
+kariba_dlr,setup_slack_ns,0.064482
+kariba_dlr,synth_cells,52332
+kariba_dlr,timed_endpoints,91262
+kariba_dlr,wire_length_um,4.20949e+06
 kariba_dlr_eco1,bench_lane_slots_pct,100
 kariba_dlr_eco1,bench_mcp_rate_khz,4489
 kariba_dlr_eco1,bench_mcp_rate_worst_khz,1662
