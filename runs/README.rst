@@ -40,6 +40,8 @@ Run  What                         Stage      WNS     TNS    Hold    Overflow  DR
 026  SRAM margin, 2.2 at 10 ns    timing     +1.569§ 0.00§  +0.762§ --        --         + 63 spares used
 027  paths at 10 ns, 2.2 / RTL    placement  -1.876  -210.9  --     --        --         52,079
 028  layout trials 1 to 5, 10 ns  ECO        +0.095  0.00   +0.111  0         0          52,079 + 1,716
+029  whole sign-off, release 3.0  sign-off   +0.064  0.00   +0.102  --        0          52,332 + 1,716
+030  release run of ebb7b27      sign-off   +0.064  0.00   +0.102  --        0          52,332 + 1,716
 ===  ===========================  =========  ======  =====  ======  ========  =========  ===============
 
 \* synthesis's own layout estimate, not a placed figure.
