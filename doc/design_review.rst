@@ -695,22 +695,22 @@ review. The findings are listed below.
    * - T-1
      - The MCP queue makes an entry due ceil(WINDOW / 4096) + 10 cycles after its ring write, which counts 4096 TDC bins to a core cycle. That holds at 12.5 ns. At 10 ns a cycle is 3,277 bins of 3.0518 ps (the bin that the interface and the locked testbench keep), so at WINDOW = 0xFFFF the entry is due after 16 + 10 = 26 cycles, while the window alone lasts 20. The gather can then open 6 cycles after the window's end instead of 10. A lane that is quiet at that moment is not waited for. Case: MCP on lane 0 at pin time 0, written to the ring after 5 cycles, and lane 1 idle until a u1 hit stamped T0 + 195 ns whose last beat reaches the pins x ns later than its stamp implies. The hit's pointer is seen in the core about 2 cycles after its last beat, and the gather is due at 310 ns. It is missed without a count when x exceeds about 95 ns, against about 168 ns at 12.5 ns. The interface asks each lane to be in time order and bounds no forwarding delay, and it does not say whether the TDC bin stays 3.05 ps at 100 MHz or becomes 10 ns / 4096.
      - Medium
-     - The interface states the TDC bin of release 3.0. If it stays 3.05 ps, the due count becomes ceil(WINDOW * 5 / 2^14) + 10, which is exactly WINDOW / 3276.8 rounded up (a 19-bit product in the merger), or the interface bounds a hit's extra forwarding delay to about 90 ns. If the bin follows the clock, the interface's bin, wrap (163.84 us) and window span change instead.
-     - None. The locked testbench sends every word at its stamp, so no run has a late hit on a quiet lane.
+     - Made in commit 66f216d. The TDC bin stays 12.5 ns / 4096 at every grade (interface, section 3), and the merger makes an entry due ceil(5 * WINDOW / 2^14) + 10 cycles after its write, at most 30 (specification, sections 3.2 and 13).
+     - The merger's unit bench checks every queue head's due cycle against that rule, now with the longest window (0xFFFF, 20 + 10 cycles) too. It passes on the new RTL and failed on the old one (due 2 cycles early at a window of 0x8000). With the change the top-level bench's dr6 run, which failed at 10 ns, passes (specification, section 12).
    * - T-2
      - Scan ports in the functional mode. Each lane chain starts on a falling-edge flop, and func.sdc gives scan_in a quarter period (2.5 ns) from the rising edge, so the first link has 5 - 2.5 = 2.5 ns for about 2.9 mm from the north edge plus the flop's scan setup (0.905 ns for sdfrtn_1 at ss). scan_in[3] to lane 3's fall_frame holds the worst setup slack of the block, 0.095 ns at ss, and scan_in[2] has 0.198 ns. At 12.5 ns the same budget left 3.125 ns. The path carries no function in this mode (scan_en is 0), so a later layout or ECO can fail sign-off on a test wire.
      - Low
-     - Reference the lane chains' functional-mode scan_in delays to the falling edge (-clock_fall), which matches the edge that captures them and leaves 7.5 ns, with the reason above the line. Shift mode is unchanged at 40 ns.
-     - Sign-off slack of trial 4, 0.095 ns at ss
+     - Proposed: reference the lane chains' functional-mode scan_in delays to the falling edge (-clock_fall), which matches the edge that captures them and leaves 7.5 ns. Not made for release 3.0, because the paths meet their budget as the constraints stand, and the limitation is listed (specification, section 12).
+     - Sign-off slack of trial 4, 0.095 ns at ss, and of run 029
    * - T-3
      - Power at 100 MHz. Release 2.2 measured 108.247 mW, of which 54 mW is the fixed macro allowance, so its cells drew 54.247 mW. Scaled by 1.25 they draw 67.81 mW, for 121.81 mW against 126 mW. The margin of 4.19 mW holds only while the cells' switched capacitance grows by less than 6.2%. Synthesis at 10 ns gives 52,079 cells against 50,516 in release 2.2 (3.1% more), before the repair buffers of the new layout, and trial 4 did not run the power check.
      - Medium
      - Run sign-off power on the workload on the layout that is released, before release. If it misses, look first at the repair buffers and the clock tree of the new layout.
-     - Sign-off power, not run on any 10 ns layout
+     - Sign-off power of run 029 on the released layout: 124.398 mW, 1.6 mW under the budget
    * - T-4
      - Documents at 444360f. The specification's sections 4, 5 and 7 still give 80 MHz figures (80 MHz / 36, 125 ns and 12.5 ns steps, a 6.25 ns Gray bound, 12.5 ns in the clock table). The interface gives lane_clk as 80 MHz and the time bin as 12.5 ns / 4096 with no word on release 3.0, and its stall rule of 64 cycles is now 640 ns, not 800 ns.
      - Low
-     - Rewrite those sections for release 3.0, giving both speed grades where they differ, and settle the bin with T-1.
+     - Made in commit 5fcae3a: the specification's sections 1, 4, 5, 7, 10 and 12 to 14 and the interface's clock table and bin give release 3.0's figures, with the 80 MHz ones where they differ.
      - This review
    * - T-5
      - Latency at 10 ns. The nine cycles of the budget are 90 ns, and the zero-delay bound is 85 ns. The tenth cycle's terms are 1.5 + 5.0 + 0.3 + 0.6 = 7.4 ns plus the synchronizer's setup, under 10 ns. On trial 4 at ss they are 1.042 ns of lane insertion, 1.902 ns of crossing (slack 3.098 ns of 5 ns), 0.3 ns and 0.454 ns of core_clk skew, 3.70 ns in all, so the worst simulated 75 ns gives 78.7 ns against 100 ns.

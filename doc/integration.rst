@@ -587,8 +587,78 @@ falls (section 3.2). Its scan and equivalence tools see twelve of the
 spare flops clocked and reset, still off the chains, and 188 spare flops
 and 50 spare clock gates unclocked as before.
 
-13  Open items
+13  Release 3.0
+===============
+
+Release 3.0 is the block's 100 MHz grade. It is a new layout of release
+2.2's function on release 2.2's outline, pins and pin order, so it drops
+into release 2.2's place in the chip floorplan. The sign-off command's
+frozen check holds the outline, the pins, their order and the ports to an
+extract of release 2.2's final DEF (Kariba-DLR block specification, section
+14).
+
+The chip must change the items below.
+
+========================  ======================================  ======================================
+Item                      Release 2.2                             Release 3.0
+========================  ======================================  ======================================
+core_clk                  12.5 ns from the chip PLL               10 ns from the chip PLL
+lane_clk[3:0]             12.5 ns from the TDC macro              10 ns from the TDC macro
+Lane pin window           2.2 ns either side of each edge         2.2 ns either side of each edge
+Lane input delay          2.20 to 4.05 ns against each edge       2.20 to 2.80 ns against each edge
+scan_en, test_mode        0 to 3.125 ns (func)                    0 to 2.5 ns (func)
+scan_in, scan_out, lanes  25% of 12.5 ns (func)                   25% of 10 ns (func)
+and core chains
+Reset pins                12.5 ns maximum delay                   10 ns maximum delay
+TDC time bin              12.5 ns / 4096 = 3.0518 ps              unchanged
+========================  ======================================  ======================================
+
+The TDC macro forwards its lane clocks at the same 10 ns, so the lanes still
+share core_clk's frequency and carry up to 100 M hit words/s per detector.
+The TDC's bin stays 3.0518 ps, and the block converts a window into core
+cycles at 3276.8 bins a cycle. hclk stays at 20 ns, scan shift at 40 ns, and
+the AXI4-Stream and AHB-Lite budgets at 5.0 ns and 9.0 ns. A chip that keeps
+core_clk and the lane clocks at 12.5 ns can use release 3.0 unchanged,
+since every path has more time, but its window conversion then counts a
+cycle as 3276.8 bins of a 4096-bin cycle, so a gather opens up to 4 cycles
+later than it needs to; release 2.2 is the view for 80 MHz.
+
+The outline, the pins and their layers, the pin order, the supply pins on
+met5 and the power straps' pitch are release 2.2's. Everything inside is
+new: the placement, the clock trees, the scan chains, the spare groups (52
+in place of 50) and the routing. Every view must therefore be taken again:
+GDS, both netlists, the LEF abstract (its pins' antenna properties describe
+the new wiring behind them), the Liberty timing models and SPEF at ss, tt and
+ff, and the SDC of both modes, all written by ``make views`` on release 3.0.
+The chip's antenna check must read the new LEF.
+
+The clock figures of release 3.0 are listed below, from the clock report of
+run 029 with extracted parasitics.
+
+=============  ======================  ======================
+Clock          Insertion, skew at ss   Insertion, skew at ff
+=============  ======================  ======================
+core_clk       3.363 ns, 0.402 ns      1.256 ns, 0.184 ns
+lane_clk0..3   0.998 to 1.076 ns       0.390 to 0.417 ns
+hclk           1.238 ns, 0.015 ns      0.474 ns, 0.007 ns
+=============  ======================  ======================
+
+The chip's scan and equivalence tools see the map write record and the map
+port resets as ordinary flops on the chains, and the 208 spare flops and 52
+spare clock gates unclocked, off the chains and tied. Every unused spare
+output now drives a one-pin net with a contact and a met1 stub, named after
+the spare and its pin. The chip must still keep core_clk running for three
+rising edges after core_rst_n falls (section 3.2).
+
+14  Open items
 ==============
+
+Release 3.0 is signed off by run 029, the whole run of ``make signoff`` from
+a clean clone of commit 5fcae3a, which ended ``SIGNOFF PASS`` with the
+frozen check against release 2.2's outline and pins passed and every
+project check passed, and by the sign-off release run of commit ebb7b27
+(run 030). Its power on the workload is 124.398 mW, and its worst static IR
+drop 0.582% (VPWR).
 
 Release 2.2 is signed off by run 025, the whole run of ``make signoff`` from
 a clean clone of commit 61aab3b, which rebuilt release 2.1 from commit

@@ -1365,3 +1365,49 @@ a review finding names. The path record named none, since synthesis at
 10 ns, repair and the ECO stage closed every class, and the review named the
 due count above. The freeze holds again from release 3.0's first whole
 sign-off run.
+
+14  Speed grade of 100 MHz (release 3.0)
+========================================
+
+Release 3.0 runs core_clk and the lane clocks at 10 ns with 0.3 ns of setup
+uncertainty. The lane inputs keep their window of 2.2 ns either side of each
+edge, so their input delay runs from 2.2 to 2.8 ns, and every crossing
+bound is one core period, the Gray bound half of one. hclk, scan shift and
+the stream and AHB-Lite budgets are unchanged.
+
+The paths that missed at 10 ns before any change are recorded in run 027.
+On release 2.2's layout 428 endpoints missed, led by ripple adders of the
+gatherer, layers and combiner (-1.876 ns), the register read multiplexer
+against its bound (-0.947 ns) and the output arbiter's port path
+(-0.485 ns). Synthesis at 10 ns, repair and the ECO stage closed every
+class, and the one RTL change is the due count of section 3.2. The layout
+keeps release 2.2's outline, rows, macro places, pins and pin order. Its
+placement density is 0.55, and soft blockages of 40 um stand at the south
+corners of the six maps, where the first trial overflowed by one track (run
+028). The spare plan was derived again (section 9.5), and every unused spare
+output carries its contact and stub (section 9.7): 1,612 of 1,612 in run 029,
+1,578 placed clean and 34 by the router, with 0 checker markers before and
+after.
+
+The sign-off command compares the final layout with an extract of release
+2.2's final DEF (sha256 21d120b8844b) that holds its outline, rows, macros
+and pins, written by ``scripts/outline_extract.py``. Its frozen check passed
+with 0 changes in the pins, pin order, outline and ports (run 029).
+
+The figures of run 029 are listed below. The README gives them beside
+release 2.2's.
+
+=======================================  ===================  ====================================
+Figure                                   Limit                Run 029
+=======================================  ===================  ====================================
+Setup, func, ss / tt / ff                >= 0                 +0.064 / +1.031 / +1.457 ns
+Hold, func, ss / tt / ff                 >= 0                 +0.493 / +0.228 / +0.102 ns
+core_clk insertion / skew, ss and ff     3.5 / 0.6 ns         3.363 / 0.402 ns, 1.256 / 0.184 ns
+Latency, last beat to ring write         100 ns               78.510 ns
+MCP rate, workload / worst events        >= 2000 kHz          5208 / 2083 kHz
+Power on the workload, tt_025C_1v80      <= 126 mW            124.398 mW
+Static IR drop, VPWR / VGND              3%                   0.582% / 0.505%
+Macro paths at the slow-corner factor    >= 0                 +1.832 ns setup, +0.886 ns hold
+=======================================  ===================  ====================================
+
+No simulation with back-annotated delays and no pattern generator were run.
