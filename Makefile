@@ -266,6 +266,7 @@ signoff: gds $(FINAL_NETLIST) $(SYNTH_NETLIST)
 	@tail -n 1 $(CHECKS_DIR)/signoff.log
 	@$(call run_check,views-check,$(MAKE) views-check)
 	@$(call run_check,sram-margin,$(MAKE) sram-margin)
+	@$(call run_check,addr-margin,$(MAKE) addr-margin)
 	@if [ -s $(CHECKS_DIR)/failed ]; then echo "make signoff: failed: $$(tr '\n' ' ' < $(CHECKS_DIR)/failed)"; exit 1; fi
 	@echo "make signoff: every check passed"
 
@@ -397,6 +398,34 @@ sram-margin:
 	         grep -E '^(PASS|FAIL|INFO|SRAM)' $(SRAM_MARGIN_DIR)/sram_margin.log; exit 1; }
 	@sed -n '/^Macro /,/^$$/p' $(SRAM_MARGIN_DIR)/sram_margin.log
 	@grep -E '^(PASS|FAIL|INFO|SRAM)' $(SRAM_MARGIN_DIR)/sram_margin.log
+
+# The map address margin at the accept edge: each layer's address register
+# must sample map_req's fall, which the core reset makes at any time, no
+# later than its map_look and we0 registers, with on-chip variation. Timed at
+# ss_100C_1v60 and ff_n40C_1v95, one corner a session, on the command's
+# parasitics. ADDR_MARGIN_PLANT=NS sets a late net delay of NS ns into the
+# first layer's map_look register, to see the check fail.
+ADDR_MARGIN_DIR     ?= $(BUILD)/addr_margin
+ADDR_MARGIN_DB      ?= $(LAYOUT_DIR)/final.def
+ADDR_MARGIN_SPEFS   ?= $(BUILD)/signoff/$(DESIGN)/parasitics
+ADDR_MARGIN_SDC     ?= $(FUNC_SDC)
+ADDR_MARGIN_PLANT   ?=
+ADDR_MARGIN_CORNERS := ss_100C_1v60 ff_n40C_1v95
+
+.PHONY: addr-margin
+
+addr-margin:
+	@mkdir -p $(ADDR_MARGIN_DIR)
+	@failed=0; for corner in $(ADDR_MARGIN_CORNERS); do \
+	    log=$(ADDR_MARGIN_DIR)/$$corner.log; \
+	    ADDR_MARGIN_CORNER=$$corner ADDR_MARGIN_DB=$(abspath $(ADDR_MARGIN_DB)) \
+	        ADDR_MARGIN_SPEF=$(abspath $(ADDR_MARGIN_SPEFS))/$$corner.spef SDC_FILE=$(abspath $(ADDR_MARGIN_SDC)) \
+	        ADDR_MARGIN_PLANT=$(ADDR_MARGIN_PLANT) NUM_CORES=$(THREADS) \
+	        openroad -exit -no_init -no_splash scripts/addr_margin.tcl > $$log 2>&1 || failed=1; \
+	    sed -n '/^Address /,/^$$/p' $$log; \
+	    grep -E '^(PASS|FAIL|ADDR)' $$log || failed=1; \
+	    grep -q '^ADDR MARGIN PASS' $$log || failed=1; \
+	done; exit $$failed
 
 # Views of the final layout, then their read-back against sign-off's report
 views:
