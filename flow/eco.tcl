@@ -141,11 +141,62 @@ proc route_changes {} {
     return $violations
 }
 
+#------------------------------------------------------------------------------
+# Map address enable delay
+#------------------------------------------------------------------------------
+# The core reset clears map_req at any time. At a map access's accept edge
+# each layer's address register must sample map_req's fall no later than
+# its map_look and we0 registers, or a word can be written at a stale
+# address (specification, section 12). The address register's clock comes
+# later, through the engine clock gate, and on the routed database the
+# margin was negative with on-chip variation, by up to 0.25 ns (make
+# addr-margin). One delay cell ahead of each group of the register's enable
+# pins that share a net lets the enable sample earlier. The enable has more
+# than 4 ns of setup slack at ss.
+proc insert_enable_delays {} {
+    set groups [dict create]
+    foreach cell [get_cells -hierarchical *addr0*] {
+        set name [string map {\\ {}} [get_full_name $cell]]
+        if {![regexp {^g_detector\[([0-9])\]\.u_detector\.g_layer\[([0-9])\]\.u_layer\.addr0\[[0-7]\]\$} \
+                  $name -> detector layer]} {
+            continue
+        }
+        set pin [get_pins -of_objects $cell -filter "lib_pin_name == DE"]
+        dict lappend groups [list $detector $layer [get_full_name [get_nets -of_objects $pin]]] $pin
+    }
+    set pins_found [llength [concat {*}[dict values $groups]]]
+    if {$pins_found != 48} {
+        error "map address enable delay: $pins_found enable pins found, 48 expected"
+    }
+
+    set dbu [$::block getDbUnitsPerMicron]
+    set index 0
+    foreach key [lsort [dict keys $groups]] {
+        lassign $key detector layer
+        set pins [dict get $groups $key]
+        set x 0.0
+        set y 0.0
+        foreach pin $pins {
+            lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] px py
+            set x [expr {$x + double($px) / $dbu / [llength $pins]}]
+            set y [expr {$y + double($py) / $dbu / [llength $pins]}]
+        }
+        set cell [insert_buffer -buffer_cell $::address_enable_delay_cell -load_pins $pins \
+                      -location [list $x $y] -buffer_name addr_enable_delay_${detector}_${layer}_$index \
+                      -net_name addr_enable_${detector}_${layer}_$index]
+        set_dont_touch $cell
+        puts [format "eco: map address enable delay %s, %d enable pins, at %.1f %.1f um" \
+                  [get_full_name $cell] [llength $pins] $x $y]
+        incr index
+    }
+}
+
 set_placement_padding -masters $padded_masters -left 1 -right 1
 
 # timing
 set before [note_cells]
 global_route -start_incremental
+insert_enable_delays
 repair_design_with_test_ports
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

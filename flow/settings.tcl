@@ -357,6 +357,10 @@ set balance_passes      3
 set setup_margin        0.05
 set hold_margin         0.10
 
+# Delay cell ahead of each map address register's enable pins (eco.tcl):
+# about 0.35 ns at ff and 1.0 ns at ss
+set address_enable_delay_cell sky130_fd_sc_hd__dlygate4sd3_1
+
 #------------------------------------------------------------------------------
 # Routing
 #------------------------------------------------------------------------------
