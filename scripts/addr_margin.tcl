@@ -1,28 +1,11 @@
 #------------------------------------------------------------------------------
-# addr_margin.tcl : map address margin at the accept edge, one corner a run
+# addr_margin.tcl : map address margin at the accept edge
 #------------------------------------------------------------------------------
-# The core reset clears map_req at any time. At the core_clk edge where a map
-# access is accepted, each layer's map_look and we0 registers, the enables of
-# its addr0 register and the engine clock gate in front of that register all
-# sample map_req's fall through their own paths. A word is written at a stale
-# address when the address side sees the fall and map_look and we0 do not
-# (specification, section 12; design review, findings C-3 and T-8). So the
-# address side must sample the fall no later than map_look and we0.
-#
-# A register samples the fall if it reaches its data pin before the setup
-# time ahead of its clock edge. Counted from the edge, the latest fall that it
-# still sees is
-#     s = C - setup - d
-# with C the clock arrival at the register, setup its library setup time and
-# d the delay from map_req's output to the data pin. The margin of a pair of
-# a map_look or we0 pin (look) and an address side pin (enable) is
-#     margin = s_look,min - s_enable,max
-#            = (C_look,early - C_enable,late + CRPR) - (setup_look - setup_enable)
-#              - (d_look,max - d_enable,min)
-# with the constraints' derates: late clock and data delays and early ones as
-# the worst case takes them, the pessimism of the clock path that both
-# registers share removed (CRPR). The check fails on a negative margin in any
-# layer, or when the registers of a layer are not all found.
+# The core reset or hresetn clears map_req at any time. At a map access's
+# accept edge the address side (addr0's enables and the engine clock gates
+# in front of addr0) must sample that fall no later than map_look and we0,
+# or a word is written at a stale address. The margin and its terms are
+# derived in the specification, section 12.
 source [file join [file dirname [file normalize [info script]]] .. flow settings.tcl]
 
 set corner      [setting_from_env ADDR_MARGIN_CORNER ss_100C_1v60]
@@ -113,6 +96,18 @@ if {$failures > 0} {
     finish
 }
 
+# Drivers that the parasitics left without a wire model
+set unannotated [dict create]
+utl::redirectStringBegin
+report_parasitic_annotation -report_unannotated
+foreach line [split [utl::redirectStringEnd] \n] {
+    set driver [string trim $line]
+    if {$driver ne "" && ![string match Found* $driver]} {
+        dict set unannotated $driver 1
+    }
+}
+puts "INFO  [dict size $unannotated] drivers without parasitics in the whole design"
+
 #------------------------------------------------------------------------------
 # Helpers
 #------------------------------------------------------------------------------
@@ -187,10 +182,10 @@ proc clock_path {pin} {
         }
         set cell [get_property [get_cells -of_objects $driver] ref_name]
         set path [linsert $path 0 [list $driver pin $inversions]]
-        if {[regexp {__(clk)?inv} $cell]} {
+        if {[regexp {__(clk)?inv_|__bufinv_} $cell]} {
             incr inversions
             set input A
-        } elseif {[regexp {__(clk)?buf|__clkdlybuf} $cell]} {
+        } elseif {[regexp {__(clk)?buf_|__clkdlybuf} $cell]} {
             set input A
         } elseif {[regexp {__s?dlclkp} $cell]} {
             set input CLK
@@ -243,28 +238,71 @@ proc fall_delay {q_pin end_pin side} {
     }
     set q_arrival {}
     set end_arrival {}
+    set pins {}
     foreach point [get_property [lindex $paths 0] points] {
         set pin [get_property $point pin]
         if {[get_full_name $pin] eq [get_full_name $q_pin]} {
             set q_arrival [get_property $point arrival]
+        }
+        if {$q_arrival ne ""} {
+            lappend pins $pin
         }
         set end_arrival [get_property $point arrival]
     }
     if {$q_arrival eq "" || $end_arrival eq ""} {
         return {}
     }
-    return [expr {$end_arrival - $q_arrival}]
+    return [list [expr {$end_arrival - $q_arrival}] $pins]
 }
 
-proc setup_time {q_pin end_pin} {
-    with_output_to_variable report [list report_checks -fall_through $q_pin -to $end_pin \
-                                        -path_delay max -digits 4]
-    foreach line [split $report \n] {
-        if {[regexp {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+(library|clock gating) setup time} $line -> incr]} {
-            return [expr {-$incr}]
+# Pins of a path whose net has no wire model
+proc unannotated_pins {pins} {
+    set missing {}
+    foreach pin $pins {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+            continue
+        }
+        set drivers [concat [get_pins -quiet -of_objects $net -filter "direction == output"] \
+                         [get_ports -quiet -of_objects $net]]
+        foreach driver $drivers {
+            if {[dict exists $::unannotated [get_full_name $driver]]} {
+                lappend missing [plain_name $driver]
+            }
         }
     }
-    return {}
+    return [lsort -unique $missing]
+}
+
+# Library setup time of a data pin from its max path, and library hold time
+# and hold uncertainty from its min path
+proc check_times {q_pin end_pin} {
+    set times {}
+    foreach side {max min} pattern {{(library|clock gating) setup time} {(library|clock gating) hold time}} {
+        with_output_to_variable report [list report_checks -fall_through $q_pin -to $end_pin \
+                                            -path_delay $side -digits 4]
+        set value {}
+        set uncertainty {}
+        foreach line [split $report \n] {
+            if {[regexp "^\\s*(-?\[0-9.\]+)\\s+-?\[0-9.\]+\\s+$pattern" $line -> incr]} {
+                set value [expr {$side eq "max" ? -$incr : $incr}]
+            }
+            if {[regexp {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+clock uncertainty} $line -> incr]} {
+                set uncertainty [expr {abs($incr)}]
+            }
+        }
+        if {$value eq ""} {
+            return {}
+        }
+        lappend times $value
+        if {$side eq "min"} {
+            if {$uncertainty eq ""} {
+                return {}
+            }
+            lappend times $uncertainty
+        }
+    }
+    return $times
 }
 
 #------------------------------------------------------------------------------
@@ -295,6 +333,9 @@ if {$plant_ns ne ""} {
 set requests [dict create]
 foreach cell [get_cells -quiet -hierarchical *map_req*] {
     if {[regexp {^u_regs\.map_req\[([0-9]+)\]} [plain_name $cell] -> index]} {
+        if {[dict exists $requests $index]} {
+            verdict 0 "map_req\[$index\]" "more than one register"
+        }
         dict set requests $index $cell
     }
 }
@@ -361,29 +402,47 @@ for {set index 0} {$index < $layer_count} {incr index} {
     set enables [lsort -unique $enables]
     puts [format "INFO  %-16s %d map_look and we0 pins, %d address pins of %d registers, %d gate enables, %d other endpoints" \
               $name [llength $looks] [expr {[llength $enables] - $gates}] [dict size $addr_flops] $gates $others]
-    if {[llength $looks] != 2 || [dict size $addr_flops] != 8} {
-        verdict 0 "$name" "map_look, we0 or the 8 address registers are not all reached by map_req"
+    if {[llength $looks] != 2 || [dict size $addr_flops] != 8 || $gates == 0} {
+        verdict 0 "$name" "map_look, we0, the 8 address registers or their clock gate not reached by map_req"
         continue
     }
 
-    # Sampling points of each pin against its own clock edge
+    # Sampling terms of each pin against its own clock edge
     set points [dict create]
     set broken 0
     foreach pin [concat $looks $enables] {
         set side [expr {$pin in $looks ? "max" : "min"}]
         set clock_pin [inst_pin [get_cells -of_objects $pin] CLK]
         set delay [fall_delay $q_pin $pin $side]
-        set setup [setup_time $q_pin $pin]
+        set times [check_times $q_pin $pin]
         set arrivals [clock_arrivals $clock_pin]
         set path [clock_path $clock_pin]
-        if {$delay eq "" || $setup eq "" || [llength $arrivals] != 4 || $path eq ""} {
-            verdict 0 "$name [plain_name $pin]" "delay, setup time, clock arrival or clock path not found"
+        lassign $arrivals early late
+        if {$delay eq "" || [llength $times] != 3 || $path eq ""
+                || ![string is double -strict $early] || ![string is double -strict $late]} {
+            verdict 0 "$name [plain_name $pin]" "delay, check times, clock arrival or clock path not found"
             set broken 1
             continue
         }
-        lassign $arrivals early late
+        lassign $delay delay data_pins
+        set clock_pins {}
+        set missing {}
+        foreach step $path {
+            lassign $step object kind
+            if {$kind eq "pin"} {
+                lappend clock_pins $object
+            } elseif {[dict exists $unannotated [get_full_name $object]]} {
+                lappend missing [get_full_name $object]
+            }
+        }
+        lappend missing {*}[unannotated_pins [concat $data_pins $clock_pins]]
+        if {[llength $missing] > 0} {
+            verdict 0 "$name [plain_name $pin]" "no parasitics on [join [lrange $missing 0 4] {, }]"
+            set broken 1
+            continue
+        }
         set clock [expr {$side eq "max" ? $early : $late}]
-        dict set points [get_full_name $pin] [list $pin $delay $setup $clock $path]
+        dict set points [get_full_name $pin] [list $pin $delay $times $clock $path]
     }
     if {$broken} {
         continue
@@ -394,20 +453,23 @@ for {set index 0} {$index < $layer_count} {incr index} {
     set worst {}
     set worst_gate {}
     foreach look $looks {
-        lassign [dict get $points [get_full_name $look]] - d_look setup_look c_look path_look
+        lassign [dict get $points [get_full_name $look]] - d_look times_look c_look path_look
+        set setup_look [lindex $times_look 0]
         foreach enable $enables {
-            lassign [dict get $points [get_full_name $enable]] - d_enable setup_enable c_enable path_enable
+            lassign [dict get $points [get_full_name $enable]] - d_enable times_enable c_enable path_enable
+            lassign $times_enable setup_enable hold_enable uncertainty
             set shared [shared_pessimism $path_look $path_enable]
             if {$shared eq ""} {
                 verdict 0 "$name [plain_name $enable]" "no shared clock path with [plain_name $look]"
                 continue
             }
             lassign $shared crpr shared_pin
+            set window [expr {max($setup_enable + $hold_enable, 0.0)}]
             set margin [expr {($c_look - $c_enable + $crpr) - ($setup_look - $setup_enable) \
-                                  - ($d_look - $d_enable)}]
+                                  - ($d_look - $d_enable) - $window - $uncertainty}]
             if {$worst eq "" || $margin < [lindex $worst 0]} {
                 set worst [list $margin $look $enable $d_look $d_enable $c_look $c_enable $crpr \
-                               $setup_look $setup_enable]
+                               $setup_look $setup_enable $window $uncertainty]
             }
             if {[lib_pin $enable] eq "GATE" && ($worst_gate eq "" || $margin < [lindex $worst_gate 0])} {
                 set worst_gate [list $margin $enable]
@@ -417,11 +479,12 @@ for {set index 0} {$index < $layer_count} {incr index} {
     if {$worst eq ""} {
         continue
     }
-    lassign $worst margin look enable d_look d_enable c_look c_enable crpr setup_look setup_enable
+    lassign $worst margin look enable d_look d_enable c_look c_enable crpr setup_look setup_enable \
+        window uncertainty
     set short_look   [short_name $look $prefix]
     set short_enable [short_name $enable $prefix]
     lappend rows [list $name $margin $short_look $short_enable $d_look $d_enable $c_look $c_enable $crpr \
-                      $setup_look $setup_enable]
+                      $setup_look $setup_enable $window $uncertainty]
     if {$worst_gate ne ""} {
         puts [format "INFO  %-16s worst clock gate enable %+.3f ns at %s" $name [lindex $worst_gate 0] \
                   [plain_name [lindex $worst_gate 1]]]
@@ -435,13 +498,14 @@ for {set index 0} {$index < $layer_count} {incr index} {
 #------------------------------------------------------------------------------
 puts ""
 puts "Address margin at the accept edge, $corner (ns)"
-puts [format "%-16s %8s %8s %8s %8s %8s %8s %8s %8s  %s" \
-          Layer Margin d_look d_enable C_look C_enable CRPR su_look su_enable "Look / enable pin"]
+puts [format "%-12s %7s %7s %7s %7s %7s %7s %7s %7s %7s %7s  %s" \
+          Layer Margin d_look d_enab C_look C_enab CRPR su_look su_enab window uncert "Look / enable pin"]
 foreach row $rows {
-    lassign $row name margin short_look short_enable d_look d_enable c_look c_enable crpr setup_look setup_enable
-    puts [format "%-16s %+8.3f %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f  %s / %s" \
+    lassign $row name margin short_look short_enable d_look d_enable c_look c_enable crpr setup_look setup_enable \
+        window uncertainty
+    puts [format "%-12s %+7.3f %7.3f %7.3f %7.3f %7.3f %7.3f %7.3f %7.3f %7.3f %7.3f  %s / %s" \
               $name $margin $d_look $d_enable $c_look $c_enable $crpr $setup_look $setup_enable \
-              $short_look $short_enable]
+              $window $uncertainty $short_look $short_enable]
 }
 puts ""
 verdict [expr {[llength $rows] == $layer_count}] "layers" "[llength $rows] of $layer_count layers timed"
