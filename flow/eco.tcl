@@ -144,15 +144,14 @@ proc route_changes {} {
 #------------------------------------------------------------------------------
 # Map address enable delay
 #------------------------------------------------------------------------------
-# The core reset clears map_req at any time. At a map access's accept edge
-# each layer's address register must sample map_req's fall no later than
-# its map_look and we0 registers, or a word can be written at a stale
-# address (specification, section 12). The address register's clock comes
-# later, through the engine clock gate, and on the routed database the
-# margin was negative with on-chip variation, by up to 0.25 ns (make
-# addr-margin). One delay cell ahead of each group of the register's enable
-# pins that share a net lets the enable sample earlier. The enable has more
-# than 4 ns of setup slack at ss.
+# A reset clears map_req at any time. At a map access's accept edge each
+# layer's address register must sample map_req's fall no later than its
+# map_look and we0 registers, or a word can be written at a stale address
+# (specification, section 12). The address register's clock comes later,
+# through the engine clock gate, and without these cells the margin was
+# negative with on-chip variation (make addr-margin). One delay cell ahead
+# of each group of the register's enable pins that share a net lets the
+# enable sample earlier. The enable keeps about 2.9 ns of setup slack at ss.
 proc insert_enable_delays {} {
     set groups [dict create]
     foreach cell [get_cells -hierarchical *addr0*] {

@@ -358,7 +358,7 @@ set setup_margin        0.05
 set hold_margin         0.10
 
 # Delay cell ahead of each map address register's enable pins (eco.tcl):
-# about 0.35 ns at ff and 1.0 ns at ss
+# about 0.4 ns at ff and 1.4 ns at ss
 set address_enable_delay_cell sky130_fd_sc_hd__dlygate4sd3_1
 
 #------------------------------------------------------------------------------
