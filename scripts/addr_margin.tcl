@@ -377,8 +377,10 @@ for {set index 0} {$index < $layer_count} {incr index} {
         } elseif {[regexp {^addr0\[([0-9])\]\$} $local -> bit] && $pname in {D DE}} {
             lappend enables $pin
             dict set addr_flops $bit $inst
-        } else {
+        } elseif {$pname eq "GATE"} {
             incr others
+        } else {
+            verdict 0 "$name $local/$pname" "a register of the layer that the check does not know samples map_req"
         }
     }
 
@@ -393,7 +395,9 @@ for {set index 0} {$index < $layer_count} {incr index} {
                 continue
             }
             set gate_pin [inst_pin [get_cells -of_objects $pin] GATE]
-            if {[get_full_name $gate_pin] in $end_names && $gate_pin ni $enables} {
+            if {[get_full_name $gate_pin] ni $end_names} {
+                verdict 0 "$name [plain_name $gate_pin]" "a clock gate of the address register that map_req does not reach"
+            } elseif {$gate_pin ni $enables} {
                 lappend enables $gate_pin
                 incr gates
             }
