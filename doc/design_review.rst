@@ -624,7 +624,7 @@ are in run 024.
      - At the accept edge each layer's address register loads on its own enable, which samples map_req's fall 0.43 to 1.08 ns ahead of map_look and we0 at ss (0.15 to 0.35 ns at ff). Not guaranteed with on-chip variation, and no check keeps it: a lost margin writes the word at a stale address, answered OKAY.
      - Low
      - Listed (section 12). Loading the address whenever no lookup uses the port would close it, but needs 48 enable pins tied high.
-     - None; a timed simulation of the accept edge was not run
+     - None; a timed simulation of the accept edge was not run. From release 3.0, make addr-margin (section 7)
    * - C-4
      - Two flops resolve the map port reset within 10.75 ns; no runt reaches the reset pins.
      - None
@@ -730,8 +730,8 @@ review. The findings are listed below.
    * - T-8
      - Address margin of C-3 on the new layout. A write at a stale address needs addr0's enable to see map_req fall while map_look and we0 both still see it high. Timed on trial 4, the enable samples the fall 0.78 to 0.97 ns ahead at ss and 0.16 to 0.30 ns at ff, and 0.08 ns at ff when the address paths take the early derate. The engine gate samples earlier still, so it cannot drop the edge alone. The margin is a difference of path delays and does not depend on the period, but a new layout can move it and no check holds it.
      - Low
-     - As in C-3. A check in the flow that times the difference per layer and fails below zero would keep it for later layouts.
-     - None; timing queries of this review on trial 4
+     - As in C-3. A check in the flow that times the difference per layer and fails below zero would keep it for later layouts. Done after run 029 (``make addr-margin``, section 7). The check found the margin negative on the signed layout, -0.626 ns at ss and -0.208 ns at ff, and the ECO stage's delay cells ahead of addr0's enables made it +0.453 ns and +0.132 ns.
+     - Timing queries of this review on trial 4. make addr-margin in runs 032 and 034
    * - T-9
      - Map write record and answer at 10 ns. The last map write is at most the third core_clk edge after core_rst_n falls, 30 ns plus 3.32 ns of insertion at ss and the record flop's path, about 35 ns. The answer samples the record at least about 48 ns after the pin, set by hclk (20 ns) through the core reset's copy, ERR1 and ERR2, which did not change. The rule of three core_clk edges after core_rst_n falls now needs 30 ns. The record's crossing bound is 10 ns against an hclk period of 20 ns.
      - None
@@ -757,3 +757,106 @@ review. The findings are listed below.
      - None
      - None needed
      - make sram-margin on trial 4, pass (this review)
+
+7  Release 3.0 map address margin
+=================================
+
+The address margin check (``make addr-margin``) and the ECO stage's delay
+cells ahead of the map address enables were reviewed by a reviewer with no
+part in either, against the requirements, the plan's section 11, the RTL of
+the layer and register units, the check's script and the ECO stage at
+commits e58d71a and 142a26b. The reviewer read the RTL, reran the check on
+release 3.0's earlier layout (runs 029 and 031) with sign-off's parasitics
+and on the trial layout with the stage's own parasitics, checked one pair of
+each corner by hand with ``report_checks`` and ``report_arrival``, timed the
+new enable paths in both modes, and fed the check a missing, a truncated, a
+header-only and a cut SPEF and a layout with map_look renamed. Sign-off
+parasitics of the new layout, a timed simulation of the accept edge and the
+metastability of map_look and we0 were not part of the review. The check
+was changed for A-4, A-5, A-7 and A-8, the ECO stage's comments for A-12,
+and the documents for A-1 and A-14. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 7 31 20
+
+   * - ID
+     - Case and finding
+     - Severity
+     - Fix
+     - Coverage
+   * - A-1
+     - Hazard model. A stale write needs a fall that map_look and we0 both miss while the address side takes it, so the margin is the look side's sampling point less the address side's and must not be negative. The check requires it against map_look and we0 each, which is stricter than needed. The other endpoints that the fall reaches are register block flops and engine gate copies that do not clock addr0, and none of them can make a stale write or a wrong record. hresetn alone also clears map_req, through the register block's crossing reset, and then the engine gate is not held open by the core reset.
+     - None
+     - The specification, section 12.1, names both resets. The check starts at map_req's output, so it covers both.
+     - Review reading of the RTL
+   * - A-2
+     - Computation. det1 layer2 at ff, we0 against its engine gate copy, gives +0.2109 ns by hand, as the check printed, and the shared clock pessimism of det0 layer1 (0.0713 ns at ff, 0.1900 ns at ss) equals the one the timer uses. Every endpoint ends falling on both its max and min path, so the setup time of the max path belongs to the min path's transition. The clock tree holds no inverter, so the check's inverter handling was not exercised.
+     - None
+     - None needed
+     - Hand check of this review
+   * - A-3
+     - The data path that both sides share from map_req's output is taken late on one side and early on the other (up to 0.06 ns at ff and 0.19 ns at ss), and the port's driving cell is not credited. The error is on the safe side.
+     - Low
+     - Kept and stated in the specification, section 12.1
+     - None needed
+   * - A-4
+     - The first check took the enable's setup time as its sampling point. Counting its whole setup-to-hold window turns every layer of the earlier layout negative at ss, where the DE window is 0.32 ns.
+     - Low
+     - The enable's window counts (commit 0a46848)
+     - make addr-margin on run 032's layout and in run 034
+   * - A-5
+     - Clock uncertainty was not counted. Both sides sample the same core_clk edge, so jitter is common, but the 0.05 ns hold uncertainty is the usual allowance for a same-edge race.
+     - Low
+     - The hold uncertainty counts, the setup uncertainty does not (commit 0a46848, specification, section 12.1)
+     - make addr-margin on run 032's layout and in run 034
+   * - A-6
+     - Only ss_100C_1v60 and ff_n40C_1v95 are timed. Estimates at tt, ff_100C_1v95 and ss_n40C_1v60, on parasitics that do not match those libraries, are all positive, and ff_n40C_1v95 is the worst of the five.
+     - Low
+     - Listed (specification, section 12.1)
+     - Estimates of this review only
+   * - A-7
+     - A SPEF with the seven delay cells' nets and four others removed passed without a warning, with the figures moved by up to 0.04 ns. A missing, truncated or header-only SPEF and a renamed map_look failed as they should.
+     - Medium
+     - A net without parasitics on any timed data or clock path fails the check (commit 0a46848). Seen to fail on a SPEF without one delay cell's net
+     - Run record 031, section 3
+   * - A-8
+     - A layer could pass with no engine gate enable, with a register of the layer that samples map_req but is not map_look, we0 or addr0, or with two map_req registers of one bit, and bufinv would have been taken for a buffer.
+     - Low
+     - Each of these fails the check, and bufinv counts as an inverter (commits 0a46848, 448cb10)
+     - make addr-margin in run 034
+   * - A-9
+     - The trial's logs came from the first form of the script.
+     - Low
+     - The records quote runs 032 and 034 only
+     - Run records 031 and 034
+   * - A-10
+     - The trial's pass used the ECO stage's own extraction, which was up to 0.02 ns optimistic against sign-off's on the earlier layout.
+     - Medium
+     - Quoted only on sign-off's parasitics: +0.453 ns at ss and +0.132 ns at ff with the committed check, on run 032's layout and in run 034
+     - make addr-margin on run 032's layout and in run 034
+   * - A-11
+     - The engine gate copies in front of addr0 now set the margin in every layer, at +0.132 to +0.330 ns at ff, and the delay cells do not move it. Finding T-8's statement that the gate cannot drop the edge alone no longer describes the limit. The RTL change of C-3, or a delay on the enables of those gate copies (4.13 ns of setup slack at ss), would raise it.
+     - Medium
+     - Listed (specification, section 12.1). Neither change was made for release 3.0, because the margin is positive with the window, the hold uncertainty and the shared path's pessimism counted
+     - make addr-margin keeps it for later layouts
+   * - A-12
+     - The ECO is safe. The enables keep 2.93 ns of setup slack at ss and 0.92 ns of hold slack at ff, the block's worst setup and hold are unchanged, addr0's scan input is untouched and its shift paths keep their slack, the new nets' worst slew is 0.681 ns against 0.75 ns, and the cells stand 12 to 33 um from their loads. Two comments gave 4 ns of slack and 1.0 ns of delay at ss, where 2.93 ns and 1.38 to 1.48 ns were measured.
+     - None (comments low)
+     - Comments corrected (commit 17819e1)
+     - Sign-off timing of runs 032 and 034
+   * - A-13
+     - The stage would put a second cell ahead of each group if it ran on a database that already holds the delay cells. It reads the finish stage's database, which holds none, and stops unless it finds exactly 48 enable pins.
+     - Low
+     - Not changed, because the stage always starts from the finish stage
+     - None needed
+   * - A-14
+     - The specification, section 12, and findings C-3 and T-8 said that no check keeps the margin, and quoted 0.78 to 0.97 ns at ss from trial 4. The check measures the opposite sign on the signed layout of runs 029 to 031, where addr0's clock comes about 0.5 ns after we0's, through the engine gate. T-8's figures were not reproduced, and trial 4's database was no longer at hand.
+     - Medium
+     - Specification, section 12.1, and T-8's fix and coverage rewritten. Run records 031 and 034 added
+     - This section
+   * - A-15
+     - The timer launches map_req's fall from its clock pin, while the real fall comes through its reset pin, whose output slew can differ. Most of the difference is common to both sides, but it was not quantified. Crosstalk is not modelled.
+     - Low
+     - Listed (specification, section 12.1)
+     - None

@@ -744,16 +744,16 @@ the placement of its layout trial 4 (run 028, commit 7836761), since the
 synthesis at 10 ns and the new placement settings moved the units. The
 figures of both plans are given below.
 
-========================================  ==============================  ==============================
-Quantity                                  Release 3.0 (trial 4)           Release 2.1 (release 2.0)
-========================================  ==============================  ==============================
-Groups                                    52 (32 dense, 20 on the grid)   50 (28 dense, 22 on the grid)
-Spare cells                               1,716                           1,650
-Spare cell area                           15,680 um2, 1.80% of 870,489    15,077 um2, 1.74% of 867,712
-Largest distance, any logic cell          1,115 to 1,153 um (bound 1,200) 1,115 to 1,153 um
-Largest distance in a dense unit's box    102 to 212 um (bound 350)       79 to 205 um
-Logic cells farther than 400 um           1,298 to 1,377 of 63,997        1,422 to 1,474 of 62,563
-========================================  ==============================  ==============================
+========================================  ================================  ==============================
+Quantity                                  Release 3.0 (trial 4)             Release 2.1 (release 2.0)
+========================================  ================================  ==============================
+Groups                                    52 (32 dense, 20 on the grid)     50 (28 dense, 22 on the grid)
+Spare cells                               1,716                             1,650
+Spare cell area                           15,680 um2, 1.80% of 870,489      15,077 um2, 1.74% of 867,712
+Largest distance, any logic cell          1,115 to 1,153 um (bound 1,200)   1,115 to 1,153 um
+Largest distance in a dense unit's box    102 to 212 um (bound 350)         79 to 205 um
+Logic cells farther than 400 um           1,298 to 1,377 of 63,997          1,422 to 1,474 of 62,563
+========================================  ================================  ==============================
 
 Distances are Manhattan, from a cell's centre to the nearest spare of each
 type, and every type has nearly the same figure because every group holds
@@ -868,7 +868,7 @@ adds contacts from li1 to met1 at the pins that it joins. The masks that
 change are mcon, met1, via, met2, via2, met3, via3 and met4 (run 025).
 
 9.7  Contacts of spare outputs
------------------------------
+------------------------------
 
 The kit's cell pins are on li1, so a spare output has no contact to met1
 until something is wired to it, and release 2.2's fix had to add contacts
@@ -1253,13 +1253,11 @@ The block as built has these limitations:
 * The map write record is verified at cycle level by the cut map write bench
   on the RTL and the final netlist, and at the layout by static timing. No
   simulation with back-annotated delays was run around the accept and write
-  edges. map_req falls asynchronously at the layers during a core reset, and
-  each layer's address register loads on its own enable at the accept edge.
-  Its margin over map_look and we0 at that edge does not depend on the
-  period. On release 3.0's trial 4 it is 0.78 to 0.97 ns at ss and 0.16 to
-  0.30 ns at ff, 0.08 ns at ff with the early derate on the address paths
-  (design review, findings C-3 and T-8), and no check keeps it. Were it
-  lost, a word could be written at a stale address and answered OKAY.
+  edges. The margin of each layer's address register over map_look and we0
+  at the accept edge is timed by ``make addr-margin`` (section 12.1). It is
+  positive on release 3.0's final layout only because of the delay cells
+  that the ECO stage puts ahead of the address enables, and it is smallest
+  at the engine clock gates, 0.132 ns at ff (run 034).
 * From release 2.2, core_clk must run for three rising edges after
   core_rst_n falls. A map write that the core had taken when core_clk
   stopped in reset is performed when the clock starts again, after the
@@ -1286,6 +1284,74 @@ The block as built has these limitations:
 * The macros' slow-corner factors of section 6.1 rest on a related macro's
   views and on the standard cells, not on a characterization of the eight
   macros. Every macro timing figure is an estimate.
+
+12.1  Map address margin
+------------------------
+
+The core reset and hresetn both clear map_req through the register block's
+crossing reset, so map_req can fall at any time. At a map access's accept
+edge, map_look and we0 sample map_accept, and each layer's address register
+addr0 loads map_addr on its enable pins (DE), clocked through an engine clock
+gate copy whose enable also holds map_accept. A word is written at a stale
+address, and answered OKAY, if the address side takes the fall while
+map_look and we0 both miss it.
+
+A register misses the fall surely if the fall reaches its data pin after its
+setup time ahead of the clock edge, and can take it if it arrives before its
+hold time after the edge. With C the clock arrival at a register, d the delay
+from map_req's output to its data pin, and the library's setup and hold
+times, the check requires for every pair of a look pin (map_look or we0) and
+an address side pin (a DE pin or the enable of a gate copy that clocks
+addr0), in each layer,
+
+    margin = (C_look - setup_look - d_look) - (C_enable + hold_enable - d_enable) - u_hold >= 0
+
+The look side takes its early clock and late data delay, the address side its
+late clock and early data delay, with the constraints' derates, and the
+pessimism of the clock path that the two registers share is removed. u_hold
+is core_clk's hold uncertainty (0.05 ns). The setup uncertainty does not
+count, because both registers sample the same edge. Where the enable's setup
+and hold times sum to less than zero, its setup time takes the place of its
+hold time. The data path that both sides share from map_req's output is
+taken late on one side and early on the other, which is pessimistic by up to
+0.06 ns at ff and 0.19 ns at ss. The timer launches the fall from map_req's
+clock pin, while the reset launches it from the reset pin, and crosstalk is
+not modelled.
+
+``make addr-margin`` times the margin at ss_100C_1v60 and ff_n40C_1v95, one
+corner a session, on the final DEF and sign-off's parasitics. It fails on a
+negative margin, on a register of the layer that samples map_req and that it
+does not know, on a gate copy of addr0 that map_req does not reach, and on a
+net of a timed path without parasitics. It is seen to fail on release 3.0's
+earlier layout, on a planted late delay into map_look and on a SPEF without
+one delay cell's net (run 031). The worst pair of each layer in run 034 is
+listed below (the check's det0 and det1 are the ion and electron
+detectors). Every worst pair is we0 against the engine gate copy that
+clocks the layer's addr0.
+
+==============  ==========  ==========
+Layer           ss (ns)     ff (ns)
+==============  ==========  ==========
+Ion u           +1.005      +0.330
+Ion v           +0.702      +0.227
+Ion w           +0.986      +0.326
+Electron u      +0.832      +0.257
+Electron v      +0.772      +0.255
+Electron w      +0.453      +0.132
+==============  ==========  ==========
+
+On the layout of runs 029 to 031, without the delay cells, every layer
+failed, by -0.098 to -0.626 ns at ss and -0.022 to -0.208 ns at ff, each at
+a DE pin, because addr0's clock comes about 0.5 ns after we0's through the
+engine gate. The ECO stage puts one dlygate4sd3_1 (about 1.4 ns at ss and
+0.4 ns at ff) ahead of each group of DE pins that share a net, seven cells in
+all, and the enables keep about 2.9 ns of setup slack at ss. The engine gate
+copies now set the margin, and no cell of the ECO moves them. Loading the
+address whenever no lookup uses the port (design review, finding C-3), or a
+delay on those gate copies' enables, would raise it. Only ss and ff are
+timed. Estimates at tt_025C_1v80, ff_100C_1v95 and ss_n40C_1v60 on
+parasitics that do not match those libraries were all positive, and
+ff_n40C_1v95 was the worst (design review, finding A-6).
 
 13  RTL freeze
 ==============

@@ -9,42 +9,42 @@ Each run that decided something has a record in this folder. The table below
 lists every run with the stage it reached and its main figures (setup at
 ss_100C_1v60, hold at ff_n40C_1v95, in ns).
 
-===  ===========================  =========  ======  =====  ======  ========  =========  ===============
-Run  What                         Stage      WNS     TNS    Hold    Overflow  DRC        Cells
-===  ===========================  =========  ======  =====  ======  ========  =========  ===============
-001  first synthesis, D = 8/7/6   synthesis  -1.69*  --     --      --        --         53,392 (D = 8)
-002  placement, D = 6             placement  +0.17   0.00   --      --        --         46,605
-003  first route and GDS, D = 8   route      -0.18   -1.17  +0.09   0         40         53,392
-004  mutant check, 12 bench runs  bench      --      --     --      --        --         26 of 30 caught
-005  clock trees, route and ECO   ECO        +0.23   0.00   +0.11   0         0          46,859
-006  first whole sign-off run     sign-off   +0.301  0.00   +0.091  0         9 (npc.2)  46,859
-007  RTL changes after freeze     placement  +0.23†  0.00†  --      --        --         50,313
-008  clock closure, fixed L       ECO        +0.650  0.00   +0.110  0         0          46,859
-009  views and lane report, 006   views      +0.301  --     --      --        --         46,859
-010  whole sign-off and release   sign-off   +0.436  0.00   +0.108  0         0          50,275
-011  whole sign-off, PASS         sign-off   +0.436  0.00   +0.108  0         0          50,275
-012  whole sign-off, release 1.1  sign-off   +0.436  0.00   +0.108  0         0          50,275
-013  ECO 1 on release 1.1         sign-off   +0.437  0.00   +0.104  0         0          +710 (ECO)
-014  whole ECO run, release 1.2   sign-off   +0.437  0.00   +0.104  0         0          +710 (ECO)
-015  ECO unit benches, whole run  sign-off   +0.437  0.00   +0.104  0         0          +710 (ECO)
-016  release 1.2 rebuilt, power   route      +0.48   0.00   +0.11   1         0          50,599
-017  merger unit bench            bench      --      --     --      --        --         --
-018  clock gate trials A and B    route      +0.64   0.00   +0.10   3         0          50,612
-019  whole run, stopped           sign-off   +0.64   0.00   +0.10   3         0          50,612
-020  whole sign-off, release 2.0  sign-off   +0.665  0.00   +0.102  1         0          50,612
-021  whole sign-off, PASS         sign-off   +0.665  0.00   +0.102  1         0          50,612
-022  spare cell trials 1 to 6     ECO        +0.45‡  0.00‡  +0.09‡  1         0          50,612 + 1,650
-023  whole sign-off, release 2.1  sign-off   +0.549  0.00   +0.112  1         0          50,612 + 1,650
-024  metal-only fix, tries 1-3    ECO        +0.45‡  0.00‡  +0.09‡  --        0          + 63 spares used
-025  whole sign-off, release 2.2  sign-off   +0.549  0.00   +0.081  --        0          + 63 spares used
-026  SRAM margin, 2.2 at 10 ns    timing     +1.569§ 0.00§  +0.762§ --        --         + 63 spares used
-027  paths at 10 ns, 2.2 / RTL    placement  -1.876  -210.9  --     --        --         52,079
-028  layout trials 1 to 5, 10 ns  ECO        +0.095  0.00   +0.111  0         0          52,079 + 1,716
-029  whole sign-off, release 3.0  sign-off   +0.064  0.00   +0.102  --        0          52,332 + 1,716
-030  release run of ebb7b27      sign-off   +0.064  0.00   +0.102  --        0          52,332 + 1,716
-031  release 3.0, new machine    sign-off   +0.064  0.00   +0.102  --        0          52,332 + 1,716
-032  address enable delay ECO     sign-off   +0.064  0.00   +0.102  --        0          52,332 + 1,716 + 7
-===  ===========================  =========  ======  =====  ======  ========  =========  ===============
+===  ===========================  =========  =======  ======  =======  ========  =========  ==================
+Run  What                         Stage      WNS      TNS     Hold     Overflow  DRC        Cells
+===  ===========================  =========  =======  ======  =======  ========  =========  ==================
+001  first synthesis, D = 8/7/6   synthesis  -1.69*   --      --       --        --         53,392 (D = 8)
+002  placement, D = 6             placement  +0.17    0.00    --       --        --         46,605
+003  first route and GDS, D = 8   route      -0.18    -1.17   +0.09    0         40         53,392
+004  mutant check, 12 bench runs  bench      --       --      --       --        --         26 of 30 caught
+005  clock trees, route and ECO   ECO        +0.23    0.00    +0.11    0         0          46,859
+006  first whole sign-off run     sign-off   +0.301   0.00    +0.091   0         9 (npc.2)  46,859
+007  RTL changes after freeze     placement  +0.23†   0.00†   --       --        --         50,313
+008  clock closure, fixed L       ECO        +0.650   0.00    +0.110   0         0          46,859
+009  views and lane report, 006   views      +0.301   --      --       --        --         46,859
+010  whole sign-off and release   sign-off   +0.436   0.00    +0.108   0         0          50,275
+011  whole sign-off, PASS         sign-off   +0.436   0.00    +0.108   0         0          50,275
+012  whole sign-off, release 1.1  sign-off   +0.436   0.00    +0.108   0         0          50,275
+013  ECO 1 on release 1.1         sign-off   +0.437   0.00    +0.104   0         0          +710 (ECO)
+014  whole ECO run, release 1.2   sign-off   +0.437   0.00    +0.104   0         0          +710 (ECO)
+015  ECO unit benches, whole run  sign-off   +0.437   0.00    +0.104   0         0          +710 (ECO)
+016  release 1.2 rebuilt, power   route      +0.48    0.00    +0.11    1         0          50,599
+017  merger unit bench            bench      --       --      --       --        --         --
+018  clock gate trials A and B    route      +0.64    0.00    +0.10    3         0          50,612
+019  whole run, stopped           sign-off   +0.64    0.00    +0.10    3         0          50,612
+020  whole sign-off, release 2.0  sign-off   +0.665   0.00    +0.102   1         0          50,612
+021  whole sign-off, PASS         sign-off   +0.665   0.00    +0.102   1         0          50,612
+022  spare cell trials 1 to 6     ECO        +0.45‡   0.00‡   +0.09‡   1         0          50,612 + 1,650
+023  whole sign-off, release 2.1  sign-off   +0.549   0.00    +0.112   1         0          50,612 + 1,650
+024  metal-only fix, tries 1-3    ECO        +0.45‡   0.00‡   +0.09‡   --        0          + 63 spares used
+025  whole sign-off, release 2.2  sign-off   +0.549   0.00    +0.081   --        0          + 63 spares used
+026  SRAM margin, 2.2 at 10 ns    timing     +1.569§  0.00§   +0.762§  --        --         + 63 spares used
+027  paths at 10 ns, 2.2 / RTL    placement  -1.876   -210.9  --       --        --         52,079
+028  layout trials 1 to 5, 10 ns  ECO        +0.095   0.00    +0.111   0         0          52,079 + 1,716
+029  whole sign-off, release 3.0  sign-off   +0.064   0.00    +0.102   --        0          52,332 + 1,716
+030  release run of ebb7b27       sign-off   +0.064   0.00    +0.102   --        0          52,332 + 1,716
+031  release 3.0, new machine     sign-off   +0.064   0.00    +0.102   --        0          52,332 + 1,716
+032  address enable delay ECO     sign-off   +0.064   0.00    +0.102   --        0          52,332 + 1,716 + 7
+===  ===========================  =========  =======  ======  =======  ========  =========  ==================
 
 \* synthesis's own layout estimate, not a placed figure.
 
