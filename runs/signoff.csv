@@ -3,7 +3,7 @@ kariba_dlr,bench_lane_slots_pct,100
 kariba_dlr,bench_mcp_rate_khz,5208
 kariba_dlr,bench_mcp_rate_worst_khz,2083
 kariba_dlr,bench_words_lost,0
-kariba_dlr,cell_area_um2,965804
+kariba_dlr,cell_area_um2,965878
 kariba_dlr,core_area_um2,6.63798e+06
 kariba_dlr,die_area_um2,6.85707e+06
 kariba_dlr,excepted_endpoints,7192
@@ -15,7 +15,7 @@ kariba_dlr,power_mw,124.398
 kariba_dlr,setup_slack_ns,0.064482
 kariba_dlr,synth_cells,52332
 kariba_dlr,timed_endpoints,91262
-kariba_dlr,wire_length_um,4.20949e+06
+kariba_dlr,wire_length_um,4.20963e+06
 kariba_dlr_eco1,bench_lane_slots_pct,100
 kariba_dlr_eco1,bench_mcp_rate_khz,4489
 kariba_dlr_eco1,bench_mcp_rate_worst_khz,1662
