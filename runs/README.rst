@@ -44,6 +44,8 @@ Run  What                         Stage      WNS      TNS     Hold     Overflow 
 030  release run of ebb7b27       sign-off   +0.064   0.00    +0.102   --        0          52,332 + 1,716
 031  release 3.0, new machine     sign-off   +0.064   0.00    +0.102   --        0          52,332 + 1,716
 032  address enable delay ECO     sign-off   +0.064   0.00    +0.102   --        0          52,332 + 1,716 + 7
+034  whole sign-off, release 3.0  sign-off   +0.064   0.00    +0.102   --        0          52,332 + 1,716 + 7
+035  release run of b0d64c5       sign-off   +0.064   0.00    +0.102   --        0          52,332 + 1,716 + 7
 ===  ===========================  =========  =======  ======  =======  ========  =========  ==================
 
 \* synthesis's own layout estimate, not a placed figure.
