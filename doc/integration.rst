@@ -630,10 +630,14 @@ in place of 50) and the routing. Every view must therefore be taken again:
 GDS, both netlists, the LEF abstract (its pins' antenna properties describe
 the new wiring behind them), the Liberty timing models and SPEF at ss, tt and
 ff, and the SDC of both modes, all written by ``make views`` on release 3.0.
-The chip's antenna check must read the new LEF.
+The chip's antenna check must read the new LEF. Views taken from the
+layout first signed off (runs 029 and 030, final DEF sha256 prefix
+f1495571f80c) must be replaced too: the final layout adds seven delay cells
+ahead of the map address enables (specification, section 12.1), and its
+final DEF has the sha256 prefix 9a7cca936595.
 
 The clock figures of release 3.0 are listed below, from the clock report of
-run 029 with extracted parasitics.
+run 034 with extracted parasitics.
 
 =============  ======================  ======================
 Clock          Insertion, skew at ss   Insertion, skew at ff
@@ -653,11 +657,11 @@ rising edges after core_rst_n falls (section 3.2).
 14  Open items
 ==============
 
-Release 3.0 is signed off by run 029, the whole run of ``make signoff`` from
-a clean clone of commit 5fcae3a, which ended ``SIGNOFF PASS`` with the
+Release 3.0 is signed off by run 034, the whole run of ``make signoff`` from
+a clean clone of commit 448cb10, which ended ``SIGNOFF PASS`` with the
 frozen check against release 2.2's outline and pins passed and every
-project check passed, and by the sign-off release run of commit ebb7b27
-(run 030). Its power on the workload is 124.398 mW, and its worst static IR
+project check passed, the map address margin among them, and by the
+sign-off release run of commit b0d64c5 (run 035). Its power on the workload is 124.398 mW, and its worst static IR
 drop 0.582% (VPWR).
 
 Release 2.2 is signed off by run 025, the whole run of ``make signoff`` from

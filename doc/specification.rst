@@ -1451,20 +1451,28 @@ keeps release 2.2's outline, rows, macro places, pins and pin order. Its
 placement density is 0.55, and soft blockages of 40 um stand at the south
 corners of the six maps, where the first trial overflowed by one track (run
 028). The spare plan was derived again (section 9.5), and every unused spare
-output carries its contact and stub (section 9.7): 1,612 of 1,612 in run 029,
+output carries its contact and stub (section 9.7): 1,612 of 1,612 in run 034,
 1,578 placed clean and 34 by the router, with 0 checker markers before and
 after.
 
 The sign-off command compares the final layout with an extract of release
 2.2's final DEF (sha256 21d120b8844b) that holds its outline, rows, macros
 and pins, written by ``scripts/outline_extract.py``. Its frozen check passed
-with 0 changes in the pins, pin order, outline and ports (run 029).
+with 0 changes in the pins, pin order, outline and ports (runs 029 and 034).
 
-The figures of run 029 are listed below. The README gives them beside
+The layout first signed off (runs 029 and 030, final DEF sha256 prefix
+f1495571f80c) failed the map address margin of section 12.1 in every layer.
+The ECO stage now puts a dlygate4sd3_1 ahead of each group of address
+enable pins that share a net, seven cells, and the final layout (sha256
+prefix 9a7cca936595) is signed off by run 034 and its release run 035. Its
+figures equal run 029's but for the cell area (965,878 um2) and the wire
+length (4,209,632 um), and the margin, which the table adds.
+
+The figures of run 034 are listed below. The README gives them beside
 release 2.2's.
 
 =======================================  ===================  ====================================
-Figure                                   Limit                Run 029
+Figure                                   Limit                Run 034
 =======================================  ===================  ====================================
 Setup, func, ss / tt / ff                >= 0                 +0.064 / +1.031 / +1.457 ns
 Hold, func, ss / tt / ff                 >= 0                 +0.493 / +0.228 / +0.102 ns
@@ -1474,6 +1482,7 @@ MCP rate, workload / worst events        >= 2000 kHz          5208 / 2083 kHz
 Power on the workload, tt_025C_1v80      <= 126 mW            124.398 mW
 Static IR drop, VPWR / VGND              3%                   0.582% / 0.505%
 Macro paths at the slow-corner factor    >= 0                 +1.832 ns setup, +0.886 ns hold
+Map address margin, ss / ff              >= 0                 +0.453 / +0.132 ns
 =======================================  ===================  ====================================
 
 No simulation with back-annotated delays and no pattern generator were run.
