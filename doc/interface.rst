@@ -75,8 +75,9 @@ Beat  Edge                    Bits          lane_frame
 3     Falling, cycle k+1      word[7:0]     0
 ====  ======================  ============  ==========
 
-A word slot is two lane cycles, so a full lane carries 40 M words/s and a
-detector's two lanes 80 M words/s. The receiver frames words in the lane clock
+A word slot is two lane cycles, so at 100 MHz a full lane carries 50 M
+words/s and a detector's two lanes 100 M words/s. The receiver frames words
+in the lane clock
 domain by the rules below, where the frame pair is the lane_frame values on the
 rising and falling edge of one lane cycle.
 
@@ -254,7 +255,11 @@ reset value holds once the lanes are out of reset. PARAM is shown at D = 6.
 
 A detector is drained when its enable is 0 and its merger, MCP queue,
 gatherer, layer units, combiner and its words in the output FIFO are all empty
-or idle. WINDOW, COMBINE and the LAYER registers are read by the pipeline
+or idle. The merger of a disabled detector counts as idle while it pops and
+discards arriving words, so lane traffic does not keep the detector from
+reading drained. A write to CTRL acts on the merger before it is answered OKAY,
+and a word popped during the access may be written or discarded. WINDOW,
+COMBINE and the LAYER registers are read by the pipeline
 without a handshake. A write to them while a detector that uses them is
 enabled takes effect within a few cycles, and an event in progress may use the
 old or the new value.

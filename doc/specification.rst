@@ -74,7 +74,8 @@ detector bits are rebuilt at its head. A word of type 1 that the filter
 discards is still stored, with channel 7, as a time-only entry. Because the
 filter never accepts channel 7, the mark costs no FIFO bit. A time-only entry
 that finds the FIFO full is dropped without a count. The head register loads
-the oldest word whenever it is empty or being popped. A head's age counts core
+the oldest word whenever it is empty or being popped, and the word takes part
+in the merger's decision from the cycle after the load. A head's age counts core
 cycles from the cycle in which its word became visible in the core (two
 delayed copies of the synchronized write pointer), not from the head register
 load, and the head is aged at A. A word that waited behind another is
@@ -102,8 +103,10 @@ accepted word, a filtered word or a framing error within two lane cycles, and
 each of these moves one of the three within 3 core cycles, so a quiet lane has
 shown an empty slot.
 
-A lane is also treated as quiet when it has popped nothing for 64 core cycles
-and its head register is empty. Words of type 0 and framing errors carry no
+A lane is also treated as quiet when it has popped nothing for 64 core cycles,
+counted from its last pop or from the end of the core reset, and its head
+register is empty. An epoch start does not restart the count. Words of type 0
+and framing errors carry no
 time, so a lane that sends only these, or a frame line stuck at 1, would
 otherwise hold the gatherer and the detector's drain without bound. The 64
 cycles exceed the quiet rule's 4 by far, so the rule only acts on a lane that
