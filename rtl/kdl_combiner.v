@@ -9,8 +9,6 @@ module kdl_combiner #(
     input  wire         scan_en,
 
     input  wire [15:0]  cfg_tol,
-    input  wire [11:0]  cfg_shift,
-    input  wire [29:0]  cfg_offset,
 
     input  wire [2:0]   res_done,
     input  wire [8:0]   res_nmatch,
@@ -20,6 +18,8 @@ module kdl_combiner #(
     input  wire [191:0] res_un1,
     input  wire [8:0]   res_nun2,
     input  wire [191:0] res_un2,
+    input  wire [11:0]  res_shift,
+    input  wire [29:0]  res_offset,
     input  wire [25:0]  event_time,
     output wire         take,
 
@@ -147,6 +147,8 @@ module kdl_combiner #(
     //--------------------------------------------------------------------------
     // Event buffer
     //--------------------------------------------------------------------------
+    // TOL and the layers' SHIFT and OFFSET are taken with the results, so that
+    // a register write during the event acts from the next one.
     reg  [8:0]   nmatch;
     reg  [203:0] match;
     reg          overlap;
@@ -155,17 +157,23 @@ module kdl_combiner #(
     reg  [8:0]   nun2;
     reg  [191:0] un2;
     reg  [25:0]  mcp_time;
+    reg  [15:0]  tol;
+    reg  [11:0]  layer_shift;
+    reg  [29:0]  layer_offset;
 
     always @(posedge gclk) begin
         if (take) begin
-            nmatch   <= res_nmatch;
-            match    <= res_match;
-            overlap  <= |res_overlap;
-            nun1     <= res_nun1;
-            un1      <= res_un1;
-            nun2     <= res_nun2;
-            un2      <= res_un2;
-            mcp_time <= event_time;
+            nmatch       <= res_nmatch;
+            match        <= res_match;
+            overlap      <= |res_overlap;
+            nun1         <= res_nun1;
+            un1          <= res_un1;
+            nun2         <= res_nun2;
+            un2          <= res_un2;
+            mcp_time     <= event_time;
+            tol          <= cfg_tol;
+            layer_shift  <= res_shift;
+            layer_offset <= res_offset;
         end
     end
 
@@ -454,7 +462,7 @@ module kdl_combiner #(
     generate
         for (n = 0; n < 2; n = n + 1) begin : g_tolerance_lane
             for (k = 0; k < 4; k = k + 1) begin : g_tolerance
-                assign near_third[4*n+k] = present3[k] & near({distance3[4*n+k][18], distance3[4*n+k]}, cfg_tol);
+                assign near_third[4*n+k] = present3[k] & near({distance3[4*n+k][18], distance3[4*n+k]}, tol);
             end
         end
     endgenerate
@@ -585,18 +593,18 @@ module kdl_combiner #(
     wire [16:0] predict_sat   = (predict_first[17] == predict_first[16]) ? predict_first[16:0]
                               : (predict_first[17] ? 17'h10000 : 17'h0FFFF);
     wire [2:0]  third_select = {pair2 == PAIR_UV, pair2 == PAIR_UW, pair2 == PAIR_VW};
-    wire [3:0]  third_shift = ({4{third_select[0]}} & cfg_shift[3:0])
-                            | ({4{third_select[1]}} & cfg_shift[7:4])
-                            | ({4{third_select[2]}} & cfg_shift[11:8]);
+    wire [3:0]  third_shift = ({4{third_select[0]}} & layer_shift[3:0])
+                            | ({4{third_select[1]}} & layer_shift[7:4])
+                            | ({4{third_select[2]}} & layer_shift[11:8]);
 
     wire [16:0] shift_1 = third_shift[0] ? {predict_sat[16], predict_sat[16:1]} : predict_sat;
     wire [16:0] shift_2 = third_shift[1] ? {{2{shift_1[16]}}, shift_1[16:2]} : shift_1;
     wire [16:0] shift_3 = third_shift[2] ? {{4{shift_2[16]}}, shift_2[16:4]} : shift_2;
     wire [16:0] shift_4 = third_shift[3] ? {{8{shift_3[16]}}, shift_3[16:8]} : shift_3;
 
-    wire [9:0]  third_offset = ({10{third_select[0]}} & cfg_offset[9:0])
-                             | ({10{third_select[1]}} & cfg_offset[19:10])
-                             | ({10{third_select[2]}} & cfg_offset[29:20]);
+    wire [9:0]  third_offset = ({10{third_select[0]}} & layer_offset[9:0])
+                             | ({10{third_select[1]}} & layer_offset[19:10])
+                             | ({10{third_select[2]}} & layer_offset[29:20]);
 
     reg  [2:0]  rescue_select;
     reg  [15:0] rescue_d;

@@ -278,6 +278,8 @@ module kdl_detector #(
     wire [191:0] res_un1;
     wire [8:0]   res_nun2;
     wire [191:0] res_un2;
+    wire [11:0]  res_shift;
+    wire [29:0]  res_offset;
     wire [2:0]   resc_req;
     wire [7:0]   resc_addr;
     wire [2:0]   resc_gnt;
@@ -347,6 +349,8 @@ module kdl_detector #(
                 .res_un1      (res_un1[64*l +: 64]),
                 .res_nun2     (res_nun2[3*l +: 3]),
                 .res_un2      (res_un2[64*l +: 64]),
+                .res_shift    (res_shift[4*l +: 4]),
+                .res_offset   (res_offset[10*l +: 10]),
                 .idle         (layer_idle[l])
             );
         end
@@ -363,8 +367,6 @@ module kdl_detector #(
         .rst_n           (rst_n),
         .scan_en         (scan_en),
         .cfg_tol         (cfg_tol),
-        .cfg_shift       (cfg_shift),
-        .cfg_offset      (cfg_offset),
         .res_done        (done),
         .res_nmatch      (res_nmatch),
         .res_match       (res_match),
@@ -373,6 +375,8 @@ module kdl_detector #(
         .res_un1         (res_un1),
         .res_nun2        (res_nun2),
         .res_un2         (res_un2),
+        .res_shift       (res_shift),
+        .res_offset      (res_offset),
         .event_time      (event_time),
         .take            (take),
         .out_valid       (out_valid),

@@ -47,6 +47,8 @@ module kdl_layer #(
     output reg  [63:0] res_un1,
     output reg  [2:0]  res_nun2,
     output reg  [63:0] res_un2,
+    output reg  [3:0]  res_shift,
+    output reg  [9:0]  res_offset,
     output wire        idle
 );
 
@@ -323,6 +325,19 @@ module kdl_layer #(
     );
 
     //--------------------------------------------------------------------------
+    // Layer settings
+    //--------------------------------------------------------------------------
+    // SHIFT and OFFSET are copied at the start and held with the result, so
+    // that every lookup of the search and the combiner's rescue read use the
+    // same value.
+    always @(posedge engine_clk) begin
+        if (start) begin
+            res_shift  <= cfg_shift;
+            res_offset <= cfg_offset;
+        end
+    end
+
+    //--------------------------------------------------------------------------
     // Select
     //--------------------------------------------------------------------------
 
@@ -403,8 +418,8 @@ module kdl_layer #(
     reg        [1:0]  scale_pair;
 
     always @(posedge engine_clk) begin
-        scale_shift_a <= sum_diff_a >>> cfg_shift;
-        scale_shift_b <= sum_diff_b >>> cfg_shift;
+        scale_shift_a <= sum_diff_a >>> res_shift;
+        scale_shift_b <= sum_diff_b >>> res_shift;
         scale_diff_a  <= sum_diff_a[15:0];
         scale_diff_b  <= sum_diff_b[15:0];
         scale_total_a <= sum_total_a;
@@ -417,7 +432,7 @@ module kdl_layer #(
     // Address register
     //--------------------------------------------------------------------------
 
-    wire [19:0] offset  = {{10{cfg_offset[9]}}, cfg_offset};
+    wire [19:0] offset  = {{10{res_offset[9]}}, res_offset};
     // verilator lint_off UNUSEDSIGNAL
     wire [19:0] index_a = split_sum({{3{scale_shift_a[16]}}, scale_shift_a}, offset, 1'b0);
     wire [19:0] index_b = split_sum({{3{scale_shift_b[16]}}, scale_shift_b}, offset, 1'b0);

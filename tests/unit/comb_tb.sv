@@ -23,8 +23,6 @@ module comb_tb #(parameter real CORE_PERIOD_NS = 10.0);
     // Device under test
     //--------------------------------------------------------------------------
     reg  [15:0]  cfg_tol = 16'h0100;
-    reg  [11:0]  cfg_shift = {4'd8, 4'd8, 4'd8};
-    reg  [29:0]  cfg_offset = {10'd128, 10'd128, 10'd128};
     reg  [2:0]   res_done = 3'b000;
     reg  [8:0]   res_nmatch = 9'd0;
     reg  [203:0] res_match = 204'd0;
@@ -33,6 +31,8 @@ module comb_tb #(parameter real CORE_PERIOD_NS = 10.0);
     reg  [191:0] res_un1 = 192'd0;
     reg  [8:0]   res_nun2 = 9'd0;
     reg  [191:0] res_un2 = 192'd0;
+    reg  [11:0]  res_shift = {4'd8, 4'd8, 4'd8};
+    reg  [29:0]  res_offset = {10'd128, 10'd128, 10'd128};
     reg  [25:0]  event_time = 26'd0;
     reg          out_ready = 1'b1;
     reg  [2:0]   resc_gnt;
@@ -58,8 +58,6 @@ module comb_tb #(parameter real CORE_PERIOD_NS = 10.0);
         .rst_n           (rst_n),
         .scan_en         (1'b0),
         .cfg_tol         (cfg_tol),
-        .cfg_shift       (cfg_shift),
-        .cfg_offset      (cfg_offset),
         .res_done        (res_done),
         .res_nmatch      (res_nmatch),
         .res_match       (res_match),
@@ -68,6 +66,8 @@ module comb_tb #(parameter real CORE_PERIOD_NS = 10.0);
         .res_un1         (res_un1),
         .res_nun2        (res_nun2),
         .res_un2         (res_un2),
+        .res_shift       (res_shift),
+        .res_offset      (res_offset),
         .event_time      (event_time),
         .take            (take),
         .out_valid       (out_valid),
@@ -346,9 +346,93 @@ module comb_tb #(parameter real CORE_PERIOD_NS = 10.0);
         end
     endtask
 
+    // COMBINE written at each cycle across an event whose combinations all
+    // miss their prediction by 500. The event must use the TOL of its take,
+    // so it gives (u, v) in class 1 or class 2 and no other word.
+    integer sweep_mixed = 0;
+    integer sweep_late = 0;
+    integer sweep_new = 0;
+
+    task tol_sweep(input integer steps);
+        integer    step;
+        integer    cycles;
+        reg        new_at_take;
+        reg        got;
+        reg [63:0] word;
+        reg [63:0] class1;
+        reg [63:0] class2;
+        begin
+            for (step = 0; step < steps; step = step + 1) begin
+                cfg_tol    = 16'd0;
+                event_time = 26'h100 + step;
+                class1     = event_word(1, 0, 3000, 1000, event_time);
+                class2     = event_word(2, 0, 3000, 1000, event_time);
+                @(negedge clk);
+                res_done    = 3'b111;
+                cycles      = 0;
+                got         = 1'b0;
+                new_at_take = 1'b0;
+                word        = 64'd0;
+                while (!got && cycles < 60) begin
+                    if (cycles == step)
+                        cfg_tol = 16'd1000;
+                    @(posedge clk);
+                    if (take)
+                        new_at_take = (cfg_tol == 16'd1000);
+                    if (out_valid && out_ready) begin
+                        got  = 1'b1;
+                        word = out_data;
+                    end
+                    @(negedge clk);
+                    cycles = cycles + 1;
+                end
+                if (new_at_take)
+                    sweep_new = sweep_new + 1;
+                if (!got || (word !== class1 && word !== class2)) begin
+                    $display("ERROR TOL written %0d cycles after the offer: word %h, neither %h nor %h",
+                             step, word, class1, class2);
+                    sweep_mixed = sweep_mixed + 1;
+                    errors = errors + 1;
+                end else if (word !== (new_at_take ? class1 : class2)) begin
+                    $display("ERROR TOL written %0d cycles after the offer: word %h, expected %h from the TOL at the take",
+                             step, word, new_at_take ? class1 : class2);
+                    sweep_late = sweep_late + 1;
+                    errors = errors + 1;
+                end
+                wait (idle);
+            end
+            $display("TOL sweep: %0d write times, %0d taken after the write, %0d words of neither value, %0d not from the TOL at the take",
+                     steps, sweep_new, sweep_mixed, sweep_late);
+            cfg_tol = 16'h0100;
+        end
+    endtask
+
+    // Layer w's SHIFT and OFFSET change some cycles after the take, as when
+    // the next search starts with a new LAYER value. The rescue read of the
+    // event in the combiner must still use the values of its own search.
+    task layer_change(input integer delay, input [7:0] read_at);
+        begin
+            fork
+                run_event(event_word(2, 0, 3000, 1000, 26'h200 + delay), 1, 1, 3'b100, read_at, 40);
+                begin
+                    @(posedge clk);
+                    while (!take)
+                        @(posedge clk);
+                    repeat (delay)
+                        @(posedge clk);
+                    @(negedge clk);
+                    res_shift[11:8]   = 4'd4;
+                    res_offset[29:20] = 10'd0;
+                end
+            join
+        end
+    endtask
+
     //--------------------------------------------------------------------------
     // Cases
     //--------------------------------------------------------------------------
+    integer step;
+
     initial begin
         repeat (3) @(negedge clk);
         rst_n = 1'b1;
@@ -433,17 +517,17 @@ module comb_tb #(parameter real CORE_PERIOD_NS = 10.0);
         set_match(1, 0, 500);
         set_match(2, 0, 200);
         res_overlap = 3'b010;
-        cfg_shift[3:0]  = 4'd0;
-        cfg_offset[9:0] = -10'sd100;
+        res_shift[3:0]  = 4'd0;
+        res_offset[9:0] = -10'sd100;
         map_word = {17'd5000, 15'd100};
         set_unpaired(0, 1, 0, 100);
         run_event(64'hd802580328000005, 1, 1, 3'b001, 8'd200, 40);
 
         // clamp at the top of the map
-        cfg_offset[9:0] = 10'd100;
+        res_offset[9:0] = 10'd100;
         run_event(64'hd802580328000005, 1, 1, 3'b001, 8'd255, 40);
-        cfg_shift[3:0]  = 4'd8;
-        cfg_offset[9:0] = 10'd128;
+        res_shift[3:0]  = 4'd8;
+        res_offset[9:0] = 10'd128;
 
         // saturation of x and y
         clear_event;
@@ -484,8 +568,8 @@ module comb_tb #(parameter real CORE_PERIOD_NS = 10.0);
         set_match(2, 1, 20001);
         set_match(2, 2, 20002);
         set_match(2, 3, 20003);
-        cfg_shift[11:8]   = 4'd4;
-        cfg_offset[29:20] = 10'd0;
+        res_shift[11:8]   = 4'd4;
+        res_offset[29:20] = 10'd0;
         map_word = {17'd0, 15'd0};
         run_event(64'hc007d0289800000b, 1, 1, 3'b100, 8'd250, 80);
 
@@ -496,8 +580,8 @@ module comb_tb #(parameter real CORE_PERIOD_NS = 10.0);
         // the last uv combination is consistent
         set_match(0, 3, -15003);
         run_event(64'ha38ac870c400000c, 1, 1, 3'b100, 8'd250, 40);
-        cfg_shift[11:8]   = 4'd8;
-        cfg_offset[29:20] = 10'd128;
+        res_shift[11:8]   = 4'd8;
+        res_offset[29:20] = 10'd128;
 
         // class 1 on lane 1: (u0, v1) after (u0, v0) in the same cycle
         clear_event;
@@ -565,11 +649,11 @@ module comb_tb #(parameter real CORE_PERIOD_NS = 10.0);
         set_match(2, 1, 20001);
         set_match(2, 2, 20002);
         set_match(2, 3, 20003);
-        cfg_shift[11:8]   = 4'd4;
-        cfg_offset[29:20] = 10'd0;
+        res_shift[11:8]   = 4'd4;
+        res_offset[29:20] = 10'd0;
         back_to_back(64'hc007d02898000014, 50);
-        cfg_shift[11:8]   = 4'd8;
-        cfg_offset[29:20] = 10'd128;
+        res_shift[11:8]   = 4'd8;
+        res_offset[29:20] = 10'd128;
 
         // output held while not ready
         clear_event;
@@ -599,6 +683,29 @@ module comb_tb #(parameter real CORE_PERIOD_NS = 10.0);
         end
         $display("%0d rescue requests checked against %0d cycles after the take",
                  rescue_requests, RESCUE_LATEST);
+
+        // COMBINE written across the combine of an event
+        clear_event;
+        set_match(0, 0, 3000);
+        set_match(1, 0, 1000);
+        set_match(2, 0, -1500);
+        map_word = {17'd0, 15'd0};
+        tol_sweep(20);
+
+        // LAYER changed after the take: the rescue of w' = -2000 reads
+        // (-2000 >>> 8) + 128 = 120, and the next event reads with the new
+        // values, clamped to 0
+        clear_event;
+        set_match(0, 0, 3000);
+        set_match(1, 0, 1000);
+        for (step = 0; step < 7; step = step + 1) begin
+            res_shift[11:8]   = 4'd8;
+            res_offset[29:20] = 10'd128;
+            layer_change(step, 8'd120);
+        end
+        run_event(event_word(2, 0, 3000, 1000, 26'h2ff), 1, 1, 3'b100, 8'd0, 40);
+        res_shift[11:8]   = 4'd8;
+        res_offset[29:20] = 10'd128;
 
         if (errors == 0)
             $display("BENCH PASS");

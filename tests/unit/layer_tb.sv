@@ -62,6 +62,8 @@ module tb #(parameter real CORE_PERIOD_NS = 10.0);
     wire [63:0] res_un1;
     wire [2:0]  res_nun2;
     wire [63:0] res_un2;
+    wire [3:0]  res_shift;
+    wire [9:0]  res_offset;
     wire        idle;
 
     kdl_layer #(.DEPTH(DEPTH)) dut (
@@ -101,6 +103,8 @@ module tb #(parameter real CORE_PERIOD_NS = 10.0);
         .res_un1      (res_un1),
         .res_nun2     (res_nun2),
         .res_un2      (res_un2),
+        .res_shift    (res_shift),
+        .res_offset   (res_offset),
         .idle         (idle)
     );
 
@@ -156,17 +160,23 @@ module tb #(parameter real CORE_PERIOD_NS = 10.0);
     reg [DEPTH-1:0] model_matched1;
     reg [DEPTH-1:0] model_matched2;
 
-    function automatic [7:0] map_index(input integer difference);
+    function automatic [7:0] map_index_with(input integer difference, input integer shift, input integer offset);
         integer shifted;
         begin
-            shifted = (difference >>> cfg_shift) + $signed(cfg_offset);
+            shifted = (difference >>> shift) + offset;
             if (shifted < 0) begin
-                map_index = 8'd0;
+                map_index_with = 8'd0;
             end else if (shifted > 255) begin
-                map_index = 8'd255;
+                map_index_with = 8'd255;
             end else begin
-                map_index = shifted[7:0];
+                map_index_with = shifted[7:0];
             end
+        end
+    endfunction
+
+    function automatic [7:0] map_index(input integer difference);
+        begin
+            map_index = map_index_with(difference, cfg_shift, $signed(cfg_offset));
         end
     endfunction
 
@@ -265,6 +275,64 @@ module tb #(parameter real CORE_PERIOD_NS = 10.0);
                            res_un2[16*k +: 16], model_un2[k]);
                     errors = errors + 1;
                 end
+            end
+        end
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Lookup addresses
+    //--------------------------------------------------------------------------
+
+    // Every search lookup in issue order, port 0 and port 1 apart
+    integer   lookups_a = 0;
+    integer   lookups_b = 0;
+    reg [7:0] lookup_a [0:63];
+    reg [7:0] lookup_b [0:63];
+
+    always @(posedge clk) begin
+        if (dut.look_a) begin
+            lookup_a[lookups_a % 64] <= dut.addr0;
+            lookups_a <= lookups_a + 1;
+        end
+        if (dut.look_b) begin
+            lookup_b[lookups_b % 64] <= dut.addr1;
+            lookups_b <= lookups_b + 1;
+        end
+    end
+
+    // Counts the lookups of a search whose address is not the one that the
+    // given SHIFT and OFFSET give, missing and extra lookups included
+    task automatic check_lookups(input integer half, input integer count1, input integer count2,
+                                 input integer shift, input integer offset, output integer wrong);
+        integer i;
+        integer j;
+        integer na;
+        integer nb;
+        begin
+            wrong = 0;
+            na = 0;
+            nb = 0;
+            for (i = 0; i < count1; i = i + 1) begin
+                for (j = 0; j < count2; j = j + 2) begin
+                    if (na >= lookups_a
+                        || lookup_a[na] != map_index_with(cand1[half][i] - cand2[half][j], shift, offset)) begin
+                        wrong = wrong + 1;
+                    end
+                    na = na + 1;
+                    if (j + 1 < count2) begin
+                        if (nb >= lookups_b
+                            || lookup_b[nb] != map_index_with(cand1[half][i] - cand2[half][j + 1], shift, offset)) begin
+                            wrong = wrong + 1;
+                        end
+                        nb = nb + 1;
+                    end
+                end
+            end
+            if (lookups_a > na) begin
+                wrong = wrong + lookups_a - na;
+            end
+            if (lookups_b > nb) begin
+                wrong = wrong + lookups_b - nb;
             end
         end
     endtask
@@ -413,6 +481,8 @@ module tb #(parameter real CORE_PERIOD_NS = 10.0);
     integer count1;
     integer count2;
     integer value;
+    integer used_shift;
+    integer used_offset;
 
     initial begin
         seed = 1;
@@ -593,6 +663,69 @@ module tb #(parameter real CORE_PERIOD_NS = 10.0);
             compare_results("random");
             take_results;
         end
+
+        // SHIFT and OFFSET written at each point of a search, and once with
+        // the start. Every lookup and the held copy must use the values at
+        // the start.
+        $display("test 7: layer register written during a search");
+        for (i = 0; i < DEPTH; i = i + 1) begin
+            load_candidate(1'b0, 1'b0, i[2:0], 16'd10000 + 16'd700 * i[15:0]);
+            load_candidate(1'b0, 1'b1, i[2:0], 16'd9000 + 16'd450 * i[15:0]);
+        end
+        cfg_shift  = 4'd4;
+        cfg_offset = 10'd128;
+        make_match(10000, 9000, 10);
+        make_match(10700, 9450, 10);
+        make_match(14900, 12150, 10);
+        for (trial = -1; trial < 45; trial = trial + 3) begin
+            cfg_shift  = 4'd4;
+            cfg_offset = 10'd128;
+            lookups_a  = 0;
+            lookups_b  = 0;
+            start      = 1'b1;
+            start_half = 1'b0;
+            n1         = DEPTH;
+            n2         = DEPTH;
+            if (trial < 0) begin
+                cfg_shift  = 4'd2;
+                cfg_offset = -10'sd50;
+            end
+            @(negedge clk);
+            start = 1'b0;
+            i = 0;
+            while (!done && i < 200) begin
+                if (i == trial) begin
+                    cfg_shift  = 4'd2;
+                    cfg_offset = -10'sd50;
+                end
+                @(negedge clk);
+                i = i + 1;
+            end
+            if (trial < 0) begin
+                used_shift  = 2;
+                used_offset = -50;
+            end else begin
+                used_shift  = 4;
+                used_offset = 128;
+            end
+            check_lookups(0, DEPTH, DEPTH, used_shift, used_offset, value);
+            if (value != 0) begin
+                $error("test 7, write %0d cycles after the start: %0d of %0d lookups not at the SHIFT %0d and OFFSET %0d of the start",
+                       trial, value, DEPTH * DEPTH, used_shift, used_offset);
+                errors = errors + 1;
+            end
+            if (res_shift !== used_shift[3:0] || res_offset !== used_offset[9:0]) begin
+                $error("test 7, write %0d cycles after the start: held SHIFT %0d OFFSET %0d, expected %0d %0d",
+                       trial, res_shift, $signed(res_offset), used_shift, used_offset);
+                errors = errors + 1;
+            end
+            cfg_shift  = used_shift[3:0];
+            cfg_offset = used_offset[9:0];
+            run_model(0, DEPTH, DEPTH);
+            compare_results("written during a search");
+            take_results;
+        end
+        $display("test 7: %0d matches with the values of the start, write at -1 to 44 cycles", res_nmatch);
 
         if (written_cycles != writes_issued) begin
             $error("map_written high in %0d cycles for %0d map writes", written_cycles, writes_issued);

@@ -173,6 +173,12 @@ module top_tb #(parameter real CORE_PERIOD_NS = 10.0);
     integer k;
     reg [63:0] word_seen;
     reg        got_word;
+    reg [25:0] sweep_time;
+    integer    sweep_x;
+    integer    sweep_y;
+    integer    sweep_wait;
+    integer    sweep_class1 = 0;
+    integer    sweep_class2 = 0;
 
     always @(posedge core_clk) begin
         if (!core_rst_n && m_axis_tvalid) begin
@@ -244,6 +250,55 @@ module top_tb #(parameter real CORE_PERIOD_NS = 10.0);
         check(1'b0, 16'h0208, 32'd1, 1'b0);
         check(1'b0, 16'h0218, 32'd1, 1'b0);
         check(1'b0, 16'h021C, 32'd1, 1'b0);
+
+        // COMBINE written at each core cycle across an ion event whose
+        // combinations all miss their prediction by 500: u = 3000, v = 1000,
+        // w = -1500 at map addresses 139, 131 and 122. TOL 0 gives class 2
+        // and TOL 1000 class 1, both from (u, v), and nothing else may come.
+        check(1'b1, 16'h0004, 32'h0, 1'b0);
+        check(1'b1, 16'h1000 + 4 * 139, {17'd15000, 15'd50}, 1'b0);
+        check(1'b1, 16'h1400 + 4 * 131, {17'd7000, 15'd50}, 1'b0);
+        check(1'b1, 16'h1800 + 4 * 122, {17'd11500, 15'd50}, 1'b0);
+        check(1'b1, 16'h0004, 32'h1, 1'b0);
+        kdl_model_pkg::kdl_detector_model::position(0, 3000, 1000, sweep_x, sweep_y);
+        for (k = 0; k < 80; k = k + 1) begin
+            check(1'b1, 16'h0010, 32'd0, 1'b0);
+            sweep_time = T0 + 26'h10000 * (k + 1);
+            got_word   = 1'b0;
+            @(posedge hclk);
+            fork
+                begin
+                    repeat (k)
+                        @(posedge core_clk);
+                    fork
+                        send_words(0, 4, {hit(4'd1, sweep_time + 9000), hit(4'd2, sweep_time + 6000),
+                                          hit(4'd3, sweep_time + 4000), hit(4'd0, sweep_time)});
+                        send_words(1, 3, {32'd0, hit(4'd6, sweep_time + 6500), hit(4'd5, sweep_time + 5000),
+                                          hit(4'd4, sweep_time + 3000)});
+                    join
+                end
+                begin
+                    repeat (40)
+                        @(posedge hclk);
+                    ahb(1'b1, 16'h0010, 32'd1000);
+                end
+            join
+            sweep_wait = 0;
+            while (!got_word && sweep_wait < 2000) begin
+                @(posedge core_clk);
+                sweep_wait = sweep_wait + 1;
+            end
+            if (got_word && word_seen === {1'b0, 2'd1, 1'b0, 2'd0, sweep_x[15:0], sweep_y[15:0], sweep_time}) begin
+                sweep_class1 = sweep_class1 + 1;
+            end else if (got_word && word_seen === {1'b0, 2'd2, 1'b0, 2'd0, sweep_x[15:0], sweep_y[15:0], sweep_time}) begin
+                sweep_class2 = sweep_class2 + 1;
+            end else begin
+                $display("ERROR COMBINE written %0d ns after the event was sent: word %h", 800 - 10 * k, word_seen);
+                errors = errors + 1;
+            end
+        end
+        $display("COMBINE sweep: %0d events, %0d class 1 and %0d class 2 from (u, v)", k, sweep_class1, sweep_class2);
+        check(1'b1, 16'h0010, 32'h100, 1'b0);
 
         // Map port resets: two core_clk edges after core_rst_n in function,
         // at once in test mode
