@@ -427,6 +427,24 @@ addr-margin:
 	    grep -q '^ADDR MARGIN PASS' $$log || failed=1; \
 	done; exit $$failed
 
+# Reset assertion paths of the synthesized netlist. A register that a reset
+# reaches between clock edges must be cleared by that reset at once, be a
+# synchronizer's first stage or be listed with its reason in the rules file.
+RESET_CROSSING_NETLIST ?= $(SYNTH_NETLIST)
+RESET_CROSSING_RULES   ?= scripts/reset_crossing.txt
+RESET_CROSSING_DIR     ?= $(BUILD)/reset_crossing
+
+.PHONY: reset-crossing
+
+reset-crossing: $(RESET_CROSSING_NETLIST) $(RESET_CROSSING_RULES)
+	@mkdir -p $(RESET_CROSSING_DIR)
+	@RESET_CROSSING_NETLIST=$(abspath $(RESET_CROSSING_NETLIST)) RESET_CROSSING_RULES=$(abspath $(RESET_CROSSING_RULES)) \
+	    openroad -exit -no_init -no_splash scripts/reset_crossing.tcl > $(RESET_CROSSING_DIR)/reset_crossing.log 2>&1; \
+	    status=$$?; \
+	    grep -E '^(FLAG|EXCEPT|PASS|FAIL|RESET)' $(RESET_CROSSING_DIR)/reset_crossing.log; \
+	    grep -q '^RESET CROSSING' $(RESET_CROSSING_DIR)/reset_crossing.log || tail -n 5 $(RESET_CROSSING_DIR)/reset_crossing.log; \
+	    test $$status -eq 0 && grep -q '^RESET CROSSING PASS' $(RESET_CROSSING_DIR)/reset_crossing.log
+
 # Views of the final layout, then their read-back against sign-off's report
 views:
 	@$(MAKE) --no-print-directory view-files || { echo "VIEWS FAIL"; exit 1; }

@@ -185,8 +185,8 @@ lappend level_stages {*}[get_pins -hierarchical *u_toggle_sync.stage1*/D]
 set_max_delay 10.0 -ignore_clock_latency -to $level_stages
 set_false_path -hold -to $level_stages
 
-# The core's synchronized reset clears the hclk half of the register crossing
-# at once, and that half releases it through its own synchronizer.
+# The core's synchronized reset clears the request flop and the hclk side's
+# copy of the core reset at once, and both release through hclk flops.
 set core_reset [get_cells -hierarchical *u_core_rst.stage2*]
 set_max_delay 10.0 -ignore_clock_latency -from $core_reset -to [get_clocks hclk]
 set_false_path -hold -from $core_reset -to [get_clocks hclk]

@@ -63,8 +63,9 @@ module kdl_ahb (
         .q     (core_alive)
     );
 
-    // Crossing half: cleared by hresetn and by the core reset, at once on
-    // either, so that the request drops the moment the core reset asserts
+    // The request flop is cleared at once by either reset, so that a request
+    // that a short core reset cuts off is gone before the core leaves reset.
+    // Only the flop itself and the core's request synchronizer read it.
     wire crossing_rst_n;
 
     kdl_reset_sync u_crossing_rst (
@@ -74,13 +75,16 @@ module kdl_ahb (
         .rst_n       (crossing_rst_n)
     );
 
+    // The acknowledge synchronizer takes hresetn alone, so that ack_seen
+    // changes on hclk edges only. The core reset drops ack in the core, and
+    // the state machine sees that reset through core_alive.
     wire ack_seen;
 
     kdl_sync #(
         .WIDTH (1)
     ) u_ack_sync (
         .clk   (hclk),
-        .rst_n (crossing_rst_n),
+        .rst_n (hrst_n),
         .d     (ack),
         .q     (ack_seen)
     );
@@ -101,10 +105,12 @@ module kdl_ahb (
     // Transfer state
     //--------------------------------------------------------------------------
     // Encoded so that hresp and hreadyout come from the state bits, except
-    // in the answer to an access that the core reset cut off.
+    // in the answer to an access that the core reset cut off. hresetn sets
+    // READY from any state without passing OPEN's code, so the request and
+    // its data load cannot pulse as the reset asserts.
     localparam [2:0] READY = 3'b010;
-    localparam [2:0] OPEN  = 3'b000;
-    localparam [2:0] WAIT  = 3'b001;
+    localparam [2:0] OPEN  = 3'b001;
+    localparam [2:0] WAIT  = 3'b000;
     localparam [2:0] ERR1  = 3'b100;
     localparam [2:0] ERR2  = 3'b110;
 

@@ -54,15 +54,31 @@ module kdl_regs #(
     //--------------------------------------------------------------------------
     // Crossing half reset
     //--------------------------------------------------------------------------
-    // Cleared by the core reset and by hresetn, at once on either
-    wire crossing_rst_n;
+    // The core reset clears this half at once. hresetn reaches it through the
+    // record's reset copy, which holds even a short pulse, and a two-flop
+    // synchronizer, so the half changes on core_clk edges alone and the
+    // configuration, counters and clock gates that its start feeds never see
+    // the hresetn pin. In test mode the core reset pin clears it.
+    wire record_rst_n;
+    wire hclk_alive;
 
-    kdl_reset_sync u_crossing_rst (
+    kdl_reset_sync u_record_rst (
         .clk         (clk),
-        .async_rst_n (rst_n & hresetn),
+        .async_rst_n (hresetn),
         .test_mode   (test_mode),
-        .rst_n       (crossing_rst_n)
+        .rst_n       (record_rst_n)
     );
+
+    kdl_sync #(
+        .WIDTH (1)
+    ) u_hclk_alive (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (record_rst_n),
+        .q     (hclk_alive)
+    );
+
+    wire crossing_rst_n = test_mode ? rst_n : hclk_alive;
 
     wire req_seen;
 
@@ -93,15 +109,6 @@ module kdl_regs #(
     // hclk side compares it before and after an access that the core reset
     // cut off, so it is cleared by hresetn alone: the core reset must not
     // erase a write that has taken effect.
-    wire record_rst_n;
-
-    kdl_reset_sync u_record_rst (
-        .clk         (clk),
-        .async_rst_n (hresetn),
-        .test_mode   (test_mode),
-        .rst_n       (record_rst_n)
-    );
-
     always @(posedge clk or negedge record_rst_n) begin
         if (!record_rst_n)
             map_toggle <= 1'b0;
@@ -112,14 +119,17 @@ module kdl_regs #(
     //--------------------------------------------------------------------------
     // Access sequencing
     //--------------------------------------------------------------------------
-    localparam [1:0] IDLE = 2'd0;
-    localparam [1:0] MAP  = 2'd1;
-    localparam [1:0] DONE = 2'd2;
+    localparam [1:0] IDLE  = 2'd0;
+    localparam [1:0] MAP   = 2'd1;
+    localparam [1:0] DONE  = 2'd2;
+    localparam [1:0] CLEAR = 2'd3;
 
     reg  [1:0] state;
 
-    // Either reset drops the request at once and clears req_seen with this
-    // half, so a request that a reset cut off is never seen afterwards.
+    // Either reset drops the request, and this half is cleared with req_seen,
+    // so a request that a reset cut off is never seen afterwards. The reset
+    // sets both state bits, so the state never passes IDLE while they change
+    // and start can only fall in reset.
     wire start = (state == IDLE) & req_seen;
 
     //--------------------------------------------------------------------------
@@ -321,7 +331,7 @@ module kdl_regs #(
 
     always @(posedge clk or negedge crossing_rst_n) begin
         if (!crossing_rst_n) begin
-            state   <= IDLE;
+            state   <= CLEAR;
             ack     <= 1'b0;
             map_req <= 6'd0;
         end else begin
@@ -330,7 +340,7 @@ module kdl_regs #(
                     if (start) begin
                         if (map_open) begin
                             map_req <= map_select;
-                            state              <= MAP;
+                            state   <= MAP;
                         end else begin
                             ack   <= 1'b1;
                             state <= DONE;

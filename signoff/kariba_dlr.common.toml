@@ -82,7 +82,7 @@ reason = "the held transfer flop is released by the hresetn pin itself, because 
 scheme = "reset"
 from   = ["core_rst_n", "hresetn", "u_core_rst.stage2"]
 modes  = ["func"]
-reason = "resets assert at once and are released through a reset synchronizer in each domain, except the held transfer flop of the entry above"
+reason = "each reset asserts at once on its own domain's registers and reset synchronizers. hresetn reaches the core half of the register crossing through a synchronizer on core_clk, and the hclk state machine sees the core reset through core_alive, so no register samples the other domain's reset between its clock edges (make reset-crossing). The request flop, cleared at once by both resets, and the map write record, cleared by hresetn, are read only by themselves and by synchronizers. The layers' map port stages take map_req's fall on the core reset between edges, which make addr-margin times. Every domain releases through its own reset synchronizer, except the held transfer flop of the entry above"
 
 #------------------------------------------------------------------------------
 # Timing cases

@@ -188,6 +188,45 @@ module ahb_tb #(parameter real CORE_PERIOD_NS = 10.0);
     end
 
     //--------------------------------------------------------------------------
+    // Crossing halves change on their own clock edges
+    //--------------------------------------------------------------------------
+    // Outside its own domain's reset, each half of the crossing may change
+    // only at a rising edge of its own clock. A zero-delay run cannot show a
+    // register that samples a reset between edges, but it shows the other
+    // domain's reset reaching a half between them.
+    realtime core_edge_time = -1.0;
+    realtime hclk_edge_time = -1.0;
+    integer  half_changes   = 0;
+
+    always @(posedge core_clk)
+        core_edge_time = $realtime;
+
+    always @(posedge hclk)
+        hclk_edge_time = $realtime;
+
+    always @(u_regs.state or u_regs.ack or u_regs.map_req or u_regs.req_seen) begin
+        if (core_rst_s === 1'b1) begin
+            half_changes = half_changes + 1;
+            if ($realtime != core_edge_time) begin
+                $display("ERROR core half of the crossing changed at %0.3f ns, between core_clk edges",
+                         $realtime);
+                errors = errors + 1;
+            end
+        end
+    end
+
+    always @(u_ahb.ack_seen or u_ahb.state) begin
+        if (u_ahb.hrst_n === 1'b1) begin
+            half_changes = half_changes + 1;
+            if ($realtime != hclk_edge_time) begin
+                $display("ERROR hclk half of the crossing changed at %0.3f ns, between hclk edges",
+                         $realtime);
+                errors = errors + 1;
+            end
+        end
+    end
+
+    //--------------------------------------------------------------------------
     // AHB master
     //--------------------------------------------------------------------------
     reg         last_resp;
@@ -449,7 +488,7 @@ module ahb_tb #(parameter real CORE_PERIOD_NS = 10.0);
     // can still be high when it starts.
     wire core_in_map = (u_regs.state == 2'd1);
     wire req_low_ack_high = ~req & ack;
-    wire open_ack_high = (u_ahb.state == 3'b000) & u_ahb.ack_seen;
+    wire open_ack_high = (u_ahb.state == 3'b001) & u_ahb.ack_seen;
 
     integer inject_phase = -1;
     reg     inject_core = 1'b0;
@@ -526,8 +565,8 @@ module ahb_tb #(parameter real CORE_PERIOD_NS = 10.0);
     //--------------------------------------------------------------------------
     // Map write record and accesses cut by the core reset
     //--------------------------------------------------------------------------
-    localparam [2:0] OPEN = 3'b000;
-    localparam [2:0] WAIT = 3'b001;
+    localparam [2:0] OPEN = 3'b001;
+    localparam [2:0] WAIT = 3'b000;
     localparam [2:0] ERR1 = 3'b100;
     localparam [2:0] ERR2 = 3'b110;
 
@@ -752,6 +791,7 @@ module ahb_tb #(parameter real CORE_PERIOD_NS = 10.0);
     integer k;
     integer count_before;
     integer high_bit;
+    reg [31:0] window_before;
 
     initial begin
         repeat (4) @(posedge hclk);
@@ -1207,6 +1247,24 @@ module ahb_tb #(parameter real CORE_PERIOD_NS = 10.0);
         cut_in_wait(1'b0, 16'h0000, 32'd0, 2, 1'b0, "register read acknowledged");
         expect_following(16'h1414, 32'h600D_0006);
 
+        // a read whose acknowledge the hclk side has sampled before the core
+        // reset completes OKAY with its own data
+        window_before = {16'd0, cfg_window};
+        fork
+            ahb(1'b0, 16'h000C, 3'b010, 32'd0);
+            begin
+                @(posedge u_ahb.u_ack_sync.stage1);
+                #1 core_rst_n = 1'b0;
+            end
+        join
+        if (last_resp !== 1'b0 || last_rdata !== window_before) begin
+            $display("ERROR read acknowledged before the core reset: response %b, data %h", last_resp,
+                     last_rdata);
+            errors = errors + 1;
+        end
+        end_core_reset;
+        expect_following(16'h1414, 32'h600D_000C);
+
         // cut in OPEN, the record moved and not moved
         cut_in_open(1'b1, 16'h1420, 1'b0, 1'b0, "open map write");
         expect_following(16'h1414, 32'h600D_0007);
@@ -1283,6 +1341,7 @@ module ahb_tb #(parameter real CORE_PERIOD_NS = 10.0);
         expect_read(16'h0010, 32'h0000_0077);
 
         $display("core reset cuts: %0d decisions", decisions);
+        $display("crossing half changes checked: %0d", half_changes);
         if (errors == 0)
             $display("BENCH PASS");
         else
