@@ -10,7 +10,6 @@ package kdl_model_pkg;
   localparam int DEPTH    = 8;
   localparam int MATCHES  = 4;
   localparam int UNPAIRED = 4;
-  localparam int LOOKBACK = 8;
 
   localparam int unsigned TIME_HALF = 32'h0200_0000;
 
@@ -312,6 +311,8 @@ package kdl_model_pkg;
           end
     endfunction
 
+    // Every event is predicted, so uncertain stays 0. The gather reaches back
+    // to the earliest younger entry at any distance.
     function void predict();
       kdl_entry ring[$];
       int mcp_index;
@@ -324,7 +325,7 @@ package kdl_model_pkg;
           event_record = new();
           event_record.mcp_time  = ring[position].time_bins;
           event_record.optional  = ring[position].optional;
-          event_record.uncertain = arrival_ring ? 0 : reaches_back(ring, position);
+          event_record.uncertain = 0;
           gather(ring, position, mcp_config[mcp_index], event_record);
           for (int layer = 0; layer < 3; layer++)
             search(mcp_config[mcp_index], layer, event_record);
@@ -335,54 +336,33 @@ package kdl_model_pkg;
       end
     endfunction
 
-    // A younger word of the other lane that arrived well before the MCP hit
-    // may lie beyond the start offset's reach in the ring. Such an event is
-    // not predicted, because its outcome rests on the block's own timing.
-    function bit reaches_back(ref kdl_entry ring[$], input int position);
-      for (int index = position + 1; index < ring.size(); index++) begin
-        if (ring[index].order - ring[position].order > 64'h8000)
-          break;
-        if (ring[index].lane != ring[position].lane &&
-            ring[position].arrival - ring[index].arrival > LOOKBACK - 2)
-          return 1;
-      end
-      return 0;
-    endfunction
-
     //--------------------------------------------------------------------------
     // Gather
     //--------------------------------------------------------------------------
-    // In time order the words that the start offset reaches back for come
-    // after the MCP entry. In arrival order the start offset is applied.
+    // In time order the younger words of the other lane come after the MCP
+    // entry. In arrival order the gather starts at the earliest younger entry
+    // of the epoch, however far back. Each lane is in time order, so once
+    // both lanes have shown a word past the window every in-window word has
+    // been read. A word at the MCP hit's own time is not a candidate.
     function void gather(ref kdl_entry ring[$], input int position, input kdl_config setting,
                          input kdl_event event_record);
-      bit [25:0] window_end;
-      bit        need[2];
-      bit        seen[2];
-      int        reads;
-      int        start;
+      bit seen[2];
+      int start;
 
+      // The unwrapped order keeps entries more than half a wrap old from
+      // counting as younger.
       start = position;
       if (arrival_ring)
-        for (int back = 1; back <= LOOKBACK && position - back >= 0; back++)
-          if (later(ring[position - back].time_bins, event_record.mcp_time))
+        for (int back = 1; back <= position; back++)
+          if (ring[position - back].order > ring[position].order)
             start = position - back;
-
-      window_end = event_record.mcp_time + setting.window[15:0];
-      need[0] = 0;
-      need[1] = 0;
-      for (int index = position + 1; index < ring.size() && !(need[0] && need[1]); index++)
-        if (later(ring[index].time_bins, window_end))
-          need[ring[index].lane] = 1;
 
       seen[0] = 0;
       seen[1] = 0;
-      reads   = 0;
       for (int index = start; index < ring.size(); index++) begin
         bit [25:0] relative;
-        reads++;
         relative = ring[index].time_bins - event_record.mcp_time;
-        if (relative >= TIME_HALF) begin
+        if (relative >= TIME_HALF || relative == 0) begin
         end else if (relative > setting.window[15:0]) begin
           seen[ring[index].lane] = 1;
         end else if (ring[index].channel == 0) begin
@@ -397,9 +377,7 @@ package kdl_model_pkg;
             event_record.overflow++;
           end
         end
-        if ((need[0] || need[1]) && (seen[0] || !need[0]) && (seen[1] || !need[1]))
-          break;
-        if (reads == 6 * setting.depth)
+        if (seen[0] && seen[1])
           break;
       end
     endfunction

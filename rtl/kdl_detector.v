@@ -70,9 +70,14 @@ module kdl_detector #(
     wire        last1_valid;
     wire        quiet0;
     wire        quiet1;
+    wire [8:0]  lane_end0;
+    wire        lane_end_valid0;
+    wire [8:0]  lane_end1;
+    wire        lane_end_valid1;
     wire        q_valid;
     wire [8:0]  q_start;
     wire [25:0] q_time;
+    wire [15:0] q_window;
     wire        q_due;
     wire        q_expired;
     wire        q_pop;
@@ -106,9 +111,14 @@ module kdl_detector #(
         .last1_valid     (last1_valid),
         .quiet0          (quiet0),
         .quiet1          (quiet1),
+        .lane_end0       (lane_end0),
+        .lane_end_valid0 (lane_end_valid0),
+        .lane_end1       (lane_end1),
+        .lane_end_valid1 (lane_end_valid1),
         .q_valid         (q_valid),
         .q_start         (q_start),
         .q_time          (q_time),
+        .q_window        (q_window),
         .q_due           (q_due),
         .q_expired       (q_expired),
         .q_pop           (q_pop),
@@ -158,10 +168,10 @@ module kdl_detector #(
     kdl_gatherer #(.DEPTH(DEPTH)) u_gatherer (
         .clk               (clk),
         .rst_n             (rst_n),
-        .cfg_window        (cfg_window),
         .q_valid           (q_valid),
         .q_start           (q_start),
         .q_time            (q_time),
+        .q_window          (q_window),
         .q_due             (q_due),
         .q_expired         (q_expired),
         .q_pop             (q_pop),
@@ -176,6 +186,10 @@ module kdl_detector #(
         .quiet1            (quiet1),
         .lane_quiet0       (lane_quiet0),
         .lane_quiet1       (lane_quiet1),
+        .lane_end0         (lane_end0),
+        .lane_end_valid0   (lane_end_valid0),
+        .lane_end1         (lane_end1),
+        .lane_end_valid1   (lane_end_valid1),
         .ring_re           (ring_re),
         .ring_raddr        (ring_raddr),
         .ring_rdata        (ring_rdata),

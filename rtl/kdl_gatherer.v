@@ -7,11 +7,11 @@ module kdl_gatherer #(
 ) (
     input  wire        clk,
     input  wire        rst_n,
-    input  wire [15:0] cfg_window,
 
     input  wire        q_valid,
     input  wire [8:0]  q_start,
     input  wire [25:0] q_time,
+    input  wire [15:0] q_window,
     input  wire        q_due,
     input  wire        q_expired,
     output wire        q_pop,
@@ -27,6 +27,10 @@ module kdl_gatherer #(
     input  wire        quiet1,
     input  wire        lane_quiet0,
     input  wire        lane_quiet1,
+    input  wire [8:0]  lane_end0,
+    input  wire        lane_end_valid0,
+    input  wire [8:0]  lane_end1,
+    input  wire        lane_end_valid1,
 
     output wire        ring_re,
     output reg  [8:0]  ring_raddr,
@@ -53,8 +57,6 @@ module kdl_gatherer #(
     output reg         cnt_stall_pass,
     output wire        idle
 );
-
-    localparam READ_MAX = 6 * DEPTH;
 
     // (later - earlier) mod 2^26, with the upper half chosen by the lower
     // borrow so that no carry runs through all 26 bits
@@ -84,7 +86,7 @@ module kdl_gatherer #(
     reg        passed1;
 
     // Window end as a low sum and both results of the high part
-    wire [16:0] end_low      = {1'b0, q_time[15:0]} + {1'b0, cfg_window};
+    wire [16:0] end_low      = {1'b0, q_time[15:0]} + {1'b0, q_window};
     wire [9:0]  end_high     = q_time[25:16];
     wire [9:0]  end_high_inc = q_time[25:16] + 10'd1;
 
@@ -122,7 +124,6 @@ module kdl_gatherer #(
     reg        next_half;
     reg [8:0]  read_addr;
     reg [8:0]  cap;
-    reg [5:0]  read_count;
     reg [1:0]  own;
     reg [1:0]  issued;
     reg [1:0]  stopped;
@@ -133,7 +134,21 @@ module kdl_gatherer #(
     // after, so both addresses are closed to a read.
     wire [8:0] wp_next = wp + 9'd1;
 
-    wire finish = active && (stopped[gather_half] || (read_addr == cap) || (read_count == READ_MAX));
+    // A lane is done with once the read of its newest entry at the launch is
+    // issued, because every in-window word of a passed or quiet lane lies at
+    // or below it. The gather ends when both lanes are done with, by this or
+    // by a word past the window, or at cap.
+    reg  [8:0] half_end  [0:1][0:1];
+    reg  [1:0] half_left [0:1];
+
+    wire [1:0] end_now;
+    wire [1:0] lanes_left;
+
+    assign end_now[0]    = (ring_raddr == half_end[gather_half][0]);
+    assign end_now[1]    = (ring_raddr == half_end[gather_half][1]);
+    assign lanes_left    = half_left[gather_half] & ~end_now;
+
+    wire finish = active && (stopped[gather_half] || (read_addr == cap) || (lanes_left == 2'b00));
     wire lap    = active && !finish && ((read_addr == wp) || (ring_we && (read_addr == wp_next)) || epoch_start);
     wire cont   = active && !finish && !lap;
 
@@ -156,7 +171,6 @@ module kdl_gatherer #(
             next_half   <= 1'b0;
             read_addr   <= 9'd0;
             cap         <= 9'd0;
-            read_count  <= 6'd0;
             ring_raddr  <= 9'd0;
         end else begin
             if (launch_go) begin
@@ -166,11 +180,9 @@ module kdl_gatherer #(
                 cap         <= wp;
                 ring_raddr  <= q_start;
                 read_addr   <= q_start + 9'd1;
-                read_count  <= 6'd1;
             end else if (cont) begin
                 ring_raddr <= read_addr;
                 read_addr  <= read_addr + 9'd1;
-                read_count <= read_count + 6'd1;
             end else if (finish || lap) begin
                 active <= 1'b0;
             end
@@ -181,13 +193,23 @@ module kdl_gatherer #(
     // Half context
     //--------------------------------------------------------------------------
 
-    reg [25:0] half_time [0:1];
-    reg [1:0]  half_need [0:1];
+    reg [25:0] half_time   [0:1];
+    reg [15:0] half_window [0:1];
+
+    // A lane's newest entry bounds the reads only if it lies between the
+    // start and cap
+    wire [8:0] span      = wp - q_start;
+    wire [8:0] end_span0 = lane_end0 - q_start;
+    wire [8:0] end_span1 = lane_end1 - q_start;
+    wire       bound0    = lane_end_valid0 && (end_span0 < span);
+    wire       bound1    = lane_end_valid1 && (end_span1 < span);
 
     always @(posedge clk) begin
         if (launch_go) begin
-            half_time[next_half] <= q_time;
-            half_need[next_half] <= {passed1, passed0};
+            half_time[next_half]   <= q_time;
+            half_window[next_half] <= q_window;
+            half_end[next_half][0] <= lane_end0;
+            half_end[next_half][1] <= lane_end1;
         end
     end
 
@@ -263,8 +285,11 @@ module kdl_gatherer #(
     reg [23:0] counts [0:1];
     reg [1:0]  seen   [0:1];
 
-    wire       early    = rel_time[25];
-    wire       past     = !early && ((rel_time[24:16] != 9'd0) || (rel_time[15:0] > cfg_window));
+    // A word at the MCP hit's own time is not later than it, whatever its
+    // place in the ring
+    wire       early    = rel_time[25] || (rel_time == 26'd0);
+    wire [15:0] window  = half_window[rel_half];
+    wire       past     = !early && ((rel_time[24:16] != 9'd0) || (rel_time[15:0] > window));
     wire       live     = rel_valid && !stopped[rel_half] && !aborted[rel_half];
     wire       is_end   = (rel_channel != 3'd0) && (rel_channel != 3'd7);
     wire [2:0] hit_end  = rel_channel - 3'd1;
@@ -285,9 +310,8 @@ module kdl_gatherer #(
         endcase
     end
 
-    wire [1:0] need     = half_need[rel_half];
     wire [1:0] seen_now = seen[rel_half] | (rel_lane ? 2'b10 : 2'b01);
-    wire       stop     = live && past && (need != 2'b00) && ((seen_now & need) == need);
+    wire       stop     = live && past && ((seen_now | ~half_left[rel_half]) == 2'b11);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -343,6 +367,8 @@ module kdl_gatherer #(
         if (!rst_n) begin
             own             <= 2'b00;
             issued          <= 2'b00;
+            half_left[0]    <= 2'b00;
+            half_left[1]    <= 2'b00;
             stopped         <= 2'b00;
             aborted         <= 2'b00;
             fill_done       <= 1'b0;
@@ -355,10 +381,15 @@ module kdl_gatherer #(
             cnt_stall_pass  <= launch && stall_only;
 
             if (launch_go) begin
-                own[next_half]     <= 1'b1;
-                issued[next_half]  <= 1'b0;
-                stopped[next_half] <= 1'b0;
-                aborted[next_half] <= 1'b0;
+                own[next_half]       <= 1'b1;
+                issued[next_half]    <= 1'b0;
+                stopped[next_half]   <= 1'b0;
+                aborted[next_half]   <= 1'b0;
+                half_left[next_half] <= {bound1, bound0};
+            end
+
+            if (active) begin
+                half_left[gather_half] <= lanes_left;
             end
 
             if (finish || lap) begin

@@ -8,6 +8,7 @@ module kdl_mcp_queue (
     input  wire        push,
     input  wire [8:0]  push_start,
     input  wire [25:0] push_time,
+    input  wire [15:0] push_window,
     input  wire [4:0]  push_wait,
     output wire        push_accept,
 
@@ -20,12 +21,14 @@ module kdl_mcp_queue (
     output wire        head_valid,
     output wire [8:0]  head_start,
     output wire [25:0] head_time,
+    output wire [15:0] head_window,
     output wire        head_due,
     output wire        head_expired
 );
 
     reg [8:0]  entry_start  [0:7];
     reg [25:0] entry_time   [0:7];
+    reg [15:0] entry_window [0:7];
     reg [4:0]  entry_target [0:7];
     reg [7:0]  entry_valid;
     reg [7:0]  entry_due;
@@ -85,7 +88,7 @@ module kdl_mcp_queue (
                 end else if (fill_slot) begin
                     entry_valid[i]   <= 1'b1;
                     entry_due[i]     <= 1'b0;
-                    entry_expired[i] <= expire_all;
+                    entry_expired[i] <= expire_all | (ring_we & (ring_waddr == push_start));
                 end else begin
                     if (empty_slot) begin
                         entry_valid[i] <= 1'b0;
@@ -103,6 +106,7 @@ module kdl_mcp_queue (
                 if (fill_slot) begin
                     entry_start[i]  <= push_start;
                     entry_time[i]   <= push_time;
+                    entry_window[i] <= push_window;
                     entry_target[i] <= now + push_wait;
                 end
             end
@@ -116,6 +120,7 @@ module kdl_mcp_queue (
     assign head_valid   = ~empty;
     assign head_start   = entry_start[read_ptr];
     assign head_time    = entry_time[read_ptr];
+    assign head_window  = entry_window[read_ptr];
     assign head_due     = entry_due[read_ptr];
     assign head_expired = entry_expired[read_ptr];
 

@@ -34,10 +34,15 @@ module kdl_merger (
     output reg         last1_valid,
     output wire        quiet0,
     output wire        quiet1,
+    output wire [8:0]  lane_end0,
+    output wire        lane_end_valid0,
+    output wire [8:0]  lane_end1,
+    output wire        lane_end_valid1,
 
     output wire        q_valid,
     output wire [8:0]  q_start,
     output wire [25:0] q_time,
+    output wire [15:0] q_window,
     output wire        q_due,
     output wire        q_expired,
     input  wire        q_pop,
@@ -187,28 +192,50 @@ module kdl_merger (
     assign quiet1 = lane_quiet1 | (stalled1 & ~head_valid1);
 
     // -------------------------------------------------------------------------
-    // Start offset history
+    // Gather start marks
     // -------------------------------------------------------------------------
+    // mark_addr[x] lies at or before every ring entry of lane x that is later
+    // than the other lane's progress, so a gather for an MCP word of the other
+    // lane that starts there reads every younger entry, however far back. The
+    // entries between the mark and the first younger one are not later than
+    // the MCP hit and are skipped by the gather.
 
     reg  [25:0] history       [1:8];
+    reg  [8:1]  history_lane;
     reg  [8:1]  history_valid;
-    wire [8:1]  younger;
+    reg  [8:0]  mark_addr     [0:1];
+    reg  [1:0]  mark_valid;
+    reg  [8:0]  check_addr    [0:1];
+    reg  [25:0] check_time    [0:1];
+    reg  [1:0]  check_valid;
+    reg  [8:0]  last_addr     [0:1];
+    reg  [1:0]  last_addr_valid;
+
+    wire        write_lane = ring_wdata[31];
+    wire [25:0] write_time = ring_wdata[25:0];
+    wire [25:0] last_other [0:1];
+    wire [1:0]  last_other_valid;
+
+    assign last_other[0]       = last1;
+    assign last_other[1]       = last0;
+    assign last_other_valid[0] = last1_valid;
+    assign last_other_valid[1] = last0_valid;
 
     genvar j;
     generate
         for (j = 1; j <= 8; j = j + 1) begin : g_history
-            assign younger[j] = history_valid[j] & later(history[j], ring_wdata[25:0]);
-
             if (j == 1) begin : g_first
                 always @(posedge clk) begin
                     if (ring_we) begin
-                        history[j] <= ring_wdata[25:0];
+                        history[j]      <= write_time;
+                        history_lane[j] <= write_lane;
                     end
                 end
             end else begin : g_shift
                 always @(posedge clk) begin
                     if (ring_we) begin
-                        history[j] <= history[j-1];
+                        history[j]      <= history[j-1];
+                        history_lane[j] <= history_lane[j-1];
                     end
                 end
             end
@@ -225,20 +252,139 @@ module kdl_merger (
         end
     end
 
+    // Entries of the other lane among the last eight writes, split by time
+    // against the word being written
+    wire [8:1] other_entry;
+    wire [8:1] other_later;
+
+    generate
+        for (j = 1; j <= 8; j = j + 1) begin : g_compare
+            assign other_entry[j] = history_valid[j] & (history_lane[j] != write_lane);
+            assign other_later[j] = other_entry[j] & later(history[j], write_time);
+        end
+    endgenerate
+
+    // Lane x is time ordered, so an entry of x that is not later than the word
+    // written now bounds the younger entries of x to the history after it.
+    wire       other_known = |(other_entry & ~other_later);
+    reg  [3:0] other_offset;
+    integer    k;
+
+    always @(*) begin
+        other_offset = 4'd0;
+        for (k = 1; k <= 8; k = k + 1) begin
+            if (other_later[k]) begin
+                other_offset = k[3:0];
+            end
+        end
+    end
+
+    wire [8:0] younger_addr = write_ptr - {5'd0, other_offset};
+
+    // Beyond the history a checkpoint keeps the address and time of one later
+    // entry of x. Once the other lane's progress reaches its time, every
+    // entry of x up to it is done with and the mark moves past it, so the
+    // mark trails the first younger entry by about twice the lanes' lag.
+    genvar x;
+    generate
+        for (x = 0; x < 2; x = x + 1) begin : g_mark
+            wire [25:0] last_own = (x == 0) ? last0 : last1;
+
+            wire own_write = ring_we & (write_lane == x);
+            wire pending   = ~last_other_valid[x] | later(write_time, last_other[x]);
+            wire refresh   = ring_we & (write_lane != x) & other_known;
+            wire passed    = last_other_valid[x] & ~later(last_own, last_other[x]);
+            wire reached   = check_valid[x] & last_other_valid[x] & ~later(check_time[x], last_other[x]);
+            wire open_mark = own_write & pending & ~mark_valid[x];
+            wire new_check = own_write & pending & (~check_valid[x] | reached);
+            wire overwrite = ring_we & (write_ptr == mark_addr[x]);
+            wire lost      = ring_we & (write_ptr == check_addr[x]);
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    mark_valid[x]  <= 1'b0;
+                    check_valid[x] <= 1'b0;
+                end else if (epoch_start) begin
+                    mark_valid[x]  <= 1'b0;
+                    check_valid[x] <= 1'b0;
+                end else begin
+                    if (refresh) begin
+                        mark_valid[x] <= (other_offset != 4'd0);
+                    end else if (open_mark) begin
+                        mark_valid[x] <= 1'b1;
+                    end else if (passed) begin
+                        mark_valid[x] <= 1'b0;
+                    end
+
+                    if (refresh || passed) begin
+                        check_valid[x] <= 1'b0;
+                    end else if (new_check) begin
+                        check_valid[x] <= 1'b1;
+                    end else if (reached || lost) begin
+                        check_valid[x] <= 1'b0;
+                    end
+                end
+            end
+
+            // An overwritten mark moves to the oldest entry left
+            always @(posedge clk) begin
+                if (refresh) begin
+                    mark_addr[x] <= younger_addr;
+                end else if (open_mark) begin
+                    mark_addr[x] <= write_ptr;
+                end else if (reached) begin
+                    mark_addr[x] <= check_addr[x] + 9'd1;
+                end else if (overwrite) begin
+                    mark_addr[x] <= write_ptr + 9'd1;
+                end
+
+                if (new_check) begin
+                    check_addr[x] <= write_ptr;
+                    check_time[x] <= write_time;
+                end
+            end
+        end
+    endgenerate
+
+    // Ring address of each lane's newest entry, which bounds a gather's reads
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            last_addr_valid <= 2'b00;
+        end else if (epoch_start) begin
+            last_addr_valid <= 2'b00;
+        end else if (ring_we) begin
+            last_addr_valid[write_lane] <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (ring_we) begin
+            last_addr[write_lane] <= write_ptr;
+        end
+    end
+
+    assign lane_end0       = last_addr[0];
+    assign lane_end1       = last_addr[1];
+    assign lane_end_valid0 = last_addr_valid[0];
+    assign lane_end_valid1 = last_addr_valid[1];
+
     // -------------------------------------------------------------------------
     // MCP push, one cycle after the ring write
     // -------------------------------------------------------------------------
-    // The pushed time is the newest history entry, written at the same edge
+    // The pushed time is the newest history entry, written at the same edge,
+    // and the pushed start is the other lane's mark, refreshed at that edge.
 
     reg        push_pending;
-    reg [8:1]  push_younger;
+    reg        push_lane;
     reg [8:0]  push_address;
     reg [4:0]  push_wait;
+    reg [15:0] push_window;
 
     // Due comes window_cycles + 10 cycles after the write cycle. The push is
     // one cycle late and the due flag is registered, hence 8 here. A core
     // cycle of 10 ns is 3276.8 TDC bins of 12.5 ns / 4096, so the window
-    // takes ceil(5 * cfg_window / 2^14) cycles, at most 20.
+    // takes ceil(5 * cfg_window / 2^14) cycles, at most 20. The entry keeps
+    // the window taken in the same cycle as its due count.
     wire [18:0] window_scaled = {1'b0, cfg_window, 2'b00} + {3'b000, cfg_window} + 19'd16383;
     wire [4:0]  window_cycles = window_scaled[18:14];
 
@@ -253,24 +399,15 @@ module kdl_merger (
     end
 
     always @(posedge clk) begin
+        push_window <= cfg_window;
         if (ring_we) begin
-            push_younger <= younger;
+            push_lane    <= write_lane;
             push_address <= write_ptr;
         end
     end
 
-    // earliest-written younger entry
-    reg [3:0] start_offset;
-    integer   k;
-
-    always @(*) begin
-        start_offset = 4'd0;
-        for (k = 1; k <= 8; k = k + 1) begin
-            if (push_younger[k]) begin
-                start_offset = k[3:0];
-            end
-        end
-    end
+    wire       push_other = ~push_lane;
+    wire [8:0] push_start = mark_valid[push_other] ? mark_addr[push_other] : push_address;
 
     wire push_accept;
     wire queue_empty;
@@ -279,8 +416,9 @@ module kdl_merger (
         .clk          (clk),
         .rst_n        (rst_n),
         .push         (push_pending),
-        .push_start   (push_address - {5'd0, start_offset}),
+        .push_start   (push_start),
         .push_time    (history[1]),
+        .push_window  (push_window),
         .push_wait    (push_wait),
         .push_accept  (push_accept),
         .ring_we      (ring_we),
@@ -291,6 +429,7 @@ module kdl_merger (
         .head_valid   (q_valid),
         .head_start   (q_start),
         .head_time    (q_time),
+        .head_window  (q_window),
         .head_due     (q_due),
         .head_expired (q_expired)
     );

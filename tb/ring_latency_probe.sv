@@ -1,5 +1,5 @@
 //------------------------------------------------------------------------------
-// ring_latency_probe.sv : lane pin to ring write latency probe
+// ring_latency_probe.sv : ring latency and gather length probe
 //------------------------------------------------------------------------------
 // The sign-off bench may not look inside the design, so this probe is bound
 // into the testbench only by the latency runs.
@@ -22,6 +22,9 @@ module kdl_ring_latency_probe;
   int            over_limit;
   int            mismatches;
   real           worst_ns[2];
+  int            gathers[2];
+  int            gather_reads[2];
+  int            longest_gather[2];
 
   // Only the sustained-load runs keep both detectors enabled throughout
   initial begin
@@ -31,6 +34,9 @@ module kdl_ring_latency_probe;
     for (int lane = 0; lane < 4; lane++)
       framers[lane] = new(lane / 2);
     words      = '{0, 0};
+    gathers        = '{0, 0};
+    gather_reads   = '{0, 0};
+    longest_gather = '{0, 0};
     worst_ns   = '{0.0, 0.0};
     over_limit = 0;
     mismatches = 0;
@@ -99,12 +105,44 @@ module kdl_ring_latency_probe;
     end
   end
 
+  //----------------------------------------------------------------------------
+  // Gather length
+  //----------------------------------------------------------------------------
+  // Ring reads of each gather. A read is issued in every cycle in which a
+  // gather is active, and a launch ends the count of the gather before it.
+  for (genvar detector = 0; detector < 2; detector++) begin : g_gather
+    int reads = 0;
+
+    always @(posedge kariba_dlr_tb.core_clk) begin
+      bit read;
+      bit launch;
+      read   = kariba_dlr_tb.dut.g_detector[detector].u_detector.u_gatherer.ring_re === 1'b1;
+      launch = kariba_dlr_tb.dut.g_detector[detector].u_detector.u_gatherer.launch_go === 1'b1;
+      if (read)
+        reads++;
+      if ((launch || !read) && reads != 0) begin
+        if (measuring) begin
+          gathers[detector]++;
+          gather_reads[detector] += reads;
+          if (reads > longest_gather[detector])
+            longest_gather[detector] = reads;
+        end
+        reads = 0;
+      end
+    end
+  end
+
   final begin
     real worst;
     if (measuring) begin
       worst = worst_ns[0] > worst_ns[1] ? worst_ns[0] : worst_ns[1];
       $display("latency probe: %0d and %0d words, worst %.3f and %.3f ns, %0d over %0.0f cycles, %0d not matched",
                words[0], words[1], worst_ns[0], worst_ns[1], over_limit, LIMIT_CYCLES, mismatches);
+      for (int detector = 0; detector < 2; detector++)
+        $display("gather probe: detector %0d, %0d gathers, %.1f reads on average, longest %0d",
+                 detector, gathers[detector],
+                 gathers[detector] == 0 ? 0.0 : real'(gather_reads[detector]) / gathers[detector],
+                 longest_gather[detector]);
       $display("FIGURE latency_worst_ns %.3f", worst);
       $display("FIGURE latency_worst_cycles %.3f", worst / kariba_dlr_tb.period_ns);
     end
