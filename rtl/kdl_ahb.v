@@ -247,9 +247,13 @@ module kdl_ahb (
     end
 
     // Held fields have no reset, so that hresetn can never change them
-    // under an access that the core is still taking in.
+    // under an access that the core is still taking in. The core half can
+    // take a request up to its third edge after hresetn falls, while this
+    // side is already in reset and READY, so the hresetn pin itself closes
+    // the address load. The pin reaches the load ahead of the state, which it
+    // sets only through the reset synchronizer and the state register.
     always @(posedge hclk) begin
-        if (transfer & ~held & ~refuse) begin
+        if (transfer & ~held & ~refuse & hresetn) begin
             req_addr  <= haddr[13:2];
             req_write <= hwrite;
         end
