@@ -255,6 +255,7 @@ signoff: gds $(FINAL_NETLIST) $(SYNTH_NETLIST)
 	  $(call run_check,xcheck,$(MAKE) xcheck); \
 	  $(call run_check,map-cut,$(MAKE) map-cut); \
 	  $(call run_check,map-cut-final,$(MAKE) map-cut MAP_CUT_NETLIST=$(FINAL_NETLIST) MAP_CUT_DIR=$(BUILD)/map_cut_final); \
+	  $(call run_check,reset-crossing,$(MAKE) reset-crossing); \
 	  $(call run_check,floorplan-check,$(MAKE) floorplan-check-final); \
 	  $(call run_check,clock-report,$(MAKE) clock-report CLOCK_STAGE=$(FINISH_STAGE)); \
 	  $(call run_check,latency-report,$(MAKE) latency-report); \
@@ -465,6 +466,7 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/ci
 	$(MAKE) units
 	$(MAKE) map-cut
+	$(MAKE) reset-crossing
 	$(MAKE) place
 	$(MAKE) floorplan-check
 	$(MAKE) spare-report SPARE_DEF=$(LAYOUT_DIR)/$(PLACE_STAGE).def SPARE_USED= SPARE_STUBS=
