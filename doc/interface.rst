@@ -198,17 +198,25 @@ zero-wait OKAY. The responses are given below. ERROR is the two-cycle AHB error
 response. An access answered with ERROR changes nothing. A map write that
 the core has taken when core_rst_n cuts it off, also one still waiting for
 its map's port, can still be performed, by the third rising edge of
-core_clk after core_rst_n falls, and is then answered OKAY. Every other
-access that core_rst_n cuts off is answered ERROR and has changed nothing.
-This holds at any cycle of the access and any phase of hclk against
-core_clk, while core_clk runs. Nothing is performed later.
+core_clk after core_rst_n falls, and is then answered OKAY. An access whose
+acknowledge has reached the first flop of the hclk side's synchronizer when
+core_rst_n falls was performed, and completes with the core's answer at the
+first or second rising edge of hclk after the fall. An access whose OKAY is
+already on the bus when core_rst_n falls completes and has taken effect.
+Every other access that core_rst_n cuts off is answered ERROR and has
+changed nothing. An access whose address phase is taken at the first or
+second rising edge of hclk after core_rst_n falls is ended like such an
+access, and from the third edge (the fourth when the hclk side's synchronizer
+resolves late) an access gets ERROR with one wait state. This holds at any
+phase of hclk against core_clk, while core_clk runs. Nothing is performed
+later.
 
 =================================================================  ==================
 Access                                                             Response
 =================================================================  ==================
 hsize other than 2, or haddr[1:0] other than 0                     ERROR
 haddr of 0x3000 or above                                           ERROR
-Any access while the hclk side sees the core in reset              ERROR, one wait state
+Any access from the third hclk edge after core_rst_n falls        ERROR, one wait state
 Mapped register below 0x3000                                       OKAY, wait states
 Unmapped address below 0x3000                                      ERROR, wait states
 Map word while its detector is disabled and drained                OKAY, wait states
@@ -260,9 +268,20 @@ discards arriving words, so lane traffic does not keep the detector from
 reading drained. A write to CTRL acts on the merger before it is answered OKAY,
 and a word popped during the access may be written or discarded. WINDOW,
 COMBINE and the LAYER registers are read by the pipeline
-without a handshake. A write to them while a detector that uses them is
-enabled takes effect within a few cycles, and an event in progress may use the
-old or the new value.
+without a handshake, and each event takes one copy of each. It takes WINDOW
+when its MCP word is written to the ring, LAYER when its search starts and
+COMBINE when the combiner takes it, so a write acts from the first event that
+takes the register after the write and never on part of an event. The table
+below gives the copies.
+
+==========  ================================  ==========================================
+Register    Copied by an event                Used from the copy
+==========  ================================  ==========================================
+WINDOW      At its MCP word's ring write      Due count, lane test, every window test
+LAYER L     At the search start of layer L    Every map address of the search, the rescue
+                                              address of layer L
+COMBINE     At the combiner's take            Every tolerance test of the combination scan
+==========  ================================  ==========================================
 
 6.2  Counters
 -------------
@@ -337,7 +356,11 @@ is enabled.
 
 Each lane's reset is core_rst_n synchronized to its lane_clk. A domain's reset
 ends on the second rising edge of its clock after the reset pin rises, when its
-two-flop synchronizer releases. With test_mode at 1 the pins act directly. What
+two-flop synchronizer releases. With test_mode at 1 the pins act directly.
+hresetn must stay low for at least three core_clk periods (30 ns), because the
+core half of the crossing can take a request until its third edge after the
+fall, and the hclk side can load a new address phase as soon as the pin
+rises. What
 each reset does on its own is given below.
 
 ================  ===========================================================  ============================================================
@@ -345,18 +368,23 @@ Reset             While asserted                                               A
 ================  ===========================================================  ============================================================
 core_rst_n        Core registers and counters at reset values, CTRL 0.         Lanes leave reset on their clocks, and STATUS shows any
                   FIFOs, queues, ring pointers and output FIFO empty.          still in reset. The hclk side answers ERROR until its own
-                  m_axis_tvalid 0. All lanes in reset. Each AHB transfer       copy of core_rst_n, passed through four hclk flops,
-                  gets ERROR with one wait state, and IDLE a zero-wait         releases on the fourth rising edge of hclk after the
-                  OKAY. An outstanding access ends with ERROR and is never     core's synchronized reset rises. The core is out of reset
-                  performed later, except a map write that the core had        by then.
-                  taken, which can end by the third core_clk edge and is
-                  then answered OKAY. Ring and map contents kept.
+                  m_axis_tvalid 0. All lanes in reset. An AHB transfer         copy of core_rst_n, passed through four hclk flops,
+                  taken from the third hclk edge after the fall gets ERROR     releases on the fourth rising edge of hclk after the
+                  with one wait state, one taken earlier ends as a cut-off     core's synchronized reset rises. The core is out of reset
+                  access (section 5), and IDLE gets a zero-wait OKAY. An       by then. The core half of the crossing leaves reset two
+                  outstanding access ends with ERROR and is never performed    core_clk edges after the rest of the core.
+                  later, except one whose acknowledge or OKAY had reached
+                  the hclk side, and a map write that the core had taken,
+                  which can end by the third core_clk edge and is then
+                  answered OKAY. Ring and map contents kept.
 hresetn           hclk side idle with hreadyout 1 and hresp OKAY. Core         The hclk logic leaves reset on the second rising edge of
                   registers, counters, maps and traffic unaffected. The        hclk after hresetn rises. hreadyout stays 1, so an
                   core half of the crossing is cleared by a synchronized       address phase in these two cycles is taken. Its data
-                  copy. An outstanding access is never performed after         phase waits with hreadyout 0 and hresp OKAY until the
-                  the reset, but a write that reached the core first may       logic is out of reset, and then completes normally.
-                  have taken effect.
+                  copy, just after the second rising edge of core_clk          phase waits with hreadyout 0 and hresp OKAY until the
+                  after the fall (the third when the synchronizer resolves     logic is out of reset, and then completes normally. The
+                  late). An outstanding access is never performed after        core half of the crossing leaves reset on the fourth
+                  the reset, but a write or counter clear that the core        rising edge of core_clk after hresetn rises.
+                  took by then has taken full effect.
 Lane l            Framing in IDLE, lane FIFO empty, lane counts 0, every       A word whose beat 0 comes in the lane's first cycle out of
                   word and any part word discarded. The core sees the lane     reset is received. A word cut by the release, also one whose
                   empty and quiet, so the gatherer does not wait for it.       beat 0 falls on the release edge, is lost without a count.
@@ -400,6 +428,6 @@ Enable rising and a gather or queued hits      Ring epoch        Gather aborted 
 Counter clear and event in one cycle           Counter           The clear wins and the event counts after it, reads 1
 Counter read and event in one cycle            Counter           The read returns the count before the event
 Lane event before a clear, not yet crossed     Lane counter      Counted after the clear
-Configuration write and events in progress     WINDOW, COMBINE,  Order free, an event uses the old or the new value
-                                               LAYER
+Configuration write and events in progress     WINDOW, COMBINE,  Order free, an event uses the old or the new value of
+                                               LAYER             each register throughout (section 6.1)
 =============================================  ================  ==========================================================

@@ -116,17 +116,34 @@ is busy but carries no time.
 --------------
 
 An MCP word written at ring address a pushes an entry with a start address,
-the MCP time, a due cycle and an expired flag onto the detector's queue.
+the MCP time, WINDOW, a due cycle and an expired flag onto the detector's
+queue. WINDOW is taken in the cycle of the ring write, and the due cycle, the
+gatherer's lane test and every window test of the event use this copy.
 
-* The start is a - k, where k is the largest j in 1..K for which the entry at
-  a - j, written in the same epoch, is later than the MCP hit. k is 0 if there
-  is none, so the gather begins at the earliest-written younger hit.
+* The start lies at or before the earliest entry of the epoch, written before
+  a, that is later than the MCP hit, at any distance back. Such entries come
+  from the other lane only, because each lane is in time order. The merger
+  keeps a mark per lane at or before every entry of that lane that is later
+  than the other lane's progress, and the start is the other lane's mark, or
+  a when it has none. Entries between the start and the first younger one
+  are not later than the MCP hit, so the gather skips them and the loaded
+  candidates do not depend on the start.
+* The mark opens at the first such entry and closes when the other lane's
+  progress reaches the lane's own. It is set exactly whenever the other lane
+  writes while the last K = 8 ring writes hold an entry of the lane that is
+  not later than the word written. Beyond those writes a checkpoint holds the
+  address and time of one later entry of the lane, and once the other lane's
+  progress reaches that time the mark moves past it. The mark therefore
+  trails the first younger entry by at most about twice the lanes' lag, and
+  those extra entries cost one read each. A mark whose entry is overwritten
+  moves to the oldest entry left.
 * The entry is due (ceil(5 * WINDOW / 16384) + 10) core cycles after the MCP
   word's ring write. A core cycle of 10 ns is 3276.8 TDC bins of
   12.5 ns / 4096, so the first term is the window's length in cycles, at most
   20. Releases 1.x and 2.x, at 12.5 ns, use ceil(WINDOW / 4096).
-* When the merger writes the ring at a queued entry's start address, that entry
-  is marked expired. An epoch start marks all queued entries expired.
+* When the merger writes the ring at a queued entry's start address, also in
+  the cycle of the push, that entry is marked expired. An epoch start marks
+  all queued entries expired.
 
 An MCP hit that finds the queue full is counted and not queued, but it is
 still written to the ring. An expired head entry is dropped without a gather.
@@ -140,18 +157,21 @@ The gatherer takes the head entry once it is due, in the steps below.
    T_end = MCP time + WINDOW (the lane is needed) or is quiet (not needed), and
    until a candidate half is free. An accepted word and a time-only entry
    both count as popped words.
-2. It captures the write pointer as cap.
-3. It reads the ring on port 1 from the start upward, one read a cycle, while
-   the address differs from cap, fewer than 6*D reads have been issued and the
-   stop condition has not been met.
+2. It captures the write pointer as cap, and for each lane the address of
+   the lane's newest ring entry if that lies between the start and cap.
+3. It reads the ring on port 1 from the start upward, one read a cycle, until
+   the address reaches cap or the stop condition has been met.
 4. For each word it forms rel = (time - MCP time) mod 2^26. A word with rel of
-   2^25 or more is earlier than the MCP hit and is skipped. A word with rel
-   above WINDOW is skipped and marks its lane (ring word bit 31) as seen.
-   Another MCP word is skipped. Any other word loads rel[15:0] into the array
-   of its end if that end holds fewer than D, and is counted as a candidate
-   overflow otherwise. The stop condition is met when each needed lane has
-   been seen. A lane that passed T_end by a time-only entry may have no ring
-   word past the window, and the gather then ends at cap or after 6*D reads.
+   0 or of 2^25 or more is not later than the MCP hit and is skipped. A word
+   with rel above WINDOW is skipped and marks its lane (ring word bit 31) as
+   seen. Another MCP word is skipped. Any other word loads rel[15:0] into the
+   array of its end if that end holds fewer than D, and is counted as a
+   candidate overflow otherwise. A lane is done with once it has been seen or
+   the read of its newest entry from step 2 has been issued, a lane without
+   such an entry is done with from the start, and the stop condition is met
+   when both lanes are done with. Each lane is in time
+   order, and every in-window word of a lane that passed T_end or is quiet
+   was written by step 2, so no in-window word lies beyond either point.
 5. It hands the half to the search with the MCP time. The next gather may read
    in the following cycle, and reads issued past a stop are discarded.
 
@@ -163,7 +183,9 @@ as expired. An epoch start during a gather aborts it likewise.
 3.4  Pair search
 ----------------
 
-The three layer units of a detector search a full half together. With n1
+The three layer units of a detector search a full half together. Each layer
+copies its SHIFT and OFFSET when the search starts and uses the copy for
+every map address of the search, and holds it with its result. With n1
 candidates a[i] on the first end and n2 candidates b[j] on the second, the
 engine takes one step per (i, j), i outer and j = 0, 2, 4 and so on. Pair
 (i, j) is looked up on map port 0 and pair (i, j+1) on port 1 when j+1 < n2.
@@ -187,7 +209,8 @@ only after that.
 3.5  Combiner
 -------------
 
-The combiner copies the three results and the MCP time into its own buffer,
+The combiner copies the three results with the layers' SHIFT and OFFSET
+copies, the MCP time and TOL into its own buffer,
 which frees the half. It then scans pairs of matches in a fixed order: (u, v)
 for i < nu and j < nv, then (u, w), then (v, w), i outer and j inner. There
 are at most 48 combinations. The combinations (i, j) and (i, j+1) of one row
@@ -246,31 +269,39 @@ from its start to its results, and the next search starts two cycles after
 the combiner takes them, so searches start N + 11 cycles apart. The combiner
 takes one cycle for each two combinations of a row, plus 7.
 
+A gather reads every entry from its start to the stop or cap. For an event
+with D hits on every end and no lag between the lanes that is the MCP entry,
+the 6*D hits and the first word past the window of each lane, 6*D + 3 reads.
+Entries that the start reaches back for, and words of a lane past the window
+ahead of the other lane's, add one read each.
+
 A half is also held from its gather's launch until the combiner takes its
-results: 6*D reads, 4 cycles of read pipeline and fill_done, 2 cycles to the
-search start and N + 9 cycles of search, or 6*D + N + 16 cycles. It can be
+results: R reads, 4 cycles of read pipeline and fill_done, 2 cycles to the
+search start and N + 9 cycles of search, or R + N + 15 cycles. It can be
 launched again in the next cycle. With two halves, each MCP hit therefore
-needs half of 6*D + N + 17 cycles, which must stay within 100 for the
-50-cycle budget. The worst case per stage is shown below.
+needs half of R + N + 16 cycles, which must stay within 100 for the 50-cycle
+budget. The case per stage for an event with D hits on every end is shown
+below.
 
-==========  ============================  =====  =====  =====  =====  ======
-Stage       Cycles at depth D             D = 6  D = 7  D = 8  D = 9  D = 12
-==========  ============================  =====  =====  =====  =====  ======
-Gather      6*D reads                     36     42     48     54     72
-Search      D*ceil(D/2) + 11              29     39     43     56     83
-Combine     3 * 4 * ceil(4/2) + 7         31     31     31     31     31
-Half loop   (6*D + D*ceil(D/2) + 17) / 2  35.5   43.5   48.5   58     80.5
-==========  ============================  =====  =====  =====  =====  ======
+==========  ===============================  =====  =====  =====  =====  ======
+Stage       Cycles at depth D                D = 6  D = 7  D = 8  D = 9  D = 12
+==========  ===============================  =====  =====  =====  =====  ======
+Gather      6*D + 3 reads                    39     45     51     57     75
+Search      D*ceil(D/2) + 11                 29     39     43     56     83
+Combine     3 * 4 * ceil(4/2) + 7            31     31     31     31     31
+Half loop   (6*D + D*ceil(D/2) + 19) / 2     37     45     50.5   60     81.5
+==========  ===============================  =====  =====  =====  =====  ======
 
-Above D = 8 the gather, the search and the half loop all exceed 50 cycles, so
-the requirements' range of 6 to 12 is cut to 6 to 8. At D = 8 the half loop
-sets 48.5 cycles per MCP hit, 2.06 M MCP hits/s at 100 MHz. At D = 6 every
-stage fits the 50-cycle budget in its worst case, and the gather allows
-100 MHz / 36 = 2.8 M MCP hits/s (2.2 M at 80 MHz). The combiner does not depend on D. The search figures were
-checked with the layer testbench, which gives 41 cycles from start to done
-for 8 x 8 candidates and 18 for 3 x 5. At D = 6 a probe of the top-level
-worst run saw 70 cycles from a gather's launch to the take of its half and
-27 from search start to take (run 007).
+From D = 8 the gather and the half loop exceed 50 cycles, and above it the
+search too, so the requirements' range of 6 to 12 is cut to 6 or 7. At D = 6
+every stage fits the 50-cycle budget, and the gather allows
+100 MHz / 39 = 2.56 M MCP hits/s (2.05 M at 80 MHz). The combiner does not
+depend on D. The search figures were checked with the layer testbench, which
+gives 41 cycles from start to done for 8 x 8 candidates and 18 for 3 x 5. At
+D = 6 a probe of the top-level worst run saw 70 cycles from a gather's launch
+to the take of its half and 27 from search start to take (run 007), and the
+gather probe of the latency runs counts 39 reads in every gather of the worst
+run and 16.7 on average, at most 24, in the workload (run 036).
 
 Time-only entries take merger slots but no ring writes. A lane slot carries
 at most one word, whether accepted or filtered, so the merger still sees at
@@ -499,7 +530,23 @@ the reset asserts, also one waiting for its map's port, can therefore still
 be performed, by the third rising edge of core_clk after the pin falls, and
 is recorded. map_req falls at the layers through the crossing's reset, up to
 14.3 ns after the pin at ss (run 025), so the last port cycle that can take
-the write is the second edge after the pin. A layer's strobe is its write
+the write is the second edge after the pin.
+
+Each half of the register crossing takes the other domain's reset through a
+synchronizer on its own clock. The core half is cleared at once by the core
+reset, and by hresetn through the record's reset copy and a second two-flop
+synchronizer, so hresetn clears it just after the second or third rising
+edge of core_clk after the fall and releases it on the fourth edge after
+hresetn rises. Its state resets to a code of its own with both bits set, so
+that it never passes IDLE while it is cleared. The hclk half's acknowledge
+synchronizer is cleared by hresetn alone, and the state machine sees the core
+reset through its two-flop copy. The codes of its states are chosen so that
+hresetn, which sets READY, never passes the code of OPEN, in which the
+request and its data are loaded. ``make reset-crossing`` follows every
+reset's asynchronous clear through the synthesized netlist and fails on a
+register, macro input or clock gate enable that a reset reaches between its
+clock edges without clearing it at once, unless it is a synchronizer's first
+stage or is listed with its reason. A layer's strobe is its write
 enable and map select together, which is exactly when its macro writes.
 Because the read and acknowledge stages are cleared on edges too, none of
 them lets a waiting access in a second time while map_req falls through the
@@ -1291,8 +1338,9 @@ The block as built has these limitations:
 12.1  Map address margin
 ------------------------
 
-The core reset and hresetn both clear map_req through the register block's
-crossing reset, so map_req can fall at any time. At a map access's accept
+The core reset clears map_req at once through the register block's crossing
+reset, so map_req can fall at any time. hresetn clears it only on a core_clk
+edge (section 7), which the timing of the layout covers. At a map access's accept
 edge, map_look and we0 sample map_accept, and each layer's address register
 addr0 loads map_addr on its enable pins (DE), clocked through an engine clock
 gate copy whose enable also holds map_accept. A word is written at a stale
