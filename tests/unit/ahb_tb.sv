@@ -785,6 +785,42 @@ module ahb_tb #(parameter real CORE_PERIOD_NS = 10.0);
         end
     endtask
 
+    // hresetn falls delay ns after the request of a WINDOW write rises, with
+    // a write to COMBINE in its address phase behind it. The master is not
+    // reset, so the second address phase is sampled while the hclk side is in
+    // reset and the core half may still take the WINDOW request.
+    integer window_new = 0;
+
+    task reset_behind_write(input integer delay);
+        begin
+            expect_write(16'h000C, 32'h0000_8000, 1'b0);
+            expect_write(16'h0010, 32'h0000_0100, 1'b0);
+            fork
+                ahb_two_writes(16'h000C, 32'h0000_1234, 16'h0010, 32'h0000_5678);
+                begin
+                    @(posedge req);
+                    #(delay) hresetn = 1'b0;
+                end
+            join
+            repeat (10) @(posedge hclk);
+            #1 hresetn = 1'b1;
+            repeat (6) @(posedge hclk);
+
+            ahb(1'b0, 16'h0010, 3'b010, 32'd0);
+            if (last_resp || (last_rdata !== 32'h0000_0100 && last_rdata !== 32'h0000_5678)) begin
+                $display("ERROR hresetn %0d ns after the request: COMBINE %h resp %b", delay, last_rdata, last_resp);
+                errors = errors + 1;
+            end
+            ahb(1'b0, 16'h000C, 3'b010, 32'd0);
+            if (last_resp || (last_rdata !== 32'h0000_8000 && last_rdata !== 32'h0000_1234)) begin
+                $display("ERROR hresetn %0d ns after the request: WINDOW %h resp %b", delay, last_rdata, last_resp);
+                errors = errors + 1;
+            end
+            if (last_rdata === 32'h0000_1234)
+                window_new = window_new + 1;
+        end
+    endtask
+
     //--------------------------------------------------------------------------
     // Sequence
     //--------------------------------------------------------------------------
@@ -1339,6 +1375,12 @@ module ahb_tb #(parameter real CORE_PERIOD_NS = 10.0);
         hresetn = 1'b1;
         repeat (3) @(posedge hclk);
         expect_read(16'h0010, 32'h0000_0077);
+
+        // hresetn behind a register write with a pipelined write to another
+        // register: COMBINE never takes WINDOW's data
+        for (k = 2; k <= 30; k = k + 1)
+            reset_behind_write(k);
+        $display("hresetn behind a write: WINDOW written in %0d of 29", window_new);
 
         $display("core reset cuts: %0d decisions", decisions);
         $display("crossing half changes checked: %0d", half_changes);
