@@ -134,12 +134,14 @@ module kdl_gatherer #(
     // after, so both addresses are closed to a read.
     wire [8:0] wp_next = wp + 9'd1;
 
-    // A lane is done with once the read of its newest entry at the launch is
-    // issued, because every in-window word of a passed or quiet lane lies at
-    // or below it. The gather ends when both lanes are done with, by this or
-    // by a word past the window, or at cap.
+    // Every in-window word of a passed or quiet lane lies at or below the
+    // lane's newest entry at the launch, so no read is issued past both
+    // lanes' newest entries. A stop at a word past the window must still wait
+    // for the other lane's newest entry to leave the read pipeline, since
+    // reads behind a stop are discarded.
     reg  [8:0] half_end  [0:1][0:1];
     reg  [1:0] half_left [0:1];
+    reg  [1:0] half_done [0:1];
 
     wire [1:0] end_now;
     wire [1:0] lanes_left;
@@ -227,6 +229,9 @@ module kdl_gatherer #(
     reg [25:0] data_time;
     reg        rel_valid;
     reg        rel_half;
+    reg [1:0]  macro_end;
+    reg [1:0]  data_end;
+    reg [1:0]  rel_end;
     reg        rel_lane;
     reg [2:0]  rel_channel;
     reg [25:0] rel_time;
@@ -247,6 +252,13 @@ module kdl_gatherer #(
             rel_valid   <= data_valid;
             rel_half    <= data_half;
         end
+    end
+
+    // Which lane's newest entry each read is
+    always @(posedge clk) begin
+        macro_end <= end_now;
+        data_end  <= macro_end;
+        rel_end   <= data_end;
     end
 
     // Data register, with the channel's detector bit and the edge bit dropped
@@ -311,7 +323,8 @@ module kdl_gatherer #(
     end
 
     wire [1:0] seen_now = seen[rel_half] | (rel_lane ? 2'b10 : 2'b01);
-    wire       stop     = live && past && ((seen_now | ~half_left[rel_half]) == 2'b11);
+    wire [1:0] done_now = half_done[rel_half] | rel_end;
+    wire       stop     = live && past && ((seen_now | done_now) == 2'b11);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -369,6 +382,8 @@ module kdl_gatherer #(
             issued          <= 2'b00;
             half_left[0]    <= 2'b00;
             half_left[1]    <= 2'b00;
+            half_done[0]    <= 2'b00;
+            half_done[1]    <= 2'b00;
             stopped         <= 2'b00;
             aborted         <= 2'b00;
             fill_done       <= 1'b0;
@@ -386,10 +401,15 @@ module kdl_gatherer #(
                 stopped[next_half]   <= 1'b0;
                 aborted[next_half]   <= 1'b0;
                 half_left[next_half] <= {bound1, bound0};
+                half_done[next_half] <= ~{bound1, bound0};
             end
 
             if (active) begin
                 half_left[gather_half] <= lanes_left;
+            end
+
+            if (live) begin
+                half_done[rel_half] <= done_now;
             end
 
             if (finish || lap) begin
