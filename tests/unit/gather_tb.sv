@@ -133,13 +133,26 @@ module tb #(parameter real CORE_PERIOD_NS = 10.0);
     wire        cnt_stall_pass;
     wire        idle;
 
+    // Each lane's newest ring entry, as the merger keeps it
+    reg [8:0] lane_end [0:1];
+    reg [1:0] lane_end_valid = 2'b00;
+
+    always @(posedge clk) begin
+        if (epoch_start) begin
+            lane_end_valid <= 2'b00;
+        end else if (writer_we) begin
+            lane_end[writer_data[31]]       <= writer_ptr;
+            lane_end_valid[writer_data[31]] <= 1'b1;
+        end
+    end
+
     kdl_gatherer #(.DEPTH(DEPTH)) dut (
         .clk               (clk),
         .rst_n             (rst_n),
-        .cfg_window        (WINDOW),
         .q_valid           (q_valid),
         .q_start           (q_start),
         .q_time            (q_time),
+        .q_window          (WINDOW),
         .q_due             (queue_due),
         .q_expired         (q_expired),
         .q_pop             (q_pop),
@@ -154,6 +167,10 @@ module tb #(parameter real CORE_PERIOD_NS = 10.0);
         .quiet1            (quiet1),
         .lane_quiet0       (lane_quiet0),
         .lane_quiet1       (lane_quiet1),
+        .lane_end0         (lane_end[0]),
+        .lane_end_valid0   (lane_end_valid[0]),
+        .lane_end1         (lane_end[1]),
+        .lane_end_valid1   (lane_end_valid[1]),
         .ring_re           (ring_re),
         .ring_raddr        (ring_raddr),
         .ring_rdata        (ring_rdata),
@@ -384,6 +401,102 @@ module tb #(parameter real CORE_PERIOD_NS = 10.0);
         end
     endtask
 
+    // Expected loads of one gather, built as its entries are written. Every
+    // in-window anode hit from the start on loads while its end holds fewer
+    // than DEPTH and counts as an overflow after that.
+    reg  [25:0] expect_time;
+    reg  [22:0] expect_trace [0:255];
+    reg  [23:0] expect_counts;
+    integer     expect_loads;
+    integer     expect_overflow;
+
+    task automatic expect_begin(input [25:0] mcp_time);
+        begin
+            expect_time     = mcp_time;
+            expect_counts   = 24'd0;
+            expect_loads    = 0;
+            expect_overflow = 0;
+        end
+    endtask
+
+    task automatic ring_hit(input lane, input [2:0] channel, input [25:0] time_bins);
+        reg [25:0] relative;
+        reg [2:0]  end_index;
+        reg [3:0]  held;
+        begin
+            write_word(hit(lane, channel, time_bins));
+            relative = time_bins - expect_time;
+            if (!relative[25] && relative <= WINDOW && channel != 3'd0) begin
+                end_index = channel - 3'd1;
+                held      = expect_counts[4*end_index +: 4];
+                if (held < DEPTH) begin
+                    expect_trace[expect_loads] = {1'b0, end_index, held[2:0], relative[15:0]};
+                    expect_loads = expect_loads + 1;
+                    expect_counts[4*end_index +: 4] = held + 4'd1;
+                end else begin
+                    expect_overflow = expect_overflow + 1;
+                end
+            end
+        end
+    endtask
+
+    task automatic check_gather(input [8*32-1:0] name);
+        integer n;
+        begin
+            check(fill_count == 1, {name, " one fill"});
+            check(load_count == expect_loads, {name, " load count"});
+            check(overflow_count == expect_overflow, {name, " overflow count"});
+            check(last_counts == expect_counts, {name, " end counts"});
+            check(last_time == expect_time, {name, " time"});
+            for (n = 0; n < expect_loads && n < load_count; n = n + 1) begin
+                expect_load(n, last_half, expect_trace[n][21:19], expect_trace[n][18:16],
+                            expect_trace[n][15:0]);
+            end
+            $display("%0s: %0d reads, %0d loads of %0d, %0d overflows of %0d", name, read_count,
+                     load_count, expect_loads, overflow_count, expect_overflow);
+        end
+    endtask
+
+    // A lane that is quiet at step 1 carries the MCP hit and most of its
+    // hits. The needed lane's word past the window is written ahead of the
+    // quiet lane's v1, v2 and w2, which must still load.
+    task automatic quiet_lane_event(input quiet_lane, input [25:0] mcp_time);
+        reg [8:0] start;
+        reg       needed_lane;
+        begin
+            needed_lane = !quiet_lane;
+            clear_records;
+            write_word(hit(quiet_lane, 3'd1, mcp_time - 26'd400));
+            write_word(hit(quiet_lane, 3'd3, mcp_time - 26'd300));
+            start = writer_ptr;
+            expect_begin(mcp_time);
+            ring_hit(needed_lane, 3'd2, mcp_time + 26'd2000);
+            ring_hit(quiet_lane,  3'd4, mcp_time - 26'd200);
+            ring_hit(needed_lane, 3'd5, mcp_time + 26'd10000);
+            ring_hit(quiet_lane,  3'd6, mcp_time - 26'd100);
+            ring_hit(quiet_lane,  3'd0, mcp_time);
+            ring_hit(quiet_lane,  3'd1, mcp_time + 26'd20000);
+            ring_hit(needed_lane, 3'd2, mcp_time + 26'd33000);
+            ring_hit(quiet_lane,  3'd3, mcp_time + 26'd25000);
+            ring_hit(quiet_lane,  3'd4, mcp_time + 26'd27000);
+            ring_hit(quiet_lane,  3'd6, mcp_time + 26'd30000);
+
+            if (quiet_lane) begin
+                last0 = mcp_time + 26'd33000;
+                last1 = mcp_time + 26'd30000;
+                set_quiet(2'b10, 2'b10);
+            end else begin
+                last0 = mcp_time + 26'd30000;
+                last1 = mcp_time + 26'd33000;
+                set_quiet(2'b01, 2'b01);
+            end
+            last0_valid = 1'b1;
+            last1_valid = 1'b1;
+            push(start, mcp_time, 1'b0);
+            wait_idle;
+        end
+    endtask
+
     //--------------------------------------------------------------------------
     // Tests
     //--------------------------------------------------------------------------
@@ -452,7 +565,7 @@ module tb #(parameter real CORE_PERIOD_NS = 10.0);
         $display("test 1: %0d reads, %0d loads", read_count, load_count);
 
         //----------------------------------------------------------------------
-        // 2. Back-to-back gathers of 6*D reads with no lost cycle
+        // 2. Back-to-back gathers to the captured pointer with no lost cycle
         //----------------------------------------------------------------------
         $display("test 2: back-to-back gathers");
         clear_records;
@@ -473,13 +586,14 @@ module tb #(parameter real CORE_PERIOD_NS = 10.0);
         queue_due = 1'b1;
         wait_idle;
 
+        // 121 and 61 entries, 20 and 10 or 11 hits per end
         check(fill_count == 2, "test 2 two fills");
-        check(read_count == 12 * DEPTH, "test 2 reads");
+        check(read_count == 121 + 61, "test 2 reads");
         check(read_gap == 0, "test 2 no lost cycle");
-        check(read_trace[6*DEPTH-1] == start_at[8:0] + 6*DEPTH - 1, "test 2 first gather end");
-        check(read_trace[6*DEPTH] == start_at[8:0] + 9'd60, "test 2 second gather start");
-        check(load_count == 12 * DEPTH - 1, "test 2 loads");
-        check(overflow_count == 0, "test 2 no overflow");
+        check(read_trace[120] == start_at[8:0] + 9'd120, "test 2 first gather end");
+        check(read_trace[121] == start_at[8:0] + 9'd60, "test 2 second gather start");
+        check(load_count == 12 * DEPTH, "test 2 loads");
+        check(overflow_count == (120 - 6 * DEPTH) + (61 - 6 * DEPTH), "test 2 overflow");
         expect_stall_pass(0, "test 2 quiet lanes");
         $display("test 2: %0d reads from cycle %0d to %0d, gap %0d", read_count,
                  first_read_cycle, last_read_cycle, read_gap);
@@ -749,6 +863,84 @@ module tb #(parameter real CORE_PERIOD_NS = 10.0);
         wait_idle;
         check(fill_count == 0 && expired_count == 1, "test 9 epoch abort");
         expect_stall_pass(1, "test 9 epoch abort, stalled");
+
+        //----------------------------------------------------------------------
+        // 10. A lane quiet at step 1 never ends the gather
+        //----------------------------------------------------------------------
+        $display("test 10: quiet lane behind the needed lane's past word");
+        quiet_lane_event(1'b1, 26'd1000000);
+        check_gather("test 10 lane 1 quiet");
+        check(expect_loads == 6, "test 10 lane 1 quiet, six hits expected");
+        expect_stall_pass(0, "test 10 lane 1 quiet");
+        quiet_lane_event(1'b0, 26'd1050000);
+        check_gather("test 10 lane 0 quiet");
+        expect_stall_pass(0, "test 10 lane 0 quiet");
+        last0_valid = 1'b0;
+        last1_valid = 1'b0;
+
+        //----------------------------------------------------------------------
+        // 11. D hits on every end behind early entries and a second MCP word
+        //----------------------------------------------------------------------
+        $display("test 11: 6*D hits after entries that are not candidates");
+        set_quiet(2'b11, 2'b11);
+        clear_records;
+        t0 = 26'd1100000;
+        start_at = writer_ptr;
+        expect_begin(t0);
+        ring_hit(1'b1, 3'd5, t0 - 26'd700);
+        ring_hit(1'b0, 3'd1, t0 - 26'd350);
+        ring_hit(1'b0, 3'd0, t0);
+        for (i = 0; i < 6 * DEPTH; i = i + 1) begin
+            if (i == 3 * DEPTH) begin
+                ring_hit(1'b0, 3'd0, t0 + 26'd300 + 26'd600 * i - 26'd100);
+            end
+            ring_hit(i % 6 >= 4, 3'd1 + i % 6, t0 + 26'd300 + 26'd600 * i);
+        end
+        push(start_at[8:0], t0, 1'b0);
+        wait_idle;
+        check_gather("test 11");
+        check(expect_loads == 6 * DEPTH && expect_overflow == 0, "test 11 6*D loads expected");
+        expect_stall_pass(0, "test 11 quiet lanes");
+
+        //----------------------------------------------------------------------
+        // 12. More than 6*D in-window hits: first D per end load, the rest count
+        //----------------------------------------------------------------------
+        $display("test 12: overflow past 6*D reads");
+        clear_records;
+        t0 = 26'd1200000;
+        start_at = writer_ptr;
+        expect_begin(t0);
+        ring_hit(1'b0, 3'd0, t0);
+        ring_hit(1'b0, 3'd1, t0 + 26'd1000);
+        ring_hit(1'b0, 3'd2, t0 + 26'd2000);
+        ring_hit(1'b0, 3'd3, t0 + 26'd3000);
+        ring_hit(1'b0, 3'd4, t0 + 26'd5000);
+        for (i = 0; i < 6 * DEPTH - 6; i = i + 1) begin
+            ring_hit(1'b0, 3'd1, t0 + 26'd6000 + 26'd600 * i);
+        end
+        ring_hit(1'b0, 3'd5, t0 + 26'd31000);
+        ring_hit(1'b0, 3'd6, t0 + 26'd31500);
+        push(start_at[8:0], t0, 1'b0);
+        wait_idle;
+        check_gather("test 12 one lane");
+        check(expect_loads == DEPTH + 5 && expect_overflow == 6 * DEPTH - 6 + 1 - DEPTH,
+              "test 12 one lane, loads and overflows expected");
+        expect_stall_pass(0, "test 12 one lane");
+
+        // D + 2 hits on every end, both lanes interleaved
+        clear_records;
+        t0 = 26'd1300000;
+        start_at = writer_ptr;
+        expect_begin(t0);
+        ring_hit(1'b0, 3'd0, t0);
+        for (i = 0; i < 6 * (DEPTH + 2); i = i + 1) begin
+            ring_hit(i[0], 3'd1 + i % 6, t0 + 26'd200 + 26'd500 * i);
+        end
+        push(start_at[8:0], t0, 1'b0);
+        wait_idle;
+        check_gather("test 12 every end");
+        check(expect_loads == 6 * DEPTH && expect_overflow == 12, "test 12 every end, counts expected");
+        expect_stall_pass(0, "test 12 every end");
 
         if (errors == 0) begin
             $display("BENCH PASS");

@@ -214,8 +214,14 @@ module lane_merger_tb #(parameter real CORE_PERIOD_NS = 10.0);
     // Reference model
     // -------------------------------------------------------------------------
 
+    // With exact clear the start is only bounded: at or before the earliest
+    // younger entry (reach writes back) and inside the epoch (limit).
     typedef struct {
         logic [8:0]  start;
+        logic [8:0]  address;
+        int          reach;
+        int          limit;
+        logic        exact;
         logic [25:0] time_bins;
         longint      due;
         logic        expired;
@@ -243,6 +249,7 @@ module lane_merger_tb #(parameter real CORE_PERIOD_NS = 10.0);
     int          epochs         = 0;
     real         max_latency    = 0.0;
     int          max_inversion  = 0;
+    int          inversion_limit = 8;
     int          since_pop_model [2] = '{0, 0};
     logic        stall_watch     [2] = '{1'b0, 1'b0};
     int          stall_seen      [2] = '{-1, -1};
@@ -277,6 +284,18 @@ module lane_merger_tb #(parameter real CORE_PERIOD_NS = 10.0);
         end else if (q_valid) begin
             entry_t head = queue_model[0];
             logic   due  = (cycle >= head.due);
+            int     back = int'(9'(head.address - q_start));
+
+            // A bounded start is checked once, then followed for expiry
+            if (!head.exact) begin
+                if (back < head.reach || back > head.limit) begin
+                    fail($sformatf("queue head start %0d writes back, expected %0d to %0d",
+                                   back, head.reach, head.limit));
+                end
+                queue_model[0].start = q_start;
+                queue_model[0].exact = 1'b1;
+                head = queue_model[0];
+            end
             if (q_start !== head.start || q_time !== head.time_bins || q_due !== due
                 || q_expired !== head.expired) begin
                 fail($sformatf("queue head %0d %h due %0d expired %0d, expected %0d %h %0d %0d",
@@ -353,19 +372,28 @@ module lane_merger_tb #(parameter real CORE_PERIOD_NS = 10.0);
         if (depth > max_inversion) begin
             max_inversion = depth;
         end
-        if (depth > 8) begin
+        if (depth > inversion_limit) begin
             fail($sformatf("word %h follows a later entry %0d writes back", ring_wdata, depth));
         end
 
-        // MCP hit: start offset and due cycle
+        // MCP hit: start offset and due cycle. The start is exact while the
+        // younger entries lie within 8 writes and the eighth is not one.
         if (ring_wdata[29:27] == 3'd0) begin
-            int k = 0;
-            for (int j = 1; j <= 8 && j <= epoch_log.size(); j++) begin
+            int k     = 0;
+            int reach = 0;
+            for (int j = 1; j <= epoch_log.size() && j <= 511; j++) begin
                 if (later(epoch_log[epoch_log.size() - j], ring_wdata[25:0])) begin
-                    k = j;
+                    reach = j;
+                    if (j <= 8) begin
+                        k = j;
+                    end
                 end
             end
             pending.start     = wp_model - 9'(k);
+            pending.address   = wp_model;
+            pending.reach     = reach;
+            pending.limit     = (epoch_log.size() < 511) ? epoch_log.size() : 511;
+            pending.exact     = (reach == k) && (k < 8);
             pending.time_bins = ring_wdata[25:0];
             pending.due       = cycle + (longint'(cfg_window) * 5 + 16383) / 16384 + 10;
             pending.expired   = 1'b0;
@@ -374,7 +402,7 @@ module lane_merger_tb #(parameter real CORE_PERIOD_NS = 10.0);
         end
 
         for (int i = 0; i < queue_model.size(); i++) begin
-            if (queue_model[i].start == wp_model) begin
+            if (queue_model[i].exact && queue_model[i].start == wp_model) begin
                 queue_model[i].expired = 1'b1;
             end
         end
@@ -520,6 +548,56 @@ module lane_merger_tb #(parameter real CORE_PERIOD_NS = 10.0);
         wait_lanes(30);
     endtask
 
+    // A burst of older lane 1 hits delays its MCP word, so lane 0's younger
+    // u2 and w1 reach the ring long before it. The queued start must reach
+    // back to u2, however far.
+    task automatic lag_event(input int strays, input longint mcp_time);
+        int          first;
+        int          mcp_at;
+        int          u2_at;
+        int          back;
+        int          channel_order[4] = '{1, 3, 4, 6};
+
+        first           = writes;
+        gather_enable   = 1'b0;
+        inversion_limit = 64;
+        for (int s = 0; s < strays; s++) begin
+            u_driver1.send_word(hit(channel_order[s % 4], mcp_time - 1100 - 110 * (strays - 1 - s)));
+        end
+        u_driver1.send_word(hit(0, mcp_time));
+        u_driver1.send_word(hit(1, mcp_time + 20000));
+        u_driver1.send_word(hit(3, mcp_time + 21000));
+        u_driver1.send_word(hit(4, mcp_time + 22000));
+        u_driver1.send_word(hit(6, mcp_time + 23700));
+        u_driver0.send_word(hit(2, mcp_time + 300));
+        u_driver0.send_word(hit(5, mcp_time + 3000));
+        wait_lanes(30);
+
+        mcp_at = -1;
+        u2_at  = -1;
+        for (int i = first; i < writes; i++) begin
+            logic [31:0] word = ring[ring_address_log[i]];
+            if (word[29:27] == 3'd0) begin
+                mcp_at = int'(ring_address_log[i]);
+            end
+            if (word[29:27] == 3'd2 && word[25:0] == 26'(mcp_time + 300)) begin
+                u2_at = int'(ring_address_log[i]);
+            end
+        end
+        back = int'(9'(mcp_at - int'(q_start)));
+        $display("lag %0d: u2 %0d writes ahead of the MCP word, start %0d writes back",
+                 strays, int'(9'(mcp_at - u2_at)), back);
+        if (!q_valid || back < int'(9'(mcp_at - u2_at)) || back > writes - first) begin
+            fail($sformatf("lag %0d: start %0d writes back, u2 %0d writes back", strays, back,
+                           int'(9'(mcp_at - u2_at))));
+        end
+
+        gather_enable = 1'b1;
+        cycles(40);
+        inversion_limit = 8;
+        check_drained($sformatf("lag-%0d", strays));
+    endtask
+
     // -------------------------------------------------------------------------
     // Sequence
     // -------------------------------------------------------------------------
@@ -617,6 +695,12 @@ module lane_merger_tb #(parameter real CORE_PERIOD_NS = 10.0);
         end
         wait_lanes(60);
         check_drained("longest-window");
+
+        // younger hits about 10 and 40 writes ahead of their MCP word
+        base = base + 200 * SLOT_BINS;
+        lag_event(10, base);
+        base = base + 20 * SLOT_BINS;
+        lag_event(40, base);
 
         // ring holds Y, O, MCP: start two entries back
         gather_enable = 1'b0;
