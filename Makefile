@@ -250,7 +250,7 @@ run_check = if { $(2); } > $(CHECKS_DIR)/$(1).log 2>&1; then echo "PASS  $(1)"; 
 signoff: gds $(FINAL_NETLIST) $(SYNTH_NETLIST)
 	rm -rf $(CHECKS_DIR)
 	mkdir -p $(CHECKS_DIR)
-	@{ $(call run_check,signoff,signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)); } & \
+	@{ $(call run_check,signoff,signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) && tail -n 1 $(CHECKS_DIR)/signoff.log | grep -q '^SIGNOFF PASS'); } & \
 	{ $(call run_check,scan-sim,$(MAKE) scan-sim SCAN_NETLIST=$(FINAL_NETLIST)); \
 	  $(call run_check,xcheck,$(MAKE) xcheck); \
 	  $(call run_check,map-cut,$(MAKE) map-cut); \
@@ -268,6 +268,7 @@ signoff: gds $(FINAL_NETLIST) $(SYNTH_NETLIST)
 	@$(call run_check,views-check,$(MAKE) views-check)
 	@$(call run_check,sram-margin,$(MAKE) sram-margin)
 	@$(call run_check,addr-margin,$(MAKE) addr-margin)
+	@$(call run_check,standin,$(MAKE) standin)
 	@if [ -s $(CHECKS_DIR)/failed ]; then echo "make signoff: failed: $$(tr '\n' ' ' < $(CHECKS_DIR)/failed)"; exit 1; fi
 	@echo "make signoff: every check passed"
 
@@ -446,6 +447,17 @@ reset-crossing: $(RESET_CROSSING_NETLIST) $(RESET_CROSSING_RULES)
 	    grep -q '^RESET CROSSING' $(RESET_CROSSING_DIR)/reset_crossing.log || tail -n 5 $(RESET_CROSSING_DIR)/reset_crossing.log; \
 	    test $$status -eq 0 && grep -q '^RESET CROSSING PASS' $(RESET_CROSSING_DIR)/reset_crossing.log
 
+# Coverage and mutants on every run of the bench but the worst run, which the
+# sign-off configuration lists as pending (signoff/pending)
+STANDIN_DIR := $(BUILD)/signoff/standin
+
+.PHONY: standin
+
+standin:
+	mkdir -p $(STANDIN_DIR)
+	jq '.bench.plusargs -= ["+test=worst"]' design.json > $(STANDIN_DIR)/design.json
+	signoff run signoff/kariba_dlr_standin.toml --only coverage,mutants -j 6 --out $(STANDIN_DIR)/run
+
 # Views of the final layout, then their read-back against sign-off's report
 views:
 	@$(MAKE) --no-print-directory view-files || { echo "VIEWS FAIL"; exit 1; }
@@ -464,6 +476,7 @@ views-check: views
 # empties its folder first.
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/ci
+	$(MAKE) standin
 	$(MAKE) units
 	$(MAKE) map-cut
 	$(MAKE) reset-crossing
