@@ -87,6 +87,7 @@ module kdl_detector #(
     kdl_merger u_merger (
         .clk             (clk),
         .rst_n           (rst_n),
+        .scan_en         (scan_en),
         .cfg_enable      (cfg_enable),
         .cfg_window      (cfg_window),
         .head_valid0     (head_valid0),
@@ -168,6 +169,7 @@ module kdl_detector #(
     kdl_gatherer #(.DEPTH(DEPTH)) u_gatherer (
         .clk               (clk),
         .rst_n             (rst_n),
+        .scan_en           (scan_en),
         .q_valid           (q_valid),
         .q_start           (q_start),
         .q_time            (q_time),

@@ -7,6 +7,7 @@ module kdl_gatherer #(
 ) (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     input  wire        q_valid,
     input  wire [8:0]  q_start,
@@ -206,7 +207,17 @@ module kdl_gatherer #(
     wire       bound0    = lane_end_valid0 && (end_span0 < span);
     wire       bound1    = lane_end_valid1 && (end_span1 < span);
 
-    always @(posedge clk) begin
+    // The half context changes only at a launch, so its clock runs only then
+    wire context_clk;
+
+    kdl_clock_gate u_context_gate (
+        .clk     (clk),
+        .enable  (launch_go),
+        .scan_en (scan_en),
+        .gclk    (context_clk)
+    );
+
+    always @(posedge context_clk) begin
         if (launch_go) begin
             half_time[next_half]   <= q_time;
             half_window[next_half] <= q_window;

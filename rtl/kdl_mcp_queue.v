@@ -4,6 +4,7 @@
 module kdl_mcp_queue (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     input  wire        push,
     input  wire [8:0]  push_start,
@@ -70,6 +71,16 @@ module kdl_mcp_queue (
     // Entries
     // -------------------------------------------------------------------------
 
+    // The entry fields change only on a push, so their clock runs only then
+    wire entry_clk;
+
+    kdl_clock_gate u_entry_gate (
+        .clk     (clk),
+        .enable  (push),
+        .scan_en (scan_en),
+        .gclk    (entry_clk)
+    );
+
     // The due flag is set on the cycle count matching the stored target, which
     // lies at most 28 cycles ahead of the push and so within one count period.
     genvar i;
@@ -102,7 +113,7 @@ module kdl_mcp_queue (
                 end
             end
 
-            always @(posedge clk) begin
+            always @(posedge entry_clk) begin
                 if (fill_slot) begin
                     entry_start[i]  <= push_start;
                     entry_time[i]   <= push_time;

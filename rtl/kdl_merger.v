@@ -4,6 +4,7 @@
 module kdl_merger (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        cfg_enable,
     input  wire [15:0] cfg_window,
 
@@ -415,6 +416,7 @@ module kdl_merger (
     kdl_mcp_queue u_queue (
         .clk          (clk),
         .rst_n        (rst_n),
+        .scan_en      (scan_en),
         .push         (push_pending),
         .push_start   (push_start),
         .push_time    (history[1]),

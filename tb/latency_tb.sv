@@ -92,6 +92,7 @@ module latency_tb #(parameter real CORE_PERIOD_NS = 10.0);
   kdl_merger u_merger (
     .clk             (core_clk),
     .rst_n           (core_rst_n),
+    .scan_en         (1'b0),
     .cfg_enable      (1'b1),
     .cfg_window      (16'h8000),
     .head_valid0     (head_valid[0]),

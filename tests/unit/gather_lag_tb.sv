@@ -455,10 +455,14 @@ module gather_lag_tb #(parameter real CORE_PERIOD_NS = 10.0);
         fork
             for (int n = 0; n < words; n++)
                 u_driver0.send_word(hit((n % MCP_EVERY == 0) ? 3'd0 : 3'd2, T0 + n * SLOT_BINS + 100));
+            // The hold changes on falling edges, as a register output would, so
+            // that the gatherer's clock gate and its registers see one value.
             begin
                 repeat (600) @(posedge clk);
+                @(negedge clk);
                 force dut.half_free = 2'b00;
                 repeat (HOLD) @(posedge clk);
+                @(negedge clk);
                 release dut.half_free;
             end
         join

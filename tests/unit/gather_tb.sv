@@ -149,6 +149,7 @@ module tb #(parameter real CORE_PERIOD_NS = 10.0);
     kdl_gatherer #(.DEPTH(DEPTH)) dut (
         .clk               (clk),
         .rst_n             (rst_n),
+        .scan_en           (1'b0),
         .q_valid           (q_valid),
         .q_start           (q_start),
         .q_time            (q_time),

@@ -173,6 +173,7 @@ module lane_merger_tb #(parameter real CORE_PERIOD_NS = 10.0);
     kdl_merger dut (
         .clk             (clk),
         .rst_n           (rst_n),
+        .scan_en         (1'b0),
         .cfg_enable      (cfg_enable),
         .cfg_window      (cfg_window),
         .head_valid0     (head_valid0),
