@@ -212,7 +212,7 @@ $(LATENCY_DIR)/%.log: $(RTL_FILES) $(BENCH_FILES) $(LATENCY_PROBE) design.json
 	mv $@.new $@
 
 # The receiver and merger alone at 16 phases per lane
-LATENCY_SWEEP_FILES := rtl/kdl_sync.v rtl/kdl_lane_fifo.v rtl/kdl_lane_rx.v rtl/kdl_mcp_queue.v \
+LATENCY_SWEEP_FILES := rtl/kdl_sync.v rtl/kdl_clock_gate.v tests/unit/layer_gate_cell.v rtl/kdl_lane_fifo.v rtl/kdl_lane_rx.v rtl/kdl_mcp_queue.v \
                        rtl/kdl_merger.v tb/latency_tb.sv
 
 $(LATENCY_DIR)/sweep.log: $(LATENCY_SWEEP_FILES) design.json
