@@ -403,8 +403,8 @@ module tb #(parameter real CORE_PERIOD_NS = 10.0);
     endtask
 
     // Expected loads of one gather, built as its entries are written. Every
-    // in-window anode hit from the start on loads while its end holds fewer
-    // than DEPTH and counts as an overflow after that.
+    // anode hit from the start on with rel in 1..WINDOW loads while its end
+    // holds fewer than DEPTH and counts as an overflow after that.
     reg  [25:0] expect_time;
     reg  [22:0] expect_trace [0:255];
     reg  [23:0] expect_counts;
@@ -427,7 +427,7 @@ module tb #(parameter real CORE_PERIOD_NS = 10.0);
         begin
             write_word(hit(lane, channel, time_bins));
             relative = time_bins - expect_time;
-            if (!relative[25] && relative <= WINDOW && channel != 3'd0) begin
+            if (!relative[25] && relative != 26'd0 && relative <= WINDOW && channel != 3'd0) begin
                 end_index = channel - 3'd1;
                 held      = expect_counts[4*end_index +: 4];
                 if (held < DEPTH) begin

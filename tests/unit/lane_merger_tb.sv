@@ -161,6 +161,7 @@ module lane_merger_tb #(parameter real CORE_PERIOD_NS = 10.0);
     wire         q_valid;
     wire [8:0]   q_start;
     wire [25:0]  q_time;
+    wire [15:0]  q_window;
     wire         q_due;
     wire         q_expired;
     wire         q_pop = gather_enable & q_valid & (q_due | q_expired);
@@ -201,6 +202,7 @@ module lane_merger_tb #(parameter real CORE_PERIOD_NS = 10.0);
         .q_valid         (q_valid),
         .q_start         (q_start),
         .q_time          (q_time),
+        .q_window        (q_window),
         .q_due           (q_due),
         .q_expired       (q_expired),
         .q_pop           (q_pop),
@@ -224,6 +226,7 @@ module lane_merger_tb #(parameter real CORE_PERIOD_NS = 10.0);
         int          limit;
         logic        exact;
         logic [25:0] time_bins;
+        logic [15:0] window;
         longint      due;
         logic        expired;
     } entry_t;
@@ -298,10 +301,10 @@ module lane_merger_tb #(parameter real CORE_PERIOD_NS = 10.0);
                 head = queue_model[0];
             end
             if (q_start !== head.start || q_time !== head.time_bins || q_due !== due
-                || q_expired !== head.expired) begin
-                fail($sformatf("queue head %0d %h due %0d expired %0d, expected %0d %h %0d %0d",
-                               q_start, q_time, q_due, q_expired,
-                               head.start, head.time_bins, due, head.expired));
+                || q_expired !== head.expired || q_window !== head.window) begin
+                fail($sformatf("queue head %0d %h due %0d expired %0d window %h, expected %0d %h %0d %0d %h",
+                               q_start, q_time, q_due, q_expired, q_window,
+                               head.start, head.time_bins, due, head.expired, head.window));
             end
         end
         for (int l = 0; l < 2; l++) begin
@@ -396,6 +399,7 @@ module lane_merger_tb #(parameter real CORE_PERIOD_NS = 10.0);
             pending.limit     = (epoch_log.size() < 511) ? epoch_log.size() : 511;
             pending.exact     = (reach == k) && (k < 8);
             pending.time_bins = ring_wdata[25:0];
+            pending.window    = cfg_window;
             pending.due       = cycle + (longint'(cfg_window) * 5 + 16383) / 16384 + 10;
             pending.expired   = 1'b0;
             pending_valid     = 1'b1;
@@ -696,6 +700,26 @@ module lane_merger_tb #(parameter real CORE_PERIOD_NS = 10.0);
         end
         wait_lanes(60);
         check_drained("longest-window");
+
+        // WINDOW written in the cycle after an MCP word's ring write and again
+        // while it waits: the entry keeps the first value and its due cycle
+        base = base + 200 * SLOT_BINS;
+        gather_enable = 1'b0;
+        hits_before   = mcp_hits;
+        u_driver0.send_word(hit(0, base));
+        wait (mcp_hits == hits_before + 1);
+        @(negedge clk);
+        cfg_window = 16'h0800;
+        cycles(5);
+        cfg_window = 16'h2000;
+        wait_lanes(10);
+        if (!q_valid || q_window !== 16'hFFFF) begin
+            fail($sformatf("queued WINDOW %h, expected ffff", q_window));
+        end
+        gather_enable = 1'b1;
+        cycles(40);
+        cfg_window = 16'hFFFF;
+        check_drained("window-hold");
 
         // younger hits about 10 and 40 writes ahead of their MCP word
         base = base + 200 * SLOT_BINS;
