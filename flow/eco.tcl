@@ -57,6 +57,23 @@ proc note_cells {} {
     return $cells
 }
 
+# Cells added, resized or removed since a note
+proc changed_count {before} {
+    set count 0
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+            incr count
+        }
+    }
+    dict for {name record} $before {
+        if {[$::block findInst $name] eq "NULL"} {
+            incr count
+        }
+    }
+    return $count
+}
+
 # Legalizes the new and resized cells alone, and takes up the wires of every
 # net whose pins were added, removed, resized or moved, so that the router
 # joins them again
@@ -204,17 +221,22 @@ set violations [route_changes]
 
 # Slew after routing. Hold buffers are weak, and the nets behind them came
 # out of detailed routing with up to 18% more slew than estimated (0.80 ns
-# against 0.75), which only extraction shows. Such nets are repaired in a
-# second round on the extracted parasitics.
+# against 0.75), which only extraction shows, and sign-off's extraction adds
+# up to 12% to this stage's. Nets within the routed margin of the limit are
+# therefore repaired in a second round on the extracted parasitics.
 extract_corners 12_eco_routed
 set slew_violations [sta::max_slew_violation_count]
 puts "eco: $slew_violations slew violations after routing"
-if {$slew_violations > 0} {
-    set before [note_cells]
-    global_route -start_incremental
-    repair_design_with_test_ports
+set before [note_cells]
+global_route -start_incremental
+repair_design_with_test_ports $routed_slew_margin
+set changed_cells [changed_count $before]
+puts "eco: $changed_cells cells new or resized for the routed slew margin"
+if {$changed_cells > 0} {
     place_and_reroute $before
     set violations [route_changes]
+} else {
+    global_route -end_incremental
 }
 
 #------------------------------------------------------------------------------

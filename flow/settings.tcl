@@ -220,6 +220,9 @@ set signal_layers met1-met4
 set clock_layers  met3-met4
 set place_density 0.55
 set slew_margin   10
+# Sign-off's extraction gave a routed net to a map's din0 0.7887 ns where the
+# ECO stage's gave 0.703 ns, 12% more, so routed nets keep 15% below the limit
+set routed_slew_margin 15
 set test_case_ports {scan_en test_mode}
 set cap_margin    10
 set report_paths  10
@@ -258,10 +261,13 @@ proc set_scaled_rc {scale {corner ""}} {
 
 # The constraints hold scan_en and test_mode constant, and repair leaves
 # constant nets alone, so their slews are repaired with the two ports free
-proc repair_design_with_test_ports {} {
+proc repair_design_with_test_ports {{slew_margin ""}} {
+    if {$slew_margin eq ""} {
+        set slew_margin $::slew_margin
+    }
     set test_ports [get_ports $::test_case_ports]
     unset_case_analysis $test_ports
-    repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
+    repair_design -slew_margin $slew_margin -cap_margin $::cap_margin
     set_case_analysis 0 $test_ports
 }
 
