@@ -140,16 +140,16 @@ module kdl_gatherer #(
     // lanes' newest entries. A stop at a word past the window must still wait
     // for the other lane's newest entry to leave the read pipeline, since
     // reads behind a stop are discarded.
-    reg  [8:0] half_end  [0:1][0:1];
-    reg  [1:0] half_left [0:1];
-    reg  [1:0] half_done [0:1];
+    reg  [8:0] gather_end  [0:1];
+    reg  [1:0] gather_left;
+    reg  [1:0] half_done   [0:1];
 
     wire [1:0] end_now;
     wire [1:0] lanes_left;
 
-    assign end_now[0]    = (ring_raddr == half_end[gather_half][0]);
-    assign end_now[1]    = (ring_raddr == half_end[gather_half][1]);
-    assign lanes_left    = half_left[gather_half] & ~end_now;
+    assign end_now[0]    = (ring_raddr == gather_end[0]);
+    assign end_now[1]    = (ring_raddr == gather_end[1]);
+    assign lanes_left    = gather_left & ~end_now;
 
     wire finish = active && (stopped[gather_half] || (read_addr == cap) || (lanes_left == 2'b00));
     wire lap    = active && !finish && ((read_addr == wp) || (ring_we && (read_addr == wp_next)) || epoch_start);
@@ -221,8 +221,8 @@ module kdl_gatherer #(
         if (launch_go) begin
             half_time[next_half]   <= q_time;
             half_window[next_half] <= q_window;
-            half_end[next_half][0] <= lane_end0;
-            half_end[next_half][1] <= lane_end1;
+            gather_end[0]          <= lane_end0;
+            gather_end[1]          <= lane_end1;
         end
     end
 
@@ -391,8 +391,7 @@ module kdl_gatherer #(
         if (!rst_n) begin
             own             <= 2'b00;
             issued          <= 2'b00;
-            half_left[0]    <= 2'b00;
-            half_left[1]    <= 2'b00;
+            gather_left     <= 2'b00;
             half_done[0]    <= 2'b00;
             half_done[1]    <= 2'b00;
             stopped         <= 2'b00;
@@ -406,17 +405,17 @@ module kdl_gatherer #(
             cnt_mcp_expired <= drop || launch_lap || lap;
             cnt_stall_pass  <= launch && stall_only;
 
+            if (active) begin
+                gather_left <= lanes_left;
+            end
+
             if (launch_go) begin
                 own[next_half]       <= 1'b1;
                 issued[next_half]    <= 1'b0;
                 stopped[next_half]   <= 1'b0;
                 aborted[next_half]   <= 1'b0;
-                half_left[next_half] <= {bound1, bound0};
+                gather_left          <= {bound1, bound0};
                 half_done[next_half] <= ~{bound1, bound0};
-            end
-
-            if (active) begin
-                half_left[gather_half] <= lanes_left;
             end
 
             if (live) begin

@@ -201,13 +201,18 @@ module kdl_merger (
     // entries between the mark and the first younger one are not later than
     // the MCP hit and are skipped by the gather.
 
-    reg  [25:0] history       [1:8];
+    // The newest write keeps its full time, which an MCP push takes. The
+    // older ones keep bits 25:8 only, and a compare takes the latest time
+    // each could have, so an entry in doubt counts as later and the mark can
+    // only come out earlier.
+    reg  [25:0] history_first;
+    reg  [25:8] history       [2:8];
     reg  [8:1]  history_lane;
     reg  [8:1]  history_valid;
     reg  [8:0]  mark_addr     [0:1];
     reg  [1:0]  mark_valid;
     reg  [8:0]  check_addr    [0:1];
-    reg  [25:0] check_time    [0:1];
+    reg  [25:8] check_time    [0:1];
     reg  [1:0]  check_valid;
     reg  [8:0]  last_addr     [0:1];
     reg  [1:0]  last_addr_valid;
@@ -228,8 +233,15 @@ module kdl_merger (
             if (j == 1) begin : g_first
                 always @(posedge clk) begin
                     if (ring_we) begin
-                        history[j]      <= write_time;
+                        history_first   <= write_time;
                         history_lane[j] <= write_lane;
+                    end
+                end
+            end else if (j == 2) begin : g_second
+                always @(posedge clk) begin
+                    if (ring_we) begin
+                        history[j]      <= history_first[25:8];
+                        history_lane[j] <= history_lane[j-1];
                     end
                 end
             end else begin : g_shift
@@ -260,8 +272,16 @@ module kdl_merger (
 
     generate
         for (j = 1; j <= 8; j = j + 1) begin : g_compare
+            wire [25:0] latest;
+
+            if (j == 1) begin : g_full
+                assign latest = history_first;
+            end else begin : g_coarse
+                assign latest = {history[j], 8'hFF};
+            end
+
             assign other_entry[j] = history_valid[j] & (history_lane[j] != write_lane);
-            assign other_later[j] = other_entry[j] & later(history[j], write_time);
+            assign other_later[j] = other_entry[j] & later(latest, write_time);
         end
     endgenerate
 
@@ -295,7 +315,7 @@ module kdl_merger (
             wire pending   = ~last_other_valid[x] | later(write_time, last_other[x]);
             wire refresh   = ring_we & (write_lane != x) & other_known;
             wire passed    = last_other_valid[x] & ~later(last_own, last_other[x]);
-            wire reached   = check_valid[x] & last_other_valid[x] & ~later(check_time[x], last_other[x]);
+            wire reached   = check_valid[x] & last_other_valid[x] & ~later({check_time[x], 8'hFF}, last_other[x]);
             wire open_mark = own_write & pending & ~mark_valid[x];
             wire new_check = own_write & pending & (~check_valid[x] | reached);
             wire overwrite = ring_we & (write_ptr == mark_addr[x]);
@@ -341,7 +361,7 @@ module kdl_merger (
 
                 if (new_check) begin
                     check_addr[x] <= write_ptr;
-                    check_time[x] <= write_time;
+                    check_time[x] <= write_time[25:8];
                 end
             end
         end
@@ -419,7 +439,7 @@ module kdl_merger (
         .scan_en      (scan_en),
         .push         (push_pending),
         .push_start   (push_start),
-        .push_time    (history[1]),
+        .push_time    (history_first),
         .push_window  (push_window),
         .push_wait    (push_wait),
         .push_accept  (push_accept),
