@@ -860,3 +860,87 @@ and the documents for A-1 and A-14. The findings are listed below.
      - Low
      - Listed (specification, section 12.1)
      - None
+
+8  Release 3.0 gather and crossing repairs
+==========================================
+
+Six defects of release 3.0 (D-1 to D-6) were repaired in one RTL change, and
+the repair was reviewed by a reviewer with no part in it, against the
+requirements, the plan, the defect cases and the RTL and documents of the
+repair. The reviewer worked the cases through the RTL and showed each fault
+with a short simulation (R3-1 to R3-6). Every fault was mended before the
+layout of run 036, and each case became a unit test that fails on the RTL
+that had the fault. One more fault of the repair, a stop at a word past the
+window that discarded the other lane's last reads still in the read
+pipeline, was found by the gather event bench and mended in the same way.
+The defects and findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 7 31 20
+
+   * - ID
+     - Case and finding
+     - Severity
+     - Fix
+     - Coverage
+   * - D-1
+     - A lane quiet at step 1 was not needed, so a gather stopped at the other lane's word past the window, which the ring held ahead of the quiet lane's v1, v2 and w2. The event gave no word.
+     - High
+     - A gather ends when each lane has been seen past the window or its newest entry at launch has been read, or at cap (specification, section 3.3)
+     - gather_tb test 10, gather_event_tb quiet lane cases, gather_lag_tb
+   * - D-2
+     - Younger hits of the other lane written more than K = 8 entries before the MCP word were never read and never counted.
+     - High
+     - Start marks per lane, exact over the last eight writes and trailing by about twice the lanes' lag beyond them (specification, section 3.2)
+     - gather_event_tb lag cases (10 and 40 stray hits), lane_merger_tb, gather_lag_tb
+   * - D-3
+     - The 6*D read limit counted entries that are not candidates, so an event with D hits on every end lost its last hits without a count.
+     - High
+     - No read limit
+     - gather_tb tests 11 and 12. The locked testbench's worst run counts 6*D - 1 candidates and now fails (signoff/pending)
+   * - D-4
+     - The units read WINDOW, COMBINE and LAYER at every step, so a write during an event gave words that neither value gives.
+     - Medium
+     - Each event takes one copy of each register (interface, section 6.1)
+     - comb_tb TOL sweep and LAYER change, layer_tb test 7, top_tb COMBINE sweep, gather_event_tb WINDOW sweep
+   * - D-5
+     - hresetn cleared the core half of the crossing at once, and the configuration registers, counters and their clock gates sampled that fall between core_clk edges.
+     - Medium
+     - hresetn reaches the core half through a synchronizer on core_clk (specification, section 7)
+     - make reset-crossing (23 groups flagged on release 3.0, none now), ahb_tb edge monitors
+   * - D-6
+     - core_rst_n cleared the hclk side's acknowledge synchronizer at once, and the state register and hrdata sampled the fall between hclk edges, so a read could end OKAY with stale data.
+     - Medium
+     - The acknowledge synchronizer takes hresetn alone
+     - make reset-crossing, ahb_tb acknowledged-read test and edge monitors
+   * - R3-1
+     - With the MCP lane a steady four or more words behind, the first version's mark never moved, gathers grew to hundreds of reads, and once the mark chased the write pointer in-window hits were lost without a count.
+     - High
+     - A checkpoint moves the mark past entries that the other lane's progress has reached
+     - gather_lag_tb case (a): at most 16 and 40 entries back at lags of 4 and 10 words
+   * - R3-2
+     - A start written in the push cycle was never marked expired, so its gather read overwritten entries.
+     - High
+     - The queue marks such an entry expired at the push
+     - gather_lag_tb case (d)
+   * - R3-3
+     - A gather with a quiet lane read up to cap, so after a stall of the halves gathers grew without bound and MCP hits were dropped and expired.
+     - High
+     - The lane bounds of D-1
+     - gather_lag_tb case (b)
+   * - R3-4
+     - A hit at exactly the MCP time was loaded or not depending on the lanes' lag.
+     - Low
+     - A word at the MCP time is never a candidate, in the RTL and the model
+     - gather_lag_tb case (c)
+   * - R3-5
+     - After the D-5 repair the core half could take a request up to its third edge after hresetn fell, while the hclk side, already in reset and READY, loaded a pipelined transfer's address into the held fields. The old write then landed at the new address.
+     - High
+     - The hresetn pin closes the address load, and hresetn must stay low for three core_clk periods (interface, section 7)
+     - ahb_tb hresetn sweep behind a pipelined write
+   * - R3-6
+     - The unit benches and the model had not followed the repair.
+     - Low
+     - Benches and model updated
+     - make units, sign-off bench runs

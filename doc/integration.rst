@@ -152,7 +152,10 @@ must run for at least three rising edges after core_rst_n falls, so that
 the maps' ports leave a write that the core had taken. core_rst_n also resets
 each lane through a synchronizer on its lane_clk. A domain leaves reset on
 the second rising edge of its clock after its reset pin rises. With
-test_mode at 1 the reset pins act directly on the registers.
+test_mode at 1 the reset pins act directly on the registers. hresetn must
+stay low for at least three core_clk periods (30 ns), because the core half
+of the register crossing takes hresetn through a synchronizer on core_clk
+and can still take a request until its third edge after the fall.
 
 While a domain is in reset its port accepts nothing. Lane words are
 discarded, m_axis_tvalid is 0, and an AHB access to the core's registers or
@@ -165,17 +168,20 @@ Reset alone  While asserted                                     After it ends
 core_rst_n   Core registers and counters at their reset         Lanes leave reset on their own clocks, and a lane
              values, CTRL 0. FIFOs, queues, ring pointers and   whose clock is stopped stays in reset. The hclk
              output FIFO empty, m_axis_tvalid 0, all lanes in   side answers ERROR until its copy of core_rst_n,
-             reset. Every AHB transfer is answered ERROR with   passed through four hclk flops, releases on the
-             one wait state, and an outstanding one is never    fourth rising edge of hclk.
-             performed later, except a map write that the
-             core had taken, which can end by the third
-             core_clk edge and is then answered OKAY (release
-             2.2). Ring and map contents are kept.
+             reset. An AHB transfer taken from the third hclk   passed through four hclk flops, releases on the
+             edge after the fall is answered ERROR with one     fourth rising edge of hclk.
+             wait state, and an outstanding one is never
+             performed later, except one whose acknowledge
+             or OKAY had reached the hclk side and a map
+             write that the core had taken, which can end by
+             the third core_clk edge and is then answered
+             OKAY. Ring and map contents are kept.
 hresetn      The hclk side is idle with hreadyout 1 and hresp   The hclk logic leaves reset on the second rising
              OKAY. Core registers, counters, maps and traffic   edge of hclk after hresetn rises. An address
              are not affected. An outstanding access is never   phase in those two cycles is taken, and its data
-             performed after the reset.                         phase waits with hreadyout 0 until the logic is
-                                                                out of reset, then completes normally.
+             performed after the reset, but a write or counter  phase waits with hreadyout 0 until the logic is
+             clear that the core took by its third edge after   out of reset, then completes normally.
+             the fall has taken full effect.
 Lane         Framing idle, lane FIFO empty, every word and      A word whose first beat comes in the lane's
              part word discarded. The core sees the lane        first cycle out of reset is received. A word
              empty and quiet.                                   cut by the release, also one whose beat 0 falls
@@ -653,6 +659,26 @@ spare clock gates unclocked, off the chains and tied. Every unused spare
 output now drives a one-pin net with a contact and a met1 stub, named after
 the spare and its pin. The chip must still keep core_clk running for three
 rising edges after core_rst_n falls (section 3.2).
+
+13.1  Release 3.1
+-----------------
+
+Release 3.1 is release 3.0 with six defects repaired in the RTL (Kariba-DLR
+design review, section 8), laid out again on the same outline, pins, pin
+order and ports. The chip sees these changes at the ports:
+
+* Every in-window hit of an MCP hit is loaded or counted, whatever the lag
+  between the two lanes of a detector, and a hit at exactly the MCP time is
+  never a candidate (Kariba-DLR block specification, section 3.3).
+* Each event takes one copy of WINDOW, LAYER and COMBINE, so a write during
+  traffic acts from the next event that takes the register (Kariba-DLR
+  interface, section 6.1).
+* hresetn must stay low for at least three core_clk periods (section 3.2),
+  and the AHB answers around core_rst_n are given by edge in the interface,
+  sections 5 and 7.
+
+Every view must be taken again with ``make views``, as for release 3.0,
+because the placement, trees and routing are new.
 
 14  Open items
 ==============

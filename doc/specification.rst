@@ -1308,6 +1308,24 @@ The block as built has these limitations:
   positive on release 3.0's final layout only because of the delay cells
   that the ECO stage puts ahead of the address enables, and it is smallest
   at the engine clock gates, 0.132 ns at ff (run 034).
+* A gather's start can trail its first younger entry by about twice the
+  lanes' lag (section 3.2), and each such entry costs a read. With the MCP
+  lane a steady 10 words behind the other lane, starts lay up to 40 entries
+  back (gather_lag_tb). A lag of about 120 words would let the writer reach a
+  start before its gather, and the event is then dropped and counted in
+  MCP_EXPIRED.
+* The reset path check (section 7) lists 15 exceptions, each with its
+  reason, and those reasons rest on reading the RTL, not on a proof. A core
+  reset that falls at the very edge that raises the acknowledge can leave
+  the hclk side's first synchronizer stage in a runt state, which no check
+  of the project covers. hresetn must stay low for three core_clk periods
+  (Kariba-DLR interface, section 7).
+* The locked top-level testbench's worst run counts 6*D - 1 candidates in
+  each of its events, which the read limit of release 3.0 gave. The
+  repaired gather loads all 6*D, so that run fails its event count while
+  its words, counters and rate pass, and it stands as pending in the
+  sign-off configuration. Coverage and mutants, which need every run to
+  pass, are measured by ``make standin`` on the other eleven runs.
 * From release 2.2, core_clk must run for three rising edges after
   core_rst_n falls. A map write that the core had taken when core_clk
   stopped in reset is performed when the clock starts again, after the
