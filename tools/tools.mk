@@ -200,15 +200,15 @@ xcheck:
 # Lane-to-ring latency
 #------------------------------------------------------------------------------
 # The sustained-load runs of the top-level bench, with the ring write probe
-# bound in. A failing run leaves its log but no target. The logs depend on
-# design.json, which holds the period.
+# bound in. Every run keeps its log, and the report judges each run's
+# verdict. The logs depend on design.json, which holds the period.
 LATENCY_PROBE := tb/ring_latency_probe.sv
 
 $(LATENCY_DIR)/%.log: $(RTL_FILES) $(BENCH_FILES) $(LATENCY_PROBE) design.json
 	mkdir -p $(LATENCY_DIR)
 	$(SIM_TOOL) sim --threads 2 --top $(BENCH_TOP) --timescale 1ns/1ps $(SIM_CELLS) \
 	    $(wildcard tb/models/*.v) $(RTL_FILES) $(BENCH_FILES) $(LATENCY_PROBE) +test=$* +period_ns=$(CORE_PERIOD_NS) \
-	    > $@.new 2>&1 || { tail -n 20 $@.new; exit 1; }
+	    > $@.new 2>&1 || tail -n 5 $@.new
 	mv $@.new $@
 
 # The receiver and merger alone at 16 phases per lane
