@@ -14,3 +14,10 @@ patience = 3
 synth = "build/synth/kariba_dlr.v"
 def   = "build/layout/final.def"
 gds   = "build/layout/final.gds"
+
+# Rescues whose third layer is u, at two SHIFT values whose bit 0 moves the
+# rescue address
+[[extra_bench]]
+top      = "kariba_dlr_extra_tb"
+files    = ["model/kdl_model_pkg.sv", "tb/kariba_dlr_extra_tb.sv"]
+plusargs = ["+test=rescue"]
