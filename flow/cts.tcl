@@ -550,7 +550,10 @@ dict for {net pins} $branch_pins {
 }
 
 # Each pass adds to every early branch as many delay buffers as fit in its
-# shortfall, the last pass one more where half a step is still missing
+# shortfall. A delay buffer's routed delay at ss came out near 0.38 ns, about
+# twice what the placement estimate credits it, so no pass rounds a
+# shortfall up: with the last pass adding one more where half a step was
+# missing, balanced branches ended 0.07 ns past the insertion limit (run 036).
 proc branch_latencies {} {
     set latencies [dict create]
     dict for {net pins} $::branch_pins {
@@ -571,7 +574,7 @@ for {set pass 0} {$pass < $balance_passes} {incr pass} {
         if {$pass < $balance_passes - 1} {
             set count [expr {int(floor($shortfall / $balance_step))}]
         } else {
-            set count [expr {$shortfall > $balance_step / 2 ? 1 : 0}]
+            set count [expr {$shortfall >= $balance_step ? 1 : 0}]
         }
         if {$count <= 0} {
             continue

@@ -356,7 +356,7 @@ set small_clock_sinks   10
 # branch, in balance_passes passes
 set balance_cell        sky130_fd_sc_hd__clkbuf_2
 set balance_step        0.20
-set balance_window      0.10
+set balance_window      0.15
 set balance_samples     40
 set balance_passes      3
 
