@@ -1320,6 +1320,14 @@ The block as built has these limitations:
   the hclk side's first synchronizer stage in a runt state, which no check
   of the project covers. hresetn must stay low for three core_clk periods
   (Kariba-DLR interface, section 7).
+* With test_mode at 1 the reset pins act directly, so hresetn does not
+  clear the core half of the crossing (section 7). A map write that an
+  hresetn pulse of about 30 ns cuts off in test mode can then still be
+  performed after the pulse, and the record of that write lets the next
+  map write, cut off by core_rst_n before the core took it, be answered
+  OKAY. A port-level probe found this when the pulse starts 22.5 to 30 ns
+  after the first write's address phase. AHB traffic in test mode is not
+  otherwise tested.
 * The locked top-level testbench's worst run counts 6*D - 1 candidates in
   each of its events, which the read limit of release 3.0 gave. The
   repaired gather loads all 6*D, so that run fails its event count while
