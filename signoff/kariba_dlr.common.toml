@@ -74,9 +74,9 @@ reason = "response fields, held from the acknowledge until the synchronized requ
 [[crossing]]
 scheme = "other"
 from   = ["hresetn"]
-to     = ["u_ahb.held"]
+to     = ["u_ahb.held", "u_ahb.req_addr", "u_ahb.req_write"]
 modes  = ["func"]
-reason = "the held transfer flop is released by the hresetn pin itself, because it must take an address phase before the synchronized reset releases; its input is 0 at the release edge, since no master starts a transfer before it has seen hresetn high"
+reason = "the held transfer flop is released by the hresetn pin itself, because it must take an address phase before the synchronized reset releases; its input is 0 at the release edge, since no master starts a transfer before it has seen hresetn high. The pin also closes the load of the held request's address and direction while it is low, so that a transfer taken in reset cannot change a request that the core half can still take: at the pin's fall the state that opens a transfer changes only later, through the reset synchronizer and the state register, and no request is outstanding in a state that takes an address phase; at its rise no transfer is present, for the reason above"
 
 [[crossing]]
 scheme = "reset"
