@@ -678,10 +678,31 @@ order and ports. The chip sees these changes at the ports:
   sections 5 and 7.
 
 Every view must be taken again with ``make views``, as for release 3.0,
-because the placement, trees and routing are new.
+because the placement, trees and routing are new. The final DEF has the
+sha256 prefix f73698ee8dbb (run 037). The clock figures of release 3.1 are
+listed below, from the clock report of run 037 with extracted parasitics.
+
+=============  ======================  ======================
+Clock          Insertion, skew at ss   Insertion, skew at ff
+=============  ======================  ======================
+core_clk       3.488 ns, 0.585 ns      1.297 ns, 0.218 ns
+lane_clk0..3   0.997 to 1.041 ns       0.388 to 0.402 ns
+hclk           1.583 ns, 0.034 ns      0.600 ns, 0.016 ns
+=============  ======================  ======================
+
+The hand-off SDC's port budgets of lane 0 refer to a register whose clock
+comes 3.6 ps after the one that sign-off picked, so the views' slack of that
+port is 3.6 ps below sign-off's (README, weaknesses).
 
 14  Open items
 ==============
+
+Release 3.1 is not signed off. Run 037, the whole run of ``make signoff``
+from a clean clone of commit 5dc2e66, and the sign-off release run of
+commit 75161e3 (run 038) leave open the locked testbench's worst run and
+the checks that need every run to pass (README, section 1, and
+``signoff/pending``). Its power on the workload is 120.751 mW, and its
+worst static IR drop 0.628% (VPWR).
 
 Release 3.0 is signed off by run 034, the whole run of ``make signoff`` from
 a clean clone of commit 448cb10, which ended ``SIGNOFF PASS`` with the

@@ -216,7 +216,7 @@ Access                                                             Response
 =================================================================  ==================
 hsize other than 2, or haddr[1:0] other than 0                     ERROR
 haddr of 0x3000 or above                                           ERROR
-Any access from the third hclk edge after core_rst_n falls        ERROR, one wait state
+Any access from the third hclk edge after core_rst_n falls         ERROR, one wait state
 Mapped register below 0x3000                                       OKAY, wait states
 Unmapped address below 0x3000                                      ERROR, wait states
 Map word while its detector is disabled and drained                OKAY, wait states

@@ -301,7 +301,7 @@ gives 41 cycles from start to done for 8 x 8 candidates and 18 for 3 x 5. At
 D = 6 a probe of the top-level worst run saw 70 cycles from a gather's launch
 to the take of its half and 27 from search start to take (run 007), and the
 gather probe of the latency runs counts 39 reads in every gather of the worst
-run and 16.7 on average, at most 24, in the workload (run 036).
+run and 16.7 on average, at most 24, in the workload (run 037).
 
 Time-only entries take merger slots but no ring writes. A lane slot carries
 at most one word, whether accepted or filtered, so the merger still sees at
@@ -1305,9 +1305,9 @@ The block as built has these limitations:
   simulation with back-annotated delays was run around the accept and write
   edges. The margin of each layer's address register over map_look and we0
   at the accept edge is timed by ``make addr-margin`` (section 12.1). It is
-  positive on release 3.0's final layout only because of the delay cells
-  that the ECO stage puts ahead of the address enables, and it is smallest
-  at the engine clock gates, 0.132 ns at ff (run 034).
+  positive on the final layout only because of the delay cells that the ECO
+  stage puts ahead of the address enables, and it is smallest at the engine
+  clock gates, 0.101 ns at ff (run 037).
 * A gather's start can trail its first younger entry by about twice the
   lanes' lag (section 3.2), and each such entry costs a read. With the MCP
   lane a steady 10 words behind the other lane, starts lay up to 40 entries
@@ -1401,28 +1401,29 @@ negative margin, on a register of the layer that samples map_req and that it
 does not know, on a gate copy of addr0 that map_req does not reach, and on a
 net of a timed path without parasitics. It is seen to fail on release 3.0's
 earlier layout, on a planted late delay into map_look and on a SPEF without
-one delay cell's net (run 031). The worst pair of each layer in run 034 is
+one delay cell's net (run 031). The worst pair of each layer in run 037 is
 listed below (the check's det0 and det1 are the ion and electron
 detectors). Every worst pair is we0 against the engine gate copy that
-clocks the layer's addr0.
+clocks the layer's addr0, but for the ion w layer at ff, whose worst pair
+is we0 against a DE pin of addr0.
 
 ==============  ==========  ==========
 Layer           ss (ns)     ff (ns)
 ==============  ==========  ==========
-Ion u           +1.005      +0.330
-Ion v           +0.702      +0.227
-Ion w           +0.986      +0.326
-Electron u      +0.832      +0.257
-Electron v      +0.772      +0.255
-Electron w      +0.453      +0.132
+Ion u           +0.299      +0.118
+Ion v           +1.036      +0.358
+Ion w           +0.437      +0.145
+Electron u      +0.244      +0.101
+Electron v      +0.328      +0.129
+Electron w      +0.262      +0.110
 ==============  ==========  ==========
 
 On the layout of runs 029 to 031, without the delay cells, every layer
 failed, by -0.098 to -0.626 ns at ss and -0.022 to -0.208 ns at ff, each at
 a DE pin, because addr0's clock comes about 0.5 ns after we0's through the
 engine gate. The ECO stage puts one dlygate4sd3_1 (about 1.4 ns at ss and
-0.4 ns at ff) ahead of each group of DE pins that share a net, seven cells in
-all, and the enables keep about 2.9 ns of setup slack at ss. The engine gate
+0.4 ns at ff) ahead of each group of DE pins that share a net, nine cells in
+the layout of run 037, whose paths sign-off times with the rest of the block. The engine gate
 copies now set the margin, and no cell of the ECO moves them. Loading the
 address whenever no lookup uses the port (design review, finding C-3), or a
 delay on those gate copies' enables, would raise it. Only ss and ff are
@@ -1509,8 +1510,8 @@ a review finding names. The path record named none, since synthesis at
 due count above. The freeze holds again from release 3.0's first whole
 sign-off run.
 
-14  Speed grade of 100 MHz (release 3.0)
-========================================
+14  Speed grade of 100 MHz (releases 3.0 and 3.1)
+==================================================
 
 Release 3.0 runs core_clk and the lane clocks at 10 ns with 0.3 ns of setup
 uncertainty. The lane inputs keep their window of 2.2 ns either side of each
@@ -1537,29 +1538,31 @@ The sign-off command compares the final layout with an extract of release
 and pins, written by ``scripts/outline_extract.py``. Its frozen check passed
 with 0 changes in the pins, pin order, outline and ports (runs 029 and 034).
 
-The layout first signed off (runs 029 and 030, final DEF sha256 prefix
-f1495571f80c) failed the map address margin of section 12.1 in every layer.
-The ECO stage now puts a dlygate4sd3_1 ahead of each group of address
-enable pins that share a net, seven cells, and the final layout (sha256
-prefix 9a7cca936595) is signed off by run 034 and its release run 035. Its
-figures equal run 029's but for the cell area (965,878 um2) and the wire
-length (4,209,632 um), and the margin, which the table adds.
-
-The figures of run 034 are listed below. The README gives them beside
-release 2.2's.
+Release 3.1 is release 3.0 with the repairs of the design review, section
+8, on a new layout of the same outline, rows, macro places, pins and pin
+order. Its final DEF (sha256 prefix f73698ee8dbb) is built by run 037. The
+ECO stage puts the address enable delay cells of section 12.1 ahead of the
+address enables, and its second slew round keeps routed nets 15% below the
+slew limit. The clock tree's balance no longer rounds a shortfall up, so
+that balanced branches stay below the insertion limit. The figures of run
+037 are listed below, and the README gives them beside release 3.0's.
 
 =======================================  ===================  ====================================
-Figure                                   Limit                Run 034
+Figure                                   Limit                Run 037
 =======================================  ===================  ====================================
-Setup, func, ss / tt / ff                >= 0                 +0.064 / +1.031 / +1.457 ns
-Hold, func, ss / tt / ff                 >= 0                 +0.493 / +0.228 / +0.102 ns
-core_clk insertion / skew, ss and ff     3.5 / 0.6 ns         3.363 / 0.402 ns, 1.256 / 0.184 ns
-Latency, last beat to ring write         100 ns               78.510 ns
+Setup, func, ss / tt / ff                >= 0                 +0.274 / +1.154 / +1.513 ns
+Hold, func, ss / tt / ff                 >= 0                 +0.442 / +0.222 / +0.108 ns
+core_clk insertion / skew, ss and ff     3.5 / 0.6 ns         3.488 / 0.585 ns, 1.297 / 0.218 ns
+Latency, last beat to ring write         100 ns               78.651 ns
 MCP rate, workload / worst events        >= 2000 kHz          5208 / 2083 kHz
-Power on the workload, tt_025C_1v80      <= 126 mW            124.398 mW
-Static IR drop, VPWR / VGND              3%                   0.582% / 0.505%
-Macro paths at the slow-corner factor    >= 0                 +1.832 ns setup, +0.886 ns hold
-Map address margin, ss / ff              >= 0                 +0.453 / +0.132 ns
+Power on the workload, tt_025C_1v80      <= 126 mW            120.751 mW
+Static IR drop, VPWR / VGND              3%                   0.628% / 0.546%
+Macro paths at the slow-corner factor    >= 0                 +1.824 ns setup, +0.709 ns hold
+Map address margin, ss / ff              >= 0                 +0.244 / +0.101 ns
 =======================================  ===================  ====================================
+
+The worst-event rate is printed by the locked testbench's worst run, which
+fails its count of worst events (section 12), so the sign-off command does
+not take it.
 
 No simulation with back-annotated delays and no pattern generator were run.
