@@ -542,7 +542,11 @@ that it never passes IDLE while it is cleared. The hclk half's acknowledge
 synchronizer is cleared by hresetn alone, and the state machine sees the core
 reset through its two-flop copy. The codes of its states are chosen so that
 hresetn, which sets READY, never passes the code of OPEN, in which the
-request and its data are loaded. ``make reset-crossing`` follows every
+request and its data are loaded. The hresetn pin itself closes the load of
+the held request's address and direction, so that a transfer taken while
+the hclk side is in reset cannot change a request that the core half can
+still take until its third edge after the fall. hresetn must therefore stay
+low for at least three core_clk periods. ``make reset-crossing`` follows every
 reset's asynchronous clear through the synthesized netlist and fails on a
 register, macro input or clock gate enable that a reset reaches between its
 clock edges without clearing it at once, unless it is a synchronizer's first
