@@ -48,6 +48,7 @@ Run  What                         Stage      WNS      TNS     Hold     Overflow 
 035  release run of b0d64c5       sign-off   +0.064   0.00    +0.102   --        0          52,332 + 1,716 + 7
 036  3.1 repairs, whole run       sign-off   +0.225   0.00    +0.104   --        0          53,877 + 1,716 + 9
 037  release 3.1, whole run       sign-off   +0.274   0.00    +0.108   --        0          53,877 + 1,716 + 9
+038  release run of 75161e3       sign-off   +0.274   0.00    +0.108   --        0          53,877 + 1,716 + 9
 ===  ===========================  =========  =======  ======  =======  ========  =========  ==================
 
 \* synthesis's own layout estimate, not a placed figure.
