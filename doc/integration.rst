@@ -704,9 +704,10 @@ Release 3.2 is release 3.1 with the merger's start mark kept by a list of
 entries per lane (Kariba-DLR block specification, section 3.2), laid out
 again on the same outline, pins, pin order and ports. At the ports a gather
 now reads about as many entries as the lanes' lag makes necessary, so each
-detector resolves every MCP hit at a steady lag of its MCP lane of up to 8
-words at full lane load, and at least its rated 2.0 M MCP hits/s at 10 and
-14 words. Nothing else changes for the chip.
+detector resolves at least its rated 2.0 M MCP hits/s at a steady lag of its
+MCP lane of up to 14 words at full lane load. Whether every MCP hit is
+resolved there depends on the offered rate. Nothing else changes for the
+chip.
 
 Every view must be taken again with ``make views``, because the placement,
 trees and routing are new. The final DEF has the sha256 prefix
