@@ -195,16 +195,30 @@ module kdl_merger (
     // -------------------------------------------------------------------------
     // Gather start marks
     // -------------------------------------------------------------------------
-    // mark_addr[x] lies at or before the first ring entry of lane x that is
-    // later than the other lane's progress, so a gather for an MCP word of the
-    // other lane that starts there reads every younger entry. The entries
-    // between the mark and the first younger one are skipped by the gather.
+    // Each lane keeps a table of the last eight 50 ns spans of its own time
+    // (bits 25:14, 16384 bins) up to its newest entry. A span's slot holds the
+    // ring address of the lane's first entry at or after the span's start. A
+    // gather for an MCP word of the other lane starts at the slot of the MCP
+    // hit's span, which lies at or before every younger entry of the lane, and
+    // trails the first one only by the lane's entries of the same span and
+    // the other lane's entries written between them.
+    //
+    // Spans that leave the table while some of their entries may still be
+    // later than the other lane's progress are covered by two backstop marks,
+    // each the address of the first span it took and the last span it took.
+    // The first is held until the other lane's progress passes its last span,
+    // and the second then takes its place. An MCP hit more than eight spans
+    // behind the lane's newest entry starts at the first, or at the oldest
+    // slot when no backstop is held. A slot or backstop that the writer
+    // reaches moves to the oldest entry left.
+    localparam SLOTS = 8;
 
     // The newest write keeps its full time, which an MCP push takes
     reg [25:0] newest_time;
 
     wire        write_lane = ring_wdata[31];
     wire [25:0] write_time = ring_wdata[25:0];
+    wire [11:0] write_span = write_time[25:14];
 
     always @(posedge clk) begin
         if (ring_we) begin
@@ -215,6 +229,7 @@ module kdl_merger (
     wire [25:0] last_own         [0:1];
     wire [25:0] last_other       [0:1];
     wire [1:0]  last_other_valid;
+    wire [8:0]  lane_start       [0:1];
 
     assign last_own[0]         = last0;
     assign last_own[1]         = last1;
@@ -223,339 +238,117 @@ module kdl_merger (
     assign last_other_valid[0] = last1_valid;
     assign last_other_valid[1] = last0_valid;
 
-    // Each lane lists its entries that were later than the other lane's
-    // progress when written, oldest first, up to MARK_DEPTH of them. A listed
-    // entry keeps a code for its ring distance from the entry listed before
-    // it, rounded down, and one for the 4096-bin blocks of time between their
-    // time stamps, rounded up. Both codes stand for 0, 1, 2, 3, 4, 6, 10 or
-    // 16. The head entry's block is held in full, and the mark is the head
-    // entry's address as rebuilt from the distances. Rounding only moves an
-    // entry earlier in the ring or later in time. The tail's address and
-    // block are kept as rebuilt, and a new entry's codes are taken from them,
-    // so the rounding does not add up along the list.
-    //
-    // A full list merges the two neighbouring entries, head aside, whose time
-    // spans add up least, keeping the first one's address and the second
-    // one's block, so the entries cover about equal spans. An entry that
-    // cannot be listed is left off. The next entry listed then takes the
-    // address of the first one left off, and a list that empties first takes
-    // the entries left off as one entry, with the first one's address and the
-    // last one's block.
-    localparam MARK_DEPTH = 11;
-
-    function [4:0] code_value;
-        input [2:0] code;
-        begin
-            case (code)
-                3'd5:    code_value = 5'd6;
-                3'd6:    code_value = 5'd10;
-                3'd7:    code_value = 5'd16;
-                default: code_value = {2'd0, code};
-            endcase
-        end
-    endfunction
-
-    function [2:0] code_up;
-        input [5:0] value;
-        begin
-            if (value <= 6'd4) begin
-                code_up = value[2:0];
-            end else if (value <= 6'd6) begin
-                code_up = 3'd5;
-            end else if (value <= 6'd10) begin
-                code_up = 3'd6;
-            end else begin
-                code_up = 3'd7;
-            end
-        end
-    endfunction
-
-    function [2:0] code_down;
-        input [8:0] value;
-        begin
-            if (value >= 9'd16) begin
-                code_down = 3'd7;
-            end else if (value >= 9'd10) begin
-                code_down = 3'd6;
-            end else if (value >= 9'd6) begin
-                code_down = 3'd5;
-            end else if (value == 9'd5) begin
-                code_down = 3'd4;
-            end else begin
-                code_down = value[2:0];
-            end
-        end
-    endfunction
-
-    reg [8:0] mark_addr [0:1];
-    reg [1:0] mark_valid;
-    reg [1:0] chasing;
     reg [8:0] last_addr [0:1];
     reg [1:0] last_addr_valid;
 
-    wire [13:0] write_block = write_time[25:12];
+    wire [8:0] write_next = write_ptr + 9'd1;
 
-    genvar x, e;
+    genvar x, s;
     generate
         for (x = 0; x < 2; x = x + 1) begin : g_mark
-            reg [2:0]  list_step [1:MARK_DEPTH-1];
-            reg [2:0]  list_gap  [1:MARK_DEPTH-1];
-            reg [3:0]  list_count;
-            reg [13:0] head_block;
-            reg [13:0] tail_block;
-            reg [8:0]  tail_addr;
-            reg        unlisted;
-            reg [2:0]  unlisted_step;
-            reg [13:0] unlisted_block;
+            reg [8:0]  span_addr [0:SLOTS-1];
+            reg        spans_valid;
+            reg [11:0] newest_span;
+            reg        back_valid;
+            reg [8:0]  back_addr;
+            reg [11:0] back_span;
+            reg        next_valid;
+            reg [8:0]  next_addr;
+            reg [11:0] next_span;
 
             wire own_write = ring_we & (write_lane == x);
-            wire pending   = ~last_other_valid[x] | later(write_time, last_other[x]);
             wire passed    = last_other_valid[x] & ~later(last_own[x], last_other[x]);
 
-            // An entry is done when even the last bin of its block is not
-            // later than the other lane's progress. Up to two leave a cycle.
-            wire [13:0] next_block  = head_block + {9'd0, code_value(list_gap[1])};
-            wire [13:0] third_block = next_block + {9'd0, code_value(list_gap[2])};
-            wire        empty       = (list_count == 4'd0);
-            wire        head_done   = ~empty & last_other_valid[x] & ~later({head_block, 12'hFFF}, last_other[x]);
-            wire        next_done   = head_done & (list_count > 4'd1) & ~later({next_block, 12'hFFF}, last_other[x]);
-            wire [3:0]  leaving     = {2'd0, next_done, head_done & ~next_done};
-            wire [3:0]  kept        = list_count - leaving;
-            wire        emptied     = head_done & (kept == 4'd0);
-            wire        full_now    = (list_count == MARK_DEPTH);
+            // Table moves
+            wire [11:0] advance    = write_span - newest_span;
+            wire        far        = ~spans_valid | (advance >= SLOTS);
+            wire        slide      = own_write & spans_valid & (advance != 12'd0);
+            wire [2:0]  oldest     = newest_span[2:0] + 3'd1;
+            wire [11:0] leave_span = far ? newest_span : write_span - SLOTS;
+            wire        leave_open = ~last_other_valid[x] | later({leave_span, 14'h3FFF}, last_other[x]);
+            wire        backstop   = slide & leave_open;
+            wire        released   = back_valid & last_other_valid[x] & ~later({back_span, 14'h3FFF}, last_other[x]);
 
-            // The writer reaching the mark drops the list, and the start
-            // follows the writer until the other lane's progress passes the
-            // lane's newest block as it stood then. The list meanwhile takes
-            // the entries written after it.
-            wire overwrite = ring_we & mark_valid[x] & (write_ptr == mark_addr[x]) & ~(chasing[x] & empty);
-            wire caught_up = chasing[x] & last_other_valid[x] & ~later({unlisted_block, 12'hFFF}, last_other[x]);
+            // Slot addresses after this edge's overwrite
+            wire [8:0] span_next [0:SLOTS-1];
+            wire [8:0] back_now = (ring_we && back_addr == write_ptr) ? write_next : back_addr;
+            wire [8:0] next_now = (ring_we && next_addr == write_ptr) ? write_next : next_addr;
 
-            // The neighbours with the least span, head and tail aside, chosen by
-            // a tree over the list as it stood one cycle before. The spans are
-            // checked again on the list as it stands, so a stale choice only
-            // merges another pair.
-            wire [5:0] pair_span [1:MARK_DEPTH-2];
+            // Backstop moves
+            wire take_next = released & next_valid;
+            wire back_new  = backstop & (released ? ~next_valid : ~back_valid);
+            wire next_new  = backstop & (released ? next_valid : (back_valid & ~next_valid));
 
-            for (e = 1; e <= MARK_DEPTH - 2; e = e + 1) begin : g_span
-                assign pair_span[e] = {1'b0, code_value(list_gap[e])} + {1'b0, code_value(list_gap[e+1])};
-            end
+            for (s = 0; s < SLOTS; s = s + 1) begin : g_span
+                wire [2:0] index = s;
+                wire [2:0] step  = index - newest_span[2:0];
+                wire       renew = own_write & (far | ((step != 3'd0) & ({9'd0, step} <= advance)));
 
-            wire [5:0] span_a = (pair_span[2] < pair_span[1]) ? pair_span[2] : pair_span[1];
-            wire [3:0] pick_a = (pair_span[2] < pair_span[1]) ? 4'd2 : 4'd1;
-            wire [5:0] span_b = (pair_span[4] < pair_span[3]) ? pair_span[4] : pair_span[3];
-            wire [3:0] pick_b = (pair_span[4] < pair_span[3]) ? 4'd4 : 4'd3;
-            wire [5:0] span_c = (pair_span[6] < pair_span[5]) ? pair_span[6] : pair_span[5];
-            wire [3:0] pick_c = (pair_span[6] < pair_span[5]) ? 4'd6 : 4'd5;
-            wire [5:0] span_d = (pair_span[8] < pair_span[7]) ? pair_span[8] : pair_span[7];
-            wire [3:0] pick_d = (pair_span[8] < pair_span[7]) ? 4'd8 : 4'd7;
-            wire [5:0] span_e = (span_b < span_a) ? span_b : span_a;
-            wire [3:0] pick_e = (span_b < span_a) ? pick_b : pick_a;
-            wire [5:0] span_f = (span_d < span_c) ? span_d : span_c;
-            wire [3:0] pick_f = (span_d < span_c) ? pick_d : pick_c;
-            wire [3:0] pick   = (span_f < span_e) ? pick_f : pick_e;
+                assign span_next[s] = (ring_we && span_addr[s] == write_ptr) ? write_next : span_addr[s];
 
-            reg  [3:0] merge_index;
-
-            always @(posedge clk) begin
-                merge_index <= pick;
-            end
-
-            // merge_index holds a pair of the list at every edge after the
-            // first, and a value out of that range reads the first pair
-            reg [5:0] least_span;
-            integer   s;
-
-            always @(*) begin
-                least_span = pair_span[1];
-                for (s = 2; s <= MARK_DEPTH - 2; s = s + 1) begin
-                    if (merge_index == s) begin
-                        least_span = pair_span[s];
+                always @(posedge clk) begin
+                    if (renew) begin
+                        span_addr[s] <= write_ptr;
+                    end else begin
+                        span_addr[s] <= span_next[s];
                     end
                 end
             end
-
-            // A new entry's codes, from the tail as rebuilt, after a merge too
-            wire [5:0]  merged_span = {1'b0, code_value(code_up(least_span))};
-            wire [13:0] merged_base = tail_block + {8'd0, merged_span - least_span};
-            wire [13:0] plain_ahead = write_block - tail_block;
-            wire [13:0] merge_ahead = write_block - merged_base;
-            wire [13:0] plain_gap   = plain_ahead[13] ? 14'd0 : plain_ahead;
-            wire [13:0] merge_gap   = merge_ahead[13] ? 14'd0 : merge_ahead;
-            wire        near        = empty | (plain_gap < 14'd17);
-            wire [8:0]  distance    = write_ptr - tail_addr;
-            wire [2:0]  new_step    = unlisted ? unlisted_step : code_down(distance);
-
-            // The entry after a merged one takes the sum of two distances,
-            // rounded down, and the tail's address drops by what the rounding
-            // cut off
-            reg     [5:0] merge_sum;
-            integer       q;
-
-            always @(*) begin
-                merge_sum = 6'd0;
-                for (q = 1; q <= MARK_DEPTH - 3; q = q + 1) begin
-                    if (merge_index == q) begin
-                        merge_sum = {1'b0, code_value(list_step[q+1])} + {1'b0, code_value(list_step[q+2])};
-                    end
-                end
-            end
-
-            // A pair merges only within 16 blocks and 16 ring writes, so the
-            // rounding of the distance stays below the next entry's catch-up
-            wire       mergeable  = (least_span <= 6'd16) & (merge_sum <= 6'd16);
-            wire [2:0] merge_code = code_down({3'd0, merge_sum});
-
-            wire merge    = own_write & pending & near & full_now & ~head_done & mergeable;
-            wire listing  = own_write & pending & near & (~full_now | head_done | merge);
-            wire [2:0] new_gap = code_up(merge ? merge_gap[5:0] : plain_gap[5:0]);
-            wire left_off = own_write & pending & ~listing;
-            wire spill    = left_off & ~unlisted;
-
-            wire [3:0] tail_index = merge ? MARK_DEPTH - 1 : kept;
-            wire [5:0] merge_loss = merge ? merge_sum - {1'b0, code_value(merge_code)} : 6'd0;
-
-            // Entries left off when the list empties become its one entry
-            wire relist = emptied & ~listing & (unlisted | left_off);
-
-            // Address of the last entry leaving, and of the first one left
-            wire [8:0] past_head   = mark_addr[x] + {4'd0, code_value(list_step[1])};
-            wire [8:0] past_two    = past_head + {4'd0, code_value(list_step[2])};
-            wire [8:0] past_last   = next_done ? past_head : mark_addr[x];
-            wire [8:0] past_done   = next_done ? past_two : past_head;
-            wire [8:0] relist_addr = past_last + {4'd0, code_value(unlisted ? unlisted_step : code_down(distance))};
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    mark_valid[x] <= 1'b0;
-                    chasing[x]    <= 1'b0;
-                    list_count    <= 4'd0;
-                    unlisted      <= 1'b0;
+                    spans_valid <= 1'b0;
+                    back_valid  <= 1'b0;
+                    next_valid  <= 1'b0;
                 end else if (epoch_start || passed) begin
-                    mark_valid[x] <= 1'b0;
-                    chasing[x]    <= 1'b0;
-                    list_count    <= 4'd0;
-                    unlisted      <= 1'b0;
-                end else if (overwrite) begin
-                    chasing[x] <= 1'b1;
-                    list_count <= 4'd0;
-                    unlisted   <= 1'b0;
-                end else if (caught_up && empty && !unlisted && !listing) begin
-                    mark_valid[x] <= 1'b0;
-                    chasing[x]    <= 1'b0;
+                    spans_valid <= 1'b0;
+                    back_valid  <= 1'b0;
+                    next_valid  <= 1'b0;
                 end else begin
-                    if (caught_up) begin
-                        chasing[x] <= 1'b0;
+                    if (own_write) begin
+                        spans_valid <= 1'b1;
                     end
-
-                    if (relist) begin
-                        list_count <= 4'd1;
-                    end else begin
-                        list_count <= tail_index + {3'd0, listing};
-                    end
-
-                    if (listing || relist) begin
-                        unlisted <= 1'b0;
-                    end else if (spill) begin
-                        unlisted <= 1'b1;
-                    end
-
-                    if (listing) begin
-                        mark_valid[x] <= 1'b1;
-                    end else if (emptied && !relist && (!chasing[x] || caught_up)) begin
-                        mark_valid[x] <= 1'b0;
+                    if (released) begin
+                        back_valid <= next_valid | backstop;
+                        next_valid <= next_valid & backstop;
+                    end else if (backstop) begin
+                        back_valid <= 1'b1;
+                        next_valid <= back_valid;
                     end
                 end
             end
 
-            // An overwritten mark moves to the oldest entry left
             always @(posedge clk) begin
-                if (overwrite) begin
-                    mark_addr[x] <= write_ptr + 9'd1;
-                end else if (listing && (!mark_valid[x] || (chasing[x] && empty && !unlisted))) begin
-                    mark_addr[x] <= write_ptr;
-                end else if (emptied && listing) begin
-                    mark_addr[x] <= past_last + {4'd0, code_value(new_step)};
-                end else if (relist) begin
-                    mark_addr[x] <= relist_addr;
-                end else if (head_done && !emptied) begin
-                    mark_addr[x] <= past_done;
+                if (own_write) begin
+                    newest_span <= write_span;
                 end
-
-                if (listing && (empty || emptied)) begin
-                    head_block <= write_block;
-                end else if (relist) begin
-                    head_block <= left_off ? write_block : unlisted_block;
-                end else if (next_done) begin
-                    head_block <= third_block;
-                end else if (head_done) begin
-                    head_block <= next_block;
+                if (take_next) begin
+                    back_addr <= next_now;
+                    back_span <= next_span;
+                end else if (back_new) begin
+                    back_addr <= span_next[oldest];
+                    back_span <= leave_span;
+                end else begin
+                    back_addr <= back_now;
                 end
-
-                if (listing && (empty || emptied)) begin
-                    tail_block <= write_block;
-                end else if (listing) begin
-                    tail_block <= (merge ? merged_base : tail_block) + {9'd0, code_value(new_gap)};
-                end else if (relist) begin
-                    tail_block <= left_off ? write_block : unlisted_block;
+                if (next_new) begin
+                    next_addr <= span_next[oldest];
+                end else begin
+                    next_addr <= next_now;
                 end
-
-                if (listing && empty) begin
-                    tail_addr <= (mark_valid[x] && !(chasing[x] && !unlisted)) ? mark_addr[x] : write_ptr;
-                end else if (listing) begin
-                    tail_addr <= tail_addr + {4'd0, code_value(new_step)} - {3'd0, merge_loss};
-                end else if (relist) begin
-                    tail_addr <= relist_addr;
-                end
-
-                if (spill) begin
-                    unlisted_step <= code_down(distance);
-                end
-                if (overwrite) begin
-                    unlisted_block <= last_own[x][25:12];
-                end else if (left_off) begin
-                    unlisted_block <= write_block;
+                if (backstop && !back_new) begin
+                    next_span <= leave_span;
                 end
             end
 
-            for (e = 1; e < MARK_DEPTH; e = e + 1) begin : g_entry
-                wire [3:0] index = e;
+            // Start for an MCP word of the other lane written now
+            wire [11:0] depth    = newest_span - write_span;
+            wire        ahead    = spans_valid & ~passed & ~depth[11];
+            wire        in_table = (depth < SLOTS);
 
-                // After a merge at merge_index, the entry after the merged
-                // one measures its distance from the merged one's address
-                wire [2:0] after_step;
-                wire [2:0] after_gap;
-
-                if (e + 1 < MARK_DEPTH) begin : g_after
-                    wire [5:0] step_sum = {1'b0, code_value(list_step[e])} + {1'b0, code_value(list_step[e+1])};
-                    assign after_step = code_down({3'd0, step_sum});
-                    assign after_gap  = list_gap[e+1];
-                end else begin : g_last
-                    assign after_step = 3'd0;
-                    assign after_gap  = 3'd0;
-                end
-
-                always @(posedge clk) begin
-                    if (listing && index == tail_index) begin
-                        list_step[e] <= new_step;
-                        list_gap[e]  <= new_gap;
-                    end else if (merge && index == merge_index) begin
-                        list_gap[e] <= code_up(least_span);
-                    end else if (merge && index == merge_index + 4'd1) begin
-                        list_step[e] <= after_step;
-                        list_gap[e]  <= after_gap;
-                    end else if (merge && index > merge_index + 4'd1 && e + 1 < MARK_DEPTH) begin
-                        list_step[e] <= list_step[e+1];
-                        list_gap[e]  <= list_gap[e+1];
-                    end else if (next_done && e + 2 < MARK_DEPTH) begin
-                        list_step[e] <= list_step[e+2];
-                        list_gap[e]  <= list_gap[e+2];
-                    end else if (head_done && e + 1 < MARK_DEPTH) begin
-                        list_step[e] <= list_step[e+1];
-                        list_gap[e]  <= list_gap[e+1];
-                    end
-                end
-            end
+            assign lane_start[x] = !ahead     ? write_ptr :
+                                   in_table   ? span_next[write_span[2:0]] :
+                                   back_valid ? back_now : span_next[oldest];
         end
     endgenerate
 
@@ -584,13 +377,11 @@ module kdl_merger (
     // -------------------------------------------------------------------------
     // MCP push, one cycle after the ring write
     // -------------------------------------------------------------------------
-    // The pushed time is the newest write's, taken at the same edge, and the
-    // pushed start is the other lane's mark as the MCP word's own progress
-    // left it at that edge.
+    // The pushed time is the newest write's, and the pushed start is the
+    // other lane's start as the MCP word's write found it.
 
     reg        push_pending;
-    reg        push_lane;
-    reg [8:0]  push_address;
+    reg [8:0]  push_start;
     reg [4:0]  push_wait;
     reg [15:0] push_window;
 
@@ -615,14 +406,9 @@ module kdl_merger (
     always @(posedge clk) begin
         push_window <= cfg_window;
         if (ring_we) begin
-            push_lane    <= write_lane;
-            push_address <= write_ptr;
+            push_start <= write_lane ? lane_start[0] : lane_start[1];
         end
     end
-
-    wire       push_other = ~push_lane;
-    wire [8:0] mark_start = chasing[push_other] ? write_ptr : mark_addr[push_other];
-    wire [8:0] push_start = mark_valid[push_other] ? mark_start : push_address;
 
     wire push_accept;
     wire queue_empty;

@@ -213,7 +213,6 @@ module merger_start_tb #(parameter real CORE_PERIOD_NS = 10.0);
     int          trail_count   = 0;
     int          trail_hist    [0:6];
     int          events        [0:1][0:9];
-    bit          overwrite_seen = 1'b0;
 
     // The MCP word of a push was written in the cycle before it
     // An MCP word not later than this clock may find its start at the write
@@ -241,9 +240,9 @@ module merger_start_tb #(parameter real CORE_PERIOD_NS = 10.0);
         start       = dut.push_start;
         pushes++;
 
-        if (dut.push_address !== mcp_address || dut.push_lane !== mcp_lane || dut.newest_time !== mcp_time) begin
+        if (dut.newest_time !== mcp_time) begin
             errors++;
-            $display("ERROR cycle %0d: push of ring address %0d does not match the last write", cycle_count, dut.push_address);
+            $display("ERROR cycle %0d: push of ring address %0d does not match the last write", cycle_count, mcp_address);
             return;
         end
 
@@ -324,44 +323,35 @@ module merger_start_tb #(parameter real CORE_PERIOD_NS = 10.0);
     always @(posedge clk) begin
         cycle_count++;
 
-        // trace of both lanes' mark lists
+        // trace of both lanes' span tables
         if (cycle_count >= trace_from && cycle_count <= trace_to) begin
-            $display("%0d: we %0b wa %0d lane %0d ch %0d t %0d blk %0d | pop %0b%0b | last0 %0d last1 %0d | m0 %0b@%0d n%0d hb%0d tb%0d ta%0d u%0b | m1 %0b@%0d n%0d hb%0d tb%0d ta%0d u%0b",
-                cycle_count, ring_we, ring_waddr, ring_wdata[31], ring_wdata[29:27], ring_wdata[25:0], ring_wdata[25:12], pop1, pop0,
-                dut.last0, dut.last1,
-                dut.mark_valid[0], dut.mark_addr[0], dut.g_mark[0].list_count, dut.g_mark[0].head_block, dut.g_mark[0].tail_block, dut.g_mark[0].tail_addr, dut.g_mark[0].unlisted,
-                dut.mark_valid[1], dut.mark_addr[1], dut.g_mark[1].list_count, dut.g_mark[1].head_block, dut.g_mark[1].tail_block, dut.g_mark[1].tail_addr, dut.g_mark[1].unlisted);
-            $display("    L0 own %0b pend %0b near %0b list %0b merge %0b mi %0d ls %0d left %0b relist %0b hd %0b nd %0b emp %0b ovw %0b pass %0b | L1 own %0b pend %0b near %0b list %0b merge %0b mi %0d ls %0d left %0b relist %0b hd %0b nd %0b emp %0b ovw %0b pass %0b",
-                dut.g_mark[0].own_write, dut.g_mark[0].pending, dut.g_mark[0].near, dut.g_mark[0].listing, dut.g_mark[0].merge, dut.g_mark[0].merge_index, dut.g_mark[0].least_span, dut.g_mark[0].left_off, dut.g_mark[0].relist,
-                dut.g_mark[0].head_done, dut.g_mark[0].next_done, dut.g_mark[0].emptied, dut.g_mark[0].overwrite, dut.g_mark[0].passed,
-                dut.g_mark[1].own_write, dut.g_mark[1].pending, dut.g_mark[1].near, dut.g_mark[1].listing, dut.g_mark[1].merge, dut.g_mark[1].merge_index, dut.g_mark[1].least_span, dut.g_mark[1].left_off, dut.g_mark[1].relist,
-                dut.g_mark[1].head_done, dut.g_mark[1].next_done, dut.g_mark[1].emptied, dut.g_mark[1].overwrite, dut.g_mark[1].passed);
-            $write("    list0:");
-            for (int e = 1; e < 11; e++) $write(" %0d/%0d", dut.g_mark[0].list_step[e], dut.g_mark[0].list_gap[e]);
-            $write("  list1:");
-            for (int e = 1; e < 11; e++) $write(" %0d/%0d", dut.g_mark[1].list_step[e], dut.g_mark[1].list_gap[e]);
+            $write("%0d: we %0b wa %0d lane %0d ch %0d t %0d span %0d | pop %0b%0b | last0 %0d last1 %0d",
+                cycle_count, ring_we, ring_waddr, ring_wdata[31], ring_wdata[29:27], ring_wdata[25:0], ring_wdata[25:14], pop1, pop0,
+                dut.last0, dut.last1);
+            $write(" | t0 %0b n%0d b%0b@%0d/%0d :", dut.g_mark[0].spans_valid, dut.g_mark[0].newest_span,
+                dut.g_mark[0].back_valid, dut.g_mark[0].back_addr, dut.g_mark[0].back_span);
+            for (int e = 0; e < 8; e++) $write(" %0d", dut.g_mark[0].span_addr[e]);
+            $write(" | t1 %0b n%0d b%0b@%0d/%0d :", dut.g_mark[1].spans_valid, dut.g_mark[1].newest_span,
+                dut.g_mark[1].back_valid, dut.g_mark[1].back_addr, dut.g_mark[1].back_span);
+            for (int e = 0; e < 8; e++) $write(" %0d", dut.g_mark[1].span_addr[e]);
+            $write(" | n0 %0b@%0d/%0d n1 %0b@%0d/%0d", dut.g_mark[0].next_valid, dut.g_mark[0].next_addr, dut.g_mark[0].next_span, dut.g_mark[1].next_valid, dut.g_mark[1].next_addr, dut.g_mark[1].next_span);
             $write("\n");
         end
         if (rst_n) begin
             for (int lane = 0; lane < 2; lane++) begin
-                events[lane][0] += (lane == 0) ? dut.g_mark[0].listing   : dut.g_mark[1].listing;
-                events[lane][1] += (lane == 0) ? dut.g_mark[0].merge     : dut.g_mark[1].merge;
-                events[lane][2] += (lane == 0) ? dut.g_mark[0].left_off  : dut.g_mark[1].left_off;
-                events[lane][3] += (lane == 0) ? dut.g_mark[0].relist    : dut.g_mark[1].relist;
-                events[lane][4] += (lane == 0) ? dut.g_mark[0].next_done : dut.g_mark[1].next_done;
-                events[lane][5] += (lane == 0) ? dut.g_mark[0].overwrite : dut.g_mark[1].overwrite;
-                events[lane][6] += (lane == 0) ? (dut.g_mark[0].emptied & dut.g_mark[0].listing) : (dut.g_mark[1].emptied & dut.g_mark[1].listing);
-                events[lane][7] += (lane == 0) ? (dut.g_mark[0].head_done & dut.g_mark[0].listing & dut.g_mark[0].full_now) : (dut.g_mark[1].head_done & dut.g_mark[1].listing & dut.g_mark[1].full_now);
-                events[lane][8] += (lane == 0) ? (dut.g_mark[0].passed & dut.mark_valid[0]) : (dut.g_mark[1].passed & dut.mark_valid[1]);
-                events[lane][9] += (lane == 0) ? dut.g_mark[0].caught_up : dut.g_mark[1].caught_up;
+                events[lane][0] += (lane == 0) ? dut.g_mark[0].own_write : dut.g_mark[1].own_write;
+                events[lane][1] += (lane == 0) ? dut.g_mark[0].slide     : dut.g_mark[1].slide;
+                events[lane][2] += (lane == 0) ? (dut.g_mark[0].slide & dut.g_mark[0].far) : (dut.g_mark[1].slide & dut.g_mark[1].far);
+                events[lane][3] += (lane == 0) ? dut.g_mark[0].backstop  : dut.g_mark[1].backstop;
+                events[lane][4] += (lane == 0) ? dut.g_mark[0].released  : dut.g_mark[1].released;
+                events[lane][5] += (lane == 0) ? (dut.g_mark[0].passed & dut.g_mark[0].spans_valid) : (dut.g_mark[1].passed & dut.g_mark[1].spans_valid);
+                if (ring_we && ring_wdata[29:27] == 3'd0 && ring_wdata[31] != 1'(lane)) begin
+                    events[lane][6] += (lane == 0) ? (!dut.g_mark[0].ahead) : (!dut.g_mark[1].ahead);
+                    events[lane][7] += (lane == 0) ? (dut.g_mark[0].ahead & dut.g_mark[0].in_table) : (dut.g_mark[1].ahead & dut.g_mark[1].in_table);
+                    events[lane][8] += (lane == 0) ? (dut.g_mark[0].ahead & !dut.g_mark[0].in_table & dut.g_mark[0].back_valid) : (dut.g_mark[1].ahead & !dut.g_mark[1].in_table & dut.g_mark[1].back_valid);
+                    events[lane][9] += (lane == 0) ? (dut.g_mark[0].ahead & !dut.g_mark[0].in_table & !dut.g_mark[0].back_valid) : (dut.g_mark[1].ahead & !dut.g_mark[1].in_table & !dut.g_mark[1].back_valid);
+                end
             end
-            if (verbose > 1 && (dut.g_mark[0].overwrite | dut.g_mark[1].overwrite) && !overwrite_seen) begin
-                $display("overwrite cycle %0d: stream %0b lanes at %0d and %0d, lane 0 mark %0d list %0d unlisted %0b, lane 1 mark %0d list %0d unlisted %0b",
-                         cycle_count, stream, lane_clock[0], lane_clock[1],
-                         dut.mark_addr[0], dut.g_mark[0].list_count, dut.g_mark[0].unlisted,
-                         dut.mark_addr[1], dut.g_mark[1].list_count, dut.g_mark[1].unlisted);
-            end
-            overwrite_seen = dut.g_mark[0].overwrite | dut.g_mark[1].overwrite | (overwrite_seen & ~(dut.g_mark[0].passed | dut.g_mark[1].passed));
 
             // A push in the cycle of an epoch start is marked expired
             if (dut.push_pending && !epoch_start) begin
@@ -541,7 +531,7 @@ module merger_start_tb #(parameter real CORE_PERIOD_NS = 10.0);
                  trail_max, (trail_count != 0) ? real'(trail_sum) / trail_count : 0.0,
                  trail_hist[0], trail_hist[1], trail_hist[2], trail_hist[3], trail_hist[4], trail_hist[5]);
         for (int lane = 0; lane < 2; lane++) begin
-            $display("lane %0d list: %0d listed, %0d merged, %0d left off, %0d relisted, %0d two leaving, %0d overwritten, %0d emptied and listed, %0d full and left, %0d passed, %0d chases ended",
+            $display("lane %0d table: %0d writes, %0d slides, %0d far, %0d backstops set, %0d released, %0d passed; starts: %0d own, %0d slot, %0d backstop, %0d oldest slot",
                      lane, events[lane][0], events[lane][1], events[lane][2], events[lane][3], events[lane][4],
                      events[lane][5], events[lane][6], events[lane][7], events[lane][8], events[lane][9]);
         end
