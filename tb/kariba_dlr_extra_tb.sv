@@ -359,7 +359,8 @@ module kariba_dlr_extra_tb;
   // Map words first_word to last_word of table layers 0 to map_layers - 1
   // are loaded. The model holds every word, so a test that loads fewer must
   // address only loaded words.
-  task automatic start_up(int map_layers = 6, int first_word = 0, int last_word = 255);
+  task automatic start_up(int map_layers = 6, int first_word = 0, int last_word = 255,
+                          logic [31:0] control = 32'h3);
     logic [31:0] value;
 
     core_rst_n = 1;
@@ -398,7 +399,7 @@ module kariba_dlr_extra_tb;
     for (int table_layer = 0; table_layer < map_layers; table_layer++)
       for (int address = first_word; address <= last_word; address++)
         write_register(REG_MAP + 16'(table_layer * 16'h400 + address * 4), map_word(address));
-    write_register(REG_CTRL, 32'h3);
+    write_register(REG_CTRL, control);
   endtask
 
   //----------------------------------------------------------------------------
@@ -932,6 +933,153 @@ module kariba_dlr_extra_tb;
   endtask
 
   //----------------------------------------------------------------------------
+  // Silent MCP lane
+  //----------------------------------------------------------------------------
+  // The ion detector alone carries u1, v1 and w1 on lane 0 and MCP, u2, v2
+  // and w2 on lane 1. Lane 0 sends strays 1 to 1.5 slots apart throughout.
+  // Lane 1 stays silent through the first silent_strays strays (700 unless
+  // set, more than the ring holds) and then carries SILENT_EVENTS particles
+  // 2 us apart. Three words of type 0 hold the first MCP word three slots
+  // behind its hit, while its u1, a few ns after the hit, takes the next
+  // stray slot and leaves at once, so the ring holds u1 ahead of the MCP word.
+  localparam int     SILENT_EVENTS  = 20;
+  localparam longint SILENT_SPACING = 64'd655360;
+
+  int silent_strays;
+
+  // u - v + w = 0 and every end in the window, as in lag_particle. With near
+  // set, u1 lies 2.4 to 4.2 ns after the MCP hit, ahead of the other ends.
+  function automatic void silent_ends(bit near, output int relative[6]);
+    int difference[3];
+
+    do begin
+      difference[0] = near ? 4 * random_range(-7000, -6700) : 4 * random_range(-5000, 5000);
+      difference[1] = 4 * random_range(-5000, 5000);
+      difference[2] = difference[1] - difference[0];
+    end while (difference[2] > 28000 || difference[2] < -28000);
+    for (int layer = 0; layer < 3; layer++) begin
+      int sum;
+      sum = map_sum(map_word(layer_address(layer, difference[layer]))) + 4 * random_range(-3, 2) + 2;
+      relative[2 * layer]     = (sum + difference[layer]) / 2;
+      relative[2 * layer + 1] = (sum - difference[layer]) / 2;
+    end
+  endfunction
+
+  function automatic void silent_particle(longint t0, int relative[6]);
+    place_hit(1, t0, 0);
+    for (int end_index = 0; end_index < 6; end_index++)
+      place_hit(end_index % 2, t0 + relative[end_index], end_index + 1);
+  endfunction
+
+  task automatic test_silent();
+    logic [31:0] value;
+    real         slot_ns;
+    int          low;
+    int          high;
+    int          relative[6];
+    longint      first_t0;
+    longint      stray_at;
+    longint      particle_t0;
+    realtime     first_release;
+    realtime     mcp_ready;
+    realtime     anode_ready;
+    kdl_event    events[$];
+    int          emitted;
+    int          dropped;
+    int          expired;
+    int          hits;
+
+    lag_maps      = 1;
+    arrivals      = '{0, 0};
+    words_offered = '{0, 0};
+    mcp_offered   = '{0, 0};
+    start_up(3, 0, 255, 32'h1);
+    read_register(REG_WINDOW, value);
+    check(value == WINDOW_BINS, $sformatf("WINDOW reads %h", value));
+
+    slot_ns      = 2.0 * period_ns;
+    low          = int'($ceil(slot_ns * BINS_PER_NS / 2.0));
+    high         = int'($floor(1.5 * slot_ns * BINS_PER_NS / 2.0));
+    random_state = 32'h9E37_79B9 ^ (lag_seed * 32'h0101_0101);
+    first_t0     = 64'h10_0000;
+    period_hits[0].delete();
+    period_hits[1].delete();
+
+    // strays, then the first particle with u1 in the next stray slot
+    stray_at = first_t0 + 1;
+    for (int k = 0; k < silent_strays; k++) begin
+      place_hit(0, stray_at, 2 * random_range(0, 2) + 1);
+      stray_at += 2 * random_range(low, high);
+    end
+    silent_ends(1, relative);
+    particle_t0 = stray_at - relative[0];
+    silent_particle(particle_t0, relative);
+    period_hits[0][silent_strays].period = 0;
+    period_hits[1][0].period             = 0;
+
+    // strays on, the other particles 2 us apart
+    stray_at += 2 * random_range(low, high);
+    while (stray_at < particle_t0 + SILENT_EVENTS * SILENT_SPACING) begin
+      place_hit(0, stray_at, 2 * random_range(0, 2) + 1);
+      stray_at += 2 * random_range(low, high);
+    end
+    for (int k = 1; k < SILENT_EVENTS; k++) begin
+      silent_ends(0, relative);
+      silent_particle(particle_t0 + k * SILENT_SPACING, relative);
+    end
+
+    first_release = $realtime + 2000.0;
+    for (int lane = 0; lane < 2; lane++)
+      for (int index = 0; index < period_hits[lane].size(); index++) begin
+        lag_hit    hit;
+        bit [31:0] word;
+        realtime   ready;
+        hit   = period_hits[lane][index];
+        word  = hit_word(hit.channel, hit.at[25:0]);
+        ready = first_release + real'(hit.at - first_t0) / BINS_PER_NS;
+        if (hit.period == 0 && lane == 0)
+          anode_ready = ready;
+        if (hit.period == 0 && lane == 1) begin
+          mcp_ready = ready;
+          repeat (3)
+            queue_word(1, 32'h0, ready);
+        end
+        queue_word(lane, word, ready, hit.period);
+        models[0].add(lane, word, hit.at, arrivals[0]++, 0);
+        words_offered[0]++;
+        if (hit.channel == 0)
+          mcp_offered[0]++;
+      end
+
+    wait (lane_words[0].size() == 0 && lane_words[1].size() == 0);
+    wait_stream_quiet(3000.0);
+
+    // first particle as sent
+    $display("detector 0: first MCP word sent %0.1f ns after its hit and %0.1f ns after u1, u1 %0.1f ns after its hit",
+             period_sent[1][0] - mcp_ready, period_sent[1][0] - period_sent[0][0],
+             period_sent[0][0] - anode_ready);
+    check(period_seen[0][0] && period_seen[1][0] && period_sent[1][0] - mcp_ready >= 3.0 * slot_ns &&
+          period_sent[0][0] - anode_ready < period_ns &&
+          period_sent[1][0] - period_sent[0][0] > 4.0 * period_ns,
+          "bench: the first MCP word does not trail an early u1");
+
+    check_lag_results(0, dropped, expired, hits);
+    events  = models[0].events;
+    emitted = 0;
+    foreach (events[index])
+      if (events[index].emits)
+        emitted++;
+    check(events.size() == SILENT_EVENTS && emitted == SILENT_EVENTS,
+          $sformatf("bench: the model resolves %0d of %0d MCP hits, %0d offered", emitted,
+                    events.size(), SILENT_EVENTS));
+    check(received[0].size() == SILENT_EVENTS && received[1].size() == 0,
+          $sformatf("%0d ion and %0d electron words, %0d ion words expected", received[0].size(),
+                    received[1].size(), SILENT_EVENTS));
+    $display("silent: %0d MCP hits, %0d words, %0d expired, %0d dropped", hits, received[0].size(),
+             expired, dropped);
+  endtask
+
+  //----------------------------------------------------------------------------
   // Counter wrap
   //----------------------------------------------------------------------------
   // Both ion lanes carry anode words back to back, with no MCP hit, until
@@ -1095,6 +1243,7 @@ module kariba_dlr_extra_tb;
     lag_seed      = 1;
     lag_rate      = 0;
     lag_counted   = 0;
+    silent_strays = 700;
 
     from = 0;
     for (int k = 0; k <= test_name.len(); k++)
@@ -1107,6 +1256,8 @@ module kariba_dlr_extra_tb;
         lag_words = items[k].substr(4, items[k].len() - 1).atoi();
       else if (items[k].len() > 5 && items[k].substr(0, 4) == "seed=")
         lag_seed = items[k].substr(5, items[k].len() - 1).atoi();
+      else if (items[k].len() > 7 && items[k].substr(0, 6) == "strays=")
+        silent_strays = items[k].substr(7, items[k].len() - 1).atoi();
       else if (items[k] == "rate")
         lag_rate = 1;
       else if (items[k] == "counted") begin
@@ -1123,6 +1274,7 @@ module kariba_dlr_extra_tb;
       "lag":       test_lag();
       "wrap":      test_wrap();
       "layercopy": test_layercopy();
+      "silent":    test_silent();
       default:     check(0, {"unknown test ", items[0]});
     endcase
     end_run();

@@ -544,7 +544,7 @@ module gather_lag_tb #(parameter real CORE_PERIOD_NS = 10.0);
         lag_case(4, 600, 2);
         lag_case(10, 600, 2);
 
-        // Beyond the eleven entries of a lane's list, merged entries let the
+        // Beyond the eight spans of a lane's table, the backstops let the
         // start trail by more as the lag grows
         lag_case(14, 600, 4);
         lag_case(20, 600, 8);
