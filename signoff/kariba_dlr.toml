@@ -28,16 +28,17 @@ reason = "the 100 MHz grade drops into release 2.2's place in the chip floorplan
 # fixed number of words behind: every MCP hit resolved up to 8 words, at
 # least 2.0 M MCP hits/s resolved at 10 and 14, and beyond the start
 # tables' eight spans every word predicted and every lost MCP hit counted.
-# LAYER changes between events that leave each event's word as it was, a
-# counter read past its 16-bit carry, and a late first MCP word after its
-# lane was silent through more writes of the other lane than the ring holds.
+# The lane lag at 8 words runs once more with the lanes' places swapped. LAYER
+# changes between events that leave each event's word as it was, a counter
+# read past its 16-bit carry, and a late first MCP word after its lane was
+# silent through more writes of the other lane than the ring holds.
 [[extra_bench]]
 top      = "kariba_dlr_extra_tb"
 files    = ["model/kdl_model_pkg.sv", "tb/kariba_dlr_extra_tb.sv"]
 plusargs = ["+test=rescue", "+test=lag,lag=0", "+test=lag,lag=4", "+test=lag,lag=6", "+test=lag,lag=8",
             "+test=lag,lag=10,rate", "+test=lag,lag=14,rate", "+test=lag,lag=20,counted",
             "+test=lag,lag=30,counted", "+test=layercopy", "+test=wrap",
-            "+test=silent"]
+            "+test=silent", "+test=lag,lag=8,swap"]
 
 #------------------------------------------------------------------------------
 # Faults

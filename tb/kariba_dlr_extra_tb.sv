@@ -557,7 +557,8 @@ module kariba_dlr_extra_tb;
   // L strays on the first lane ahead of the first event keeps that lane L
   // slots behind the second for the whole run. Ahead of idle lanes, a burst
   // that ends 100 ns before the first MCP hit mostly drains before the event
-  // and leaves no lasting lag.
+  // and leaves no lasting lag. With swap the lanes change places, so the
+  // second lane carries the MCP hits and lags.
   typedef struct {
     longint at;
     int     channel;
@@ -570,6 +571,7 @@ module kariba_dlr_extra_tb;
   int          lag_seed;
   bit          lag_rate;
   bit          lag_counted;
+  bit          lag_swap;
   int          words_offered [2];
   int          mcp_offered [2];
 
@@ -587,6 +589,7 @@ module kariba_dlr_extra_tb;
   function automatic void place_hit(int lane, longint at, int channel);
     lag_hit hit;
     int     index;
+    lane        = lane ^ int'(lag_swap);
     hit.at      = at;
     hit.channel = channel;
     hit.period  = -1;
@@ -646,7 +649,7 @@ module kariba_dlr_extra_tb;
     // words past the window, spread up to the next event
     for (int lane = 0; lane < 2; lane++) begin
       int count;
-      count = 25 - period_hits[lane].size();
+      count = 25 - period_hits[lane ^ int'(lag_swap)].size();
       for (int k = 0; k < count; k++)
         place_hit(lane, (window_end + (next_t0 - window_end) * (k + 1) / (count + 1)) | 1,
                   2 * (k % 3) + lane + 1);
@@ -697,7 +700,7 @@ module kariba_dlr_extra_tb;
         plan[lane].push_front('{lead_base + 2 * (LAG_LEAD - 1 - k) + 1, 2 * (k % 3) + lane + 1, -1});
     end
     for (int k = 0; k < lag_words; k++)
-      plan[0].insert(LAG_LEAD + k, '{burst_first + BURST_STEP * k, 2 * (k % 3) + 1, -1});
+      plan[int'(lag_swap)].insert(LAG_LEAD + k, '{burst_first + BURST_STEP * k, 2 * (k % 3) + 1, -1});
 
     for (int lane = 0; lane < 2; lane++)
       for (int index = 0; index < plan[lane].size(); index++) begin
@@ -727,7 +730,7 @@ module kariba_dlr_extra_tb;
     return REG_DETECTOR + 16'(detector * 16'h40 + offset);
   endfunction
 
-  // Lane slots as driven: the lag of the first lane in slots at each event's
+  // Lane slots as driven: the lag of the MCP lane in slots at each event's
   // first word, and slots left empty while words were waiting
   function automatic void check_lanes(int detector, real slot_ns, int events);
     real sum;
@@ -737,11 +740,11 @@ module kariba_dlr_extra_tb;
     count = 0;
     for (int k = 0; k < events; k++)
       if (period_seen[2 * detector][k] && period_seen[2 * detector + 1][k]) begin
-        sum += (period_sent[2 * detector][k] - period_sent[2 * detector + 1][k]) / slot_ns;
+        sum += (period_sent[2 * detector + int'(lag_swap)][k] - period_sent[2 * detector + 1 - int'(lag_swap)][k]) / slot_ns;
         count++;
       end
     lag = count > 0 ? sum / count : -1.0;
-    $display("detector %0d: first lane %0.2f slots behind the second, %0d and %0d empty slots",
+    $display("detector %0d: MCP lane %0.2f slots behind the other, %0d and %0d empty slots",
              detector, lag, idle_slots[2 * detector], idle_slots[2 * detector + 1]);
     check(count == events && lag > lag_words - 0.5 && lag < lag_words + 0.5,
           $sformatf("bench: detector %0d lanes %0.2f slots apart, %0d intended", detector, lag,
@@ -1243,6 +1246,7 @@ module kariba_dlr_extra_tb;
     lag_seed      = 1;
     lag_rate      = 0;
     lag_counted   = 0;
+    lag_swap      = 0;
     silent_strays = 700;
 
     from = 0;
@@ -1258,6 +1262,8 @@ module kariba_dlr_extra_tb;
         lag_seed = items[k].substr(5, items[k].len() - 1).atoi();
       else if (items[k].len() > 7 && items[k].substr(0, 6) == "strays=")
         silent_strays = items[k].substr(7, items[k].len() - 1).atoi();
+      else if (items[k] == "swap")
+        lag_swap = 1;
       else if (items[k] == "rate")
         lag_rate = 1;
       else if (items[k] == "counted") begin
