@@ -3,19 +3,19 @@ kariba_dlr,bench_lane_slots_pct,100
 kariba_dlr,bench_mcp_rate_khz,5208
 kariba_dlr,bench_mcp_rate_worst_khz,2083
 kariba_dlr,bench_words_lost,0
-kariba_dlr,cell_area_um2,1.04574e+06
+kariba_dlr,cell_area_um2,1.01415e+06
 kariba_dlr,core_area_um2,6.63798e+06
 kariba_dlr,die_area_um2,6.85707e+06
-kariba_dlr,excepted_endpoints,7212
+kariba_dlr,excepted_endpoints,7214
 kariba_dlr,exceptions,34
-kariba_dlr,hold_slack_ns,0.104053
+kariba_dlr,hold_slack_ns,0.100409
 kariba_dlr,max_delays_ns,15
 kariba_dlr,period_ns,10
-kariba_dlr,power_mw,117.764
-kariba_dlr,setup_slack_ns,0.179177
-kariba_dlr,synth_cells,60916
-kariba_dlr,timed_endpoints,95738
-kariba_dlr,wire_length_um,4.43462e+06
+kariba_dlr,power_mw,117.194
+kariba_dlr,setup_slack_ns,0.237914
+kariba_dlr,synth_cells,55566
+kariba_dlr,timed_endpoints,95065
+kariba_dlr,wire_length_um,4.33976e+06
 kariba_dlr_eco1,bench_lane_slots_pct,100
 kariba_dlr_eco1,bench_mcp_rate_khz,4489
 kariba_dlr_eco1,bench_mcp_rate_worst_khz,1662
