@@ -123,11 +123,11 @@ gatherer's lane test and every window test of the event use this copy.
 * The start lies at or before the earliest entry of the epoch, written before
   a, that is later than the MCP hit, at any distance back. Such entries come
   from the other lane only, because each lane is in time order. The merger
-  keeps a mark per lane at or before every entry of that lane that is later
-  than the other lane's progress, and the start is the other lane's mark, or
-  a when it has none. Entries between the start and the first younger one
-  are not later than the MCP hit, so the gather skips them and the loaded
-  candidates do not depend on the start.
+  keeps a table of start addresses per lane, and the start is taken from
+  the other lane's table when the MCP word is written, or is a when that
+  lane has no entry in or after the MCP hit's span. Entries between the
+  start and the first younger one are not later than the MCP hit, so the
+  gather skips them and the loaded candidates do not depend on the start.
 * The entry is due (ceil(5 * WINDOW / 16384) + 10) core cycles after the MCP
   word's ring write. A core cycle of 10 ns is 3276.8 TDC bins of
   12.5 ns / 4096, so the first term is the window's length in cycles, at most
@@ -139,61 +139,56 @@ gatherer's lane test and every window test of the event use this copy.
 An MCP hit that finds the queue full is counted and not queued, but it is
 still written to the ring. An expired head entry is dropped without a gather.
 
-Each lane's mark is kept by a list, in the rules below.
+Each lane's start addresses are kept by a table, in the rules below. A span
+is 16,384 TDC bins (time bits 25:14, 50 ns).
 
-* The list holds up to 11 of the lane's entries that were later than the
-  other lane's progress when written, oldest first. The oldest entry holds
-  its time block (bits 25:12 of its time, 12.5 ns) in full, and the mark is
-  its address. Every later entry holds two 3-bit codes
-  against the entry before it: its ring distance, rounded down, and its
-  time gap in blocks, rounded up. Both codes stand for 0, 1, 2, 3, 4, 6, 10
-  or 16. Rounding only puts an entry earlier in the ring or later in time.
-  The list keeps the newest entry's address and block as they are rebuilt
-  from the codes, and takes a new entry's codes from these, so rounding does
-  not add up along the list.
-* The oldest entry leaves once the last bin of its block is not later than
-  the other lane's progress, and the mark steps on by the next entry's
-  distance. Up to two entries leave a cycle.
-* A full list merges two neighbouring entries, neither the oldest nor the
-  newest, whose time gaps add up least, into one with the first one's
-  address and the second one's block. The pair is chosen on the list of the
-  cycle before, and it merges only if its time gaps add up to at most 16
-  blocks and the next entry's distances to at most 16 writes. The entries
-  then cover about equal spans of time.
-* An entry that lies 17 or more blocks after the list's newest entry, or
-  finds the list full with no pair to merge, is left off. The next entry
-  listed takes the address of the first entry left off, and a list that
-  empties first takes the entries left off as one entry, with the first
-  one's address and the last one's block.
-* The mark opens at the first entry of the lane that is later than the other
-  lane's progress. It closes when the other lane's progress reaches the
-  lane's own, or when its list empties with no entry left off.
-* When the writer reaches the mark, the list is dropped and the start follows
-  the writer, the oldest entry left, until the other lane's progress passes
-  the lane's newest time block as it stood then, or the newest block of an
-  entry left off since. The list meanwhile takes the entries written after
-  it, and the start then returns to the list's oldest entry.
+* The table has eight slots, for the eight spans up to the span of the
+  lane's newest entry in the epoch. A span's slot holds the ring address of
+  the lane's first entry in that span or a later one.
+* An entry in the newest span changes nothing. An entry in a later span
+  writes its address into the slots of every span from the one after the old
+  newest span up to its own, or into all eight slots when it lies eight or
+  more spans on, and its span becomes the newest.
+* The spans that leave the table at such a write are covered by two backstop
+  marks when the last bin of the last of them is later than the other lane's
+  progress. A free first mark takes the address held by the oldest slot and
+  that last span. With the first mark held, a free second mark takes them,
+  and a held second mark takes only the newer last span. The first mark is
+  released once the last bin of its last span is not later than the other
+  lane's progress, and the second mark then takes its place.
+* An MCP word of the other lane at time T starts at the slot of T's span
+  when that span lies in the table. When the lane's newest span is eight or
+  more spans after T's, it starts at the first backstop mark, or at the
+  oldest slot when no mark is held. When the lane has no entry in T's span
+  or a later one, or its progress is not later than T, it starts at its own
+  address a.
+* The table and marks are cleared at an epoch start and when the other
+  lane's progress reaches the lane's own. A slot or mark whose entry the
+  writer overwrites moves to the oldest entry left.
 
-The start therefore lies at or before the first younger entry. It trails
-that entry only by entries of the lane that share the MCP hit's block and are
-not later than it, by entries still leaving at two a cycle, and, beyond 11
-entries later than the other lane's progress, by the spans of merged
-entries. The trail in the gather lag testbench at full lane load is listed
-below against release 3.1's checkpoint, in entries (run 039).
+The start therefore lies at or before the first younger entry whenever that
+entry is still in the ring, at any lag between the lanes and whatever the
+lane wrote before. Within eight spans, it trails that entry only by the
+lane's entries of the MCP hit's span that are not later than it and by the
+other lane's entries written among them. Beyond eight spans it trails by
+more, since a backstop covers every span that left the table after it. The
+trail in the merger start
+testbench (``merger_start_tb``), at full lane load with both lanes' words
+spaced at random, is listed below in entries: the mean and, in brackets, the
+largest, over 3,000 words at each lag (run 044).
 
-====================  ==  ==  ==  ==  ==
-Lag (words)           4   10  14  20  40
-====================  ==  ==  ==  ==  ==
-Trail, release 3.2    0   0   0   2   22
-Trail, release 3.1    9   21  29  39  79
-====================  ==  ==  ==  ==  ==
+====================  ========  ========  ========  ========  =========
+Lag (words)           4         10        14        20        40
+====================  ========  ========  ========  ========  =========
+Trail                 3.1 (8)   2.9 (10)  3.0 (8)   2.9 (10)  19 (44)
+====================  ========  ========  ========  ========  =========
 
-Over 10,000 words at a steady lag (merger start testbench, run 039), the
-trail averages 5, 21, 59 and 70 entries at lags of 20, 40, 60 and 70 words, and no
-start reaches the writer. The writer reaches a start 512 ring writes after
-it, and at full lane load the younger entries alone lie twice the lag back,
-so from a lag of about 60 words a queued entry can expire before its gather,
-as in release 3.1, and is counted in MCP_EXPIRED.
+Over 10,000 words at a steady lag (the same testbench, run 044), the trail
+averages 3, 20, 40 and 49 entries at lags of 20, 40, 60 and 70 words, and
+no start reaches the writer. The writer reaches a start 512 ring
+writes after it, and at full lane load the younger entries alone lie twice
+the lag back, so at large lags a queued entry can expire before its gather
+and is counted in MCP_EXPIRED.
 
 3.3  Gatherer
 -------------
@@ -327,12 +322,13 @@ the MCP lane's older entries between them, about 2L reads at full lane load
 with the MCP lane L words behind, since the start lies within a few entries
 of the first younger one (section 3.2). On the lane lag input of the extra
 testbench, with both lanes full and 1.5 MCP hits in each 50-cycle event on
-average, gathers read 24, 28 and 32 entries on average at lags of 6, 8 and
-10 words, as many as from the first younger entry, and take 4 cycles more
-for their stop (run 039). A gather may then take about 33 cycles on average,
-so every MCP hit is resolved up to a lag of 8 words on the testbench's first
-seed. At 10 words the queue overflows, and each detector still resolves
-2.87 M MCP hits/s, above the 2.0 M/s that this section requires.
+average, gathers with release 3.2's start-mark list read 24, 28 and 32
+entries on average at lags of 6, 8 and 10 words, as many as from the first
+younger entry, and took 4 cycles more for their stop (run 039). The start
+table adds the trail of section 3.2, about 3 reads on average. On the
+testbench's first seed every MCP hit is still resolved up to a lag of 8
+words. At 10 words the queue overflows, and each detector still resolves
+2.85 M MCP hits/s, above the 2.0 M/s that this section requires (run 044).
 
 A gather of R reads that ends at cap or at the lanes' newest entries takes
 G = R cycles. A stop takes effect only once its word has passed the read
@@ -1388,21 +1384,23 @@ The block as built has these limitations:
   edges. The margin of each layer's address register over map_look and we0
   at the accept edge is timed by ``make addr-margin`` (section 12.1). It is
   positive on the final layout only because of the delay cells that the ECO
-  stage puts ahead of the address enables, and it is smallest at the engine
-  clock gates, 0.070 ns at ff in the ion w layer (run 042).
-* Beyond 11 entries of lag, a gather's start trails its first younger entry
-  by the spans of merged list entries, 22 entries at a lag of 40 words in
-  the gather lag testbench (section 3.2), and each such entry costs a read.
-  From a lag of about 60 words the writer can reach a start before its
-  gather, and the event is then counted in MCP_EXPIRED. After the writer
-  reaches a mark, the MCP hits of the other lane expire until its progress
-  passes the lane's newest entry as it stood then.
+  stage puts ahead of the address enables, and it is smallest at ff, 0.140
+  ns in the ion w layer, where a DE pin of addr0 sets it (run 046).
+* Within eight spans of lag, a gather's start trails its first younger entry
+  by the lane's entries of the MCP hit's span that are not later than it and
+  by the other lane's entries among them: about 3 entries on average and up
+  to 10 at full lane load in the merger start testbench (section 3.2), each
+  costing a read. Beyond eight spans (400 ns, 20 words at full lane load) a
+  backstop holds the start back further, 19 entries on average at a lag of
+  40 words and 49 at 70, and from about 60 words the writer can reach a
+  start before its gather, so the event is counted in MCP_EXPIRED.
 * On the lane lag input of the extra testbench, with 1.5 MCP hits per 50
-  cycles, not every MCP hit is resolved from a lag of 8 words: 10 of 384 were
-  dropped at 8 words on its third seed, and 14 of 359 and 43 of 384 at 10
-  words on its first and third (run 039). The gathers need 36 cycles each
-  at 10 words, which these inputs do not leave, while each detector still
-  resolves more than 2.8 M MCP hits/s.
+  cycles, not every MCP hit is resolved from a lag of 8 words: 14 of 384
+  were dropped at 8 words on its third seed, and at 10 words 16 of 359, 29
+  of 364 and 46 of 384 on its first three seeds (run 044's RTL). The gathers
+  need about 36 cycles each at 10 words, which these inputs do not leave,
+  while each detector still resolves at least 2.75 M MCP hits/s at 10 words
+  and 2.36 M at 14.
 * The reset path check (section 7) lists 15 exceptions, each with its
   reason, and those reasons rest on reading the RTL, not on a proof. A core
   reset that falls at the very edge that raises the acknowledge can leave
@@ -1439,10 +1437,10 @@ The block as built has these limitations:
   2.5 ns of input delay, 25% of 10 ns, to the first falling-edge flop of
   their chain beside the notch, about 2.9 mm from their pins on the north
   edge. Scan input paths to the lanes' first chain flops set the block's
-  worst setup slack at tt and ff (lane 0's at tt and lane 3's at ff in run
-  042), although they carry nothing in that mode (design review, finding
-  T-2). At ss a map read register's path into its layer's match register
-  sets it in release 3.2.
+  worst setup slack at tt and ff (lane 3's at both in run 046), although
+  they carry nothing in that mode (design review, finding T-2). At ss a
+  path inside the electron detector's combiner, from a prediction register
+  to a distance register, sets it in release 3.3.
 * The macros' slow-corner factors of section 6.1 rest on a related macro's
   views and on the standard cells, not on a characterization of the eight
   macros. Every macro timing figure is an estimate.
@@ -1487,21 +1485,22 @@ negative margin, on a register of the layer that samples map_req and that it
 does not know, on a gate copy of addr0 that map_req does not reach, and on a
 net of a timed path without parasitics. It is seen to fail on release 3.0's
 earlier layout, on a planted late delay into map_look and on a SPEF without
-one delay cell's net (run 031). The worst pair of each layer in run 042 is
+one delay cell's net (run 031). The worst pair of each layer in run 046 is
 listed below (the check's det0 and det1 are the ion and electron
-detectors). Every worst pair is we0 against the engine gate copy that
-clocks the layer's addr0, but for the ion u and v layers, whose worst pair
-is we0 against a DE pin of addr0.
+detectors). At ff the ion layers' worst pair is we0 against a DE pin of
+addr0 and the electron layers' we0 against the engine gate copy that
+clocks addr0. At ss the engine gate copy sets it in the ion w layer and
+every electron layer.
 
 ==============  ==========  ==========
 Layer           ss (ns)     ff (ns)
 ==============  ==========  ==========
-Ion u           +0.391      +0.134
-Ion v           +0.571      +0.200
-Ion w           +0.213      +0.070
-Electron u      +0.771      +0.262
-Electron v      +0.675      +0.266
-Electron w      +0.477      +0.157
+Ion u           +0.547      +0.190
+Ion v           +0.442      +0.158
+Ion w           +0.420      +0.140
+Electron u      +0.547      +0.207
+Electron v      +0.508      +0.159
+Electron w      +0.397      +0.147
 ==============  ==========  ==========
 
 On the layout of runs 029 to 031, without the delay cells, every layer
@@ -1509,8 +1508,8 @@ failed, by -0.098 to -0.626 ns at ss and -0.022 to -0.208 ns at ff, each at
 a DE pin, because addr0's clock comes about 0.5 ns after we0's through the
 engine gate. The ECO stage puts one dlygate4sd3_1 (about 1.4 ns at ss and
 0.4 ns at ff) ahead of each group of DE pins that share a net, seven cells in
-the layout of run 042, whose paths sign-off times with the rest of the block. The engine gate
-copies now set the margin, and no cell of the ECO moves them. Loading the
+the layout of run 046, whose paths sign-off times with the rest of the block. The engine gate
+copies set most of the remaining margins, and no cell of the ECO moves them. Loading the
 address whenever no lookup uses the port (design review, finding C-3), or a
 delay on those gate copies' enables, would raise it. Only ss and ff are
 timed. Estimates at tt_025C_1v80, ff_100C_1v95 and ss_n40C_1v60 on
@@ -1596,7 +1595,7 @@ a review finding names. The path record named none, since synthesis at
 due count above. The freeze holds again from release 3.0's first whole
 sign-off run.
 
-14  Speed grade of 100 MHz (releases 3.0 to 3.2)
+14  Speed grade of 100 MHz (releases 3.0 to 3.3)
 =================================================
 
 Release 3.0 runs core_clk and the lane clocks at 10 ns with 0.3 ns of setup
@@ -1666,6 +1665,26 @@ Power on the workload, tt_025C_1v80      <= 126 mW            117.764 mW
 Static IR drop, VPWR / VGND              3%                   0.407% / 0.367%
 Macro paths at the slow-corner factor    >= 0                 +1.698 ns setup, +0.807 ns hold
 Map address margin, ss / ff              >= 0                 +0.213 / +0.070 ns
+=======================================  ===================  ====================================
+
+Release 3.3 is release 3.2 with the start table of section 3.2 in place of
+the start-mark list, on a new layout of the same outline, rows, macro
+places, pins and pin order, built by the same flow. Its final DEF (sha256
+prefix 466143374939) is built by run 046, and the release run 045 built the
+same DEF from a clean clone. The figures of run 046 are listed below.
+
+=======================================  ===================  ====================================
+Figure                                   Limit                Run 046
+=======================================  ===================  ====================================
+Setup, func, ss / tt / ff                >= 0                 +0.238 / +1.141 / +1.503 ns
+Hold, func, ss / tt / ff                 >= 0                 +0.449 / +0.215 / +0.100 ns
+core_clk insertion / skew, ss and ff     3.5 / 0.6 ns         3.157 / 0.403 ns, 1.165 / 0.158 ns
+Latency, last beat to ring write         100 ns               78.499 ns
+MCP rate, workload / worst events        >= 2000 kHz          5208 / 2083 kHz
+Power on the workload, tt_025C_1v80      <= 126 mW            117.194 mW
+Static IR drop, VPWR / VGND              3%                   0.406% / 0.364%
+Macro paths at the slow-corner factor    >= 0                 +1.823 ns setup, +0.645 ns hold
+Map address margin, ss / ff              >= 0                 +0.397 / +0.140 ns
 =======================================  ===================  ====================================
 
 No simulation with back-annotated delays and no pattern generator were run.
