@@ -722,15 +722,46 @@ lane_clk0..3   1.002 to 1.060 ns       0.391 to 0.412 ns
 hclk           1.284 ns, 0.021 ns      0.495 ns, 0.012 ns
 =============  ======================  ======================
 
+13.3  Release 3.3
+-----------------
+
+Release 3.3 is release 3.2 with the merger's start marks kept by a table of
+each lane's last eight 50 ns spans (Kariba-DLR block specification, section
+3.2), laid out again on the same outline, pins, pin order and ports. At the
+ports, an MCP hit whose younger entries of the other lane are still in the
+ring is gathered whatever either lane sent before it, also after a lane was
+silent through more writes of the other than the ring holds. Each detector
+resolves at least its rated 2.0 M MCP hits/s at a steady lag of its MCP lane
+of up to 14 words at full lane load. Nothing else changes for the chip.
+
+Every view must be taken again with ``make views``, because the placement,
+trees and routing are new. The final DEF has the sha256 prefix
+466143374939 (run 046). The clock figures of release 3.3 are listed below,
+from the clock report of run 046 with extracted parasitics.
+
+=============  ======================  ======================
+Clock          Insertion, skew at ss   Insertion, skew at ff
+=============  ======================  ======================
+core_clk       3.157 ns, 0.403 ns      1.165 ns, 0.158 ns
+lane_clk0..3   0.991 to 1.035 ns       0.385 to 0.401 ns
+hclk           1.607 ns, 0.039 ns      0.612 ns, 0.015 ns
+=============  ======================  ======================
+
 14  Open items
 ==============
 
+Release 3.3 passes ``make signoff``: run 046, the whole run from a clean
+clone of commit 2fd4c77, ended ``SIGNOFF PASS`` with every project check
+passed (README, section 1). Its sign-off release run (run 047, commit
+00acfc0) ended ``SIGNOFF FAIL`` on the mutant check alone, which counts only
+the locked testbench there (25 of 30 and 13 of 20 against 26 and 14), so
+release 3.3 is not signed off as a release. Its power on the workload is
+117.194 mW, and its worst static IR drop 0.406% (VPWR).
+
 Release 3.2 is not signed off. Run 042, the whole run of ``make signoff``
-from a clean clone of commit cc403cd, ended ``SIGNOFF OPEN`` with every
-check passed but the mutant check, which stands in ``signoff/pending``
-(README, section 1). The sign-off release run of commit 31e998b (run 043)
-ended ``SIGNOFF FAIL`` on the mutant check alone, which counts only the
-locked testbench there. Its power on the workload is
+from a clean clone of commit cc403cd, ended ``SIGNOFF OPEN`` on the mutant
+check, and the sign-off release run of commit 31e998b (run 043) ended
+``SIGNOFF FAIL`` on the mutant check alone. Its power on the workload is
 117.764 mW, and its worst static IR drop 0.407% (VPWR).
 
 Release 3.1 is not signed off either. Runs 037 and 038 left open its
