@@ -957,7 +957,10 @@ each lane's younger entries in its place (specification, section 3.2). The
 list was reviewed by a reviewer with no part in it, against the
 specification and the RTL, with a random checker of the merger alone that
 compares every queued start with a shadow of the ring (merger_start_tb). The
-defect and the findings are listed below.
+defect and the findings are listed below. Release 3.3 replaces the list by
+the start table of the specification, section 3.2, which has not had such
+a review; the same random checker and the extra testbench's lane lag and
+silent MCP lane runs judge it (record of runs 044 to 047).
 
 .. list-table::
    :header-rows: 1
