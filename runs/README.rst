@@ -54,6 +54,10 @@ Run  What                         Stage      WNS      TNS     Hold     Overflow 
 041  whole run of e403a8a         route      --       --      --       1         --         60,916 + 1,716
 042  whole sign-off, release 3.2  sign-off   +0.179   0.00    +0.104   0         0          60,916 + 1,716 + 7
 043  release run of 31e998b       sign-off   +0.179   0.00    +0.104   0         0          60,916 + 1,716 + 7
+044  start table, RTL and stop    ECO        --       --      --       0         0          55,566 + 1,716 + 7
+045  release run of 2fd4c77       sign-off   +0.238   0.00    +0.100   0         0          55,566 + 1,716 + 7
+046  whole sign-off, release 3.3  sign-off   +0.238   0.00    +0.100   0         0          55,566 + 1,716 + 7
+047  release run of 00acfc0       sign-off   +0.238   0.00    +0.100   0         0          55,566 + 1,716 + 7
 ===  ===========================  =========  =======  ======  =======  ========  =========  ==================
 
 \* synthesis's own layout estimate, not a placed figure.
