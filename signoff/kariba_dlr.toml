@@ -30,15 +30,17 @@ reason = "the 100 MHz grade drops into release 2.2's place in the chip floorplan
 # tables' eight spans every word predicted and every lost MCP hit counted.
 # The lane lag at 8 words runs once more with the lanes' places swapped. LAYER
 # changes between events that leave each event's word as it was, a counter
-# read past its 16-bit carry, and a late first MCP word after its lane was
-# silent through more writes of the other lane than the ring holds.
+# read past its 16-bit carry, a late first MCP word after its lane was
+# silent through more writes of the other lane than the ring holds, and a
+# core reset falling in each cycle around a burst of expired queue entries,
+# after which every counter reads 0.
 [[extra_bench]]
 top      = "kariba_dlr_extra_tb"
 files    = ["model/kdl_model_pkg.sv", "tb/kariba_dlr_extra_tb.sv"]
 plusargs = ["+test=rescue", "+test=lag,lag=0", "+test=lag,lag=4", "+test=lag,lag=6", "+test=lag,lag=8",
             "+test=lag,lag=10,rate", "+test=lag,lag=14,rate", "+test=lag,lag=20,counted",
             "+test=lag,lag=30,counted", "+test=layercopy", "+test=wrap",
-            "+test=silent", "+test=lag,lag=8,swap"]
+            "+test=silent", "+test=lag,lag=8,swap", "+test=resetcut"]
 
 #------------------------------------------------------------------------------
 # Faults
@@ -52,6 +54,15 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/counter_gate_no_access.patch"
 fails = "bench"
+
+# The MCP_EXPIRED event flop left out of the core reset, so that an expiry
+# that the reset cuts off is counted after it. The locked testbench does not
+# show it, so the extra testbench's resetcut test judges it.
+[[fault]]
+name    = "expired_event_no_reset"
+patch   = "tests/faults/expired_event_no_reset.patch"
+command = "make extra EXTRA_TESTS=resetcut"
+says    = "FAIL  resetcut"
 
 # A map write record that never moves, so that a map write cut off by the
 # core reset after a map took it is answered ERROR again

@@ -260,9 +260,12 @@ module kariba_dlr_extra_tb;
   //----------------------------------------------------------------------------
   // Stream sink
   //----------------------------------------------------------------------------
+  // stream_hold holds m_axis_tready low.
+  bit stream_hold = 0;
+
   always @(negedge core_clk) begin
-    m_axis_tready = 1;
-    if (core_rst_n === 1'b1 && m_axis_tvalid === 1'b1)
+    m_axis_tready = !stream_hold;
+    if (core_rst_n === 1'b1 && m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1)
       received[m_axis_tdata[63]].push_back(m_axis_tdata);
   end
 
@@ -1227,6 +1230,136 @@ module kariba_dlr_extra_tb;
   endtask
 
   //----------------------------------------------------------------------------
+  // Core reset during an expiry burst
+  //----------------------------------------------------------------------------
+  // With m_axis_tready held low, each detector takes CUT_EVENTS particles,
+  // more than its gather halves, combiner, share of the output FIFO and MCP
+  // queue hold, so that its queue stays full and later MCP hits are dropped.
+  // CTRL is then written 0 and 3. The rising enables start an epoch, which
+  // marks every queued entry expired, and the gatherer drops them one a cycle,
+  // each counted in MCP_EXPIRED (specification, section 3.2). A first pass
+  // without a reset shows the expiries and times the write of 3. In trial k
+  // the core reset falls k core cycles after that write starts, from before
+  // the write to CUT_AFTER cycles after its length, so one trial falls in
+  // each cycle of the burst. While core_rst_n is low, every counter takes its
+  // reset value, and after it no word arrives (interface, section 7), so with
+  // the lanes idle every lane and detector counter must read 0 and the stream
+  // must stay empty.
+  localparam int     CUT_EVENTS  = 16;
+  localparam longint CUT_SPACING = 64'h1_0000;
+  localparam int     CUT_AFTER   = 16;
+
+  function automatic void cut_traffic(int detector, realtime first_release);
+    for (int k = 0; k < CUT_EVENTS; k++) begin
+      longint t0;
+      t0 = 64'h10_0000 + k * CUT_SPACING;
+      period_hits[0].delete();
+      period_hits[1].delete();
+      lag_particle(detector, t0);
+      for (int lane = 0; lane < 2; lane++)
+        for (int index = 0; index < period_hits[lane].size(); index++)
+          queue_word(2 * detector + lane,
+                     hit_word(8 * detector + period_hits[lane][index].channel,
+                              period_hits[lane][index].at[25:0]),
+                     first_release + real'(period_hits[lane][index].at - 64'h10_0000) / BINS_PER_NS);
+    end
+  endfunction
+
+  // Both detectors full, the stream held, then CTRL 0. Returns with the
+  // enables low and the queues full.
+  task automatic cut_fill();
+    received[0].delete();
+    received[1].delete();
+    stream_hold = 1;
+    write_register(REG_CTRL, 32'h3);
+    for (int detector = 0; detector < 2; detector++)
+      cut_traffic(detector, $realtime + 500.0);
+    for (int lane = 0; lane < 4; lane++)
+      wait (lane_words[lane].size() == 0);
+    #500;
+    write_register(REG_CTRL, 32'h0);
+  endtask
+
+  task automatic cut_reset_release();
+    #200;
+    @(negedge core_clk);
+    core_rst_n  = 1;
+    stream_hold = 0;
+    #500;
+  endtask
+
+  task automatic test_resetcut();
+    logic [31:0] value;
+    logic [31:0] unused;
+    bit          error;
+    realtime     write_start;
+    real         write_ns;
+    int          trials;
+    int          nonzero;
+
+    lag_maps = 1;
+    random_state = 32'h9E37_79B9 ^ (lag_seed * 32'h0101_0101);
+    start_up();
+
+    // first pass: the expiries without a reset, and the write's length
+    cut_fill();
+    write_start = $realtime;
+    write_register(REG_CTRL, 32'h3);
+    write_ns = $realtime - write_start;
+    #1000;
+    for (int detector = 0; detector < 2; detector++) begin
+      read_register(detector_register(detector, EXPIRED_OFFSET), value);
+      $display("detector %0d: MCP_EXPIRED %0d after the enable rose with the stream held", detector,
+               value);
+      check(value > 0, $sformatf("bench: detector %0d MCP_EXPIRED %0d, no expiry to cut", detector,
+                                 value));
+    end
+    core_rst_n = 0;
+    cut_reset_release();
+
+    trials  = int'($ceil(write_ns / period_ns)) + CUT_AFTER;
+    nonzero = 0;
+    for (int trial = 0; trial < trials; trial++) begin
+      cut_fill();
+      fork
+        ahb_access(1, REG_CTRL, 32'h3, unused, error);
+        begin
+          #(trial * period_ns + 0.3);
+          core_rst_n = 0;
+        end
+      join
+      received[0].delete();
+      received[1].delete();
+      cut_reset_release();
+
+      for (int detector = 0; detector < 2; detector++)
+        for (int offset = 0; offset < 12; offset++) begin
+          read_register(detector_register(detector, 4 * offset), value);
+          if (value != 0) begin
+            nonzero++;
+            $display("trial %0d: detector %0d counter at offset %h reads %0d after the core reset",
+                     trial, detector, 4 * offset, value);
+          end
+        end
+      for (int lane = 0; lane < 4; lane++)
+        for (int offset = 0; offset < 4; offset++) begin
+          read_register(REG_LANE + 16'(lane * 16'h20 + 4 * offset), value);
+          if (value != 0) begin
+            nonzero++;
+            $display("trial %0d: lane %0d counter at offset %h reads %0d after the core reset",
+                     trial, lane, 4 * offset, value);
+          end
+        end
+      check(received[0].size() == 0 && received[1].size() == 0,
+            $sformatf("trial %0d: %0d ion and %0d electron words after the core reset", trial,
+                      received[0].size(), received[1].size()));
+    end
+    check(nonzero == 0, $sformatf("%0d counter reads not 0 after a core reset", nonzero));
+    $display("resetcut: %0d trials, write of CTRL %0.1f ns, %0d counter reads not 0, ended at %0.1f us",
+             trials, write_ns, nonzero, $realtime / 1000.0);
+  endtask
+
+  //----------------------------------------------------------------------------
   // Run
   //----------------------------------------------------------------------------
   // +test=NAME,OPTION=VALUE,...
@@ -1281,6 +1414,7 @@ module kariba_dlr_extra_tb;
       "wrap":      test_wrap();
       "layercopy": test_layercopy();
       "silent":    test_silent();
+      "resetcut":  test_resetcut();
       default:     check(0, {"unknown test ", items[0]});
     endcase
     end_run();
