@@ -58,6 +58,7 @@ Run  What                         Stage      WNS      TNS     Hold     Overflow 
 045  release run of 2fd4c77       sign-off   +0.238   0.00    +0.100   0         0          55,566 + 1,716 + 7
 046  whole sign-off, release 3.3  sign-off   +0.238   0.00    +0.100   0         0          55,566 + 1,716 + 7
 047  release run of 00acfc0       sign-off   +0.238   0.00    +0.100   0         0          55,566 + 1,716 + 7
+048  reset cut test, whole run    sign-off   +0.238   0.00    +0.100   0         0          55,566 + 1,716 + 7
 ===  ===========================  =========  =======  ======  =======  ========  =========  ==================
 
 \* synthesis's own layout estimate, not a placed figure.
