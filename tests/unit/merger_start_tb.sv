@@ -323,33 +323,31 @@ module merger_start_tb #(parameter real CORE_PERIOD_NS = 10.0);
     always @(posedge clk) begin
         cycle_count++;
 
-        // trace of both lanes' span tables
+        // trace of both lanes' span tables and the block marks that the
+        // writer's block holds
         if (cycle_count >= trace_from && cycle_count <= trace_to) begin
             $write("%0d: we %0b wa %0d lane %0d ch %0d t %0d span %0d | pop %0b%0b | last0 %0d last1 %0d",
                 cycle_count, ring_we, ring_waddr, ring_wdata[31], ring_wdata[29:27], ring_wdata[25:0], ring_wdata[25:14], pop1, pop0,
                 dut.last0, dut.last1);
-            $write(" | t0 %0b n%0d b%0b@%0d/%0d :", dut.g_mark[0].spans_valid, dut.g_mark[0].newest_span,
-                dut.g_mark[0].back_valid, dut.g_mark[0].back_addr, dut.g_mark[0].back_span);
+            $write(" | t0 %0b n%0d m%0b/%0d :", dut.g_mark[0].spans_valid, dut.g_mark[0].newest_span,
+                dut.g_mark[0].block_found, dut.g_mark[0].block_start);
             for (int e = 0; e < 8; e++) $write(" %0d", dut.g_mark[0].span_addr[e]);
-            $write(" | t1 %0b n%0d b%0b@%0d/%0d :", dut.g_mark[1].spans_valid, dut.g_mark[1].newest_span,
-                dut.g_mark[1].back_valid, dut.g_mark[1].back_addr, dut.g_mark[1].back_span);
+            $write(" | t1 %0b n%0d m%0b/%0d :", dut.g_mark[1].spans_valid, dut.g_mark[1].newest_span,
+                dut.g_mark[1].block_found, dut.g_mark[1].block_start);
             for (int e = 0; e < 8; e++) $write(" %0d", dut.g_mark[1].span_addr[e]);
-            $write(" | n0 %0b@%0d/%0d n1 %0b@%0d/%0d", dut.g_mark[0].next_valid, dut.g_mark[0].next_addr, dut.g_mark[0].next_span, dut.g_mark[1].next_valid, dut.g_mark[1].next_addr, dut.g_mark[1].next_span);
             $write("\n");
         end
         if (rst_n) begin
             for (int lane = 0; lane < 2; lane++) begin
                 events[lane][0] += (lane == 0) ? dut.g_mark[0].own_write : dut.g_mark[1].own_write;
-                events[lane][1] += (lane == 0) ? dut.g_mark[0].slide     : dut.g_mark[1].slide;
-                events[lane][2] += (lane == 0) ? (dut.g_mark[0].slide & dut.g_mark[0].far) : (dut.g_mark[1].slide & dut.g_mark[1].far);
-                events[lane][3] += (lane == 0) ? dut.g_mark[0].backstop  : dut.g_mark[1].backstop;
-                events[lane][4] += (lane == 0) ? dut.g_mark[0].released  : dut.g_mark[1].released;
+                events[lane][1] += (lane == 0) ? (dut.g_mark[0].own_write & dut.g_mark[0].far) : (dut.g_mark[1].own_write & dut.g_mark[1].far);
+                events[lane][2] += dut.block_entry;
                 events[lane][5] += (lane == 0) ? (dut.g_mark[0].passed & dut.g_mark[0].spans_valid) : (dut.g_mark[1].passed & dut.g_mark[1].spans_valid);
                 if (ring_we && ring_wdata[29:27] == 3'd0 && ring_wdata[31] != 1'(lane)) begin
                     events[lane][6] += (lane == 0) ? (!dut.g_mark[0].ahead) : (!dut.g_mark[1].ahead);
                     events[lane][7] += (lane == 0) ? (dut.g_mark[0].ahead & dut.g_mark[0].in_table) : (dut.g_mark[1].ahead & dut.g_mark[1].in_table);
-                    events[lane][8] += (lane == 0) ? (dut.g_mark[0].ahead & !dut.g_mark[0].in_table & dut.g_mark[0].back_valid) : (dut.g_mark[1].ahead & !dut.g_mark[1].in_table & dut.g_mark[1].back_valid);
-                    events[lane][9] += (lane == 0) ? (dut.g_mark[0].ahead & !dut.g_mark[0].in_table & !dut.g_mark[0].back_valid) : (dut.g_mark[1].ahead & !dut.g_mark[1].in_table & !dut.g_mark[1].back_valid);
+                    events[lane][8] += (lane == 0) ? (dut.g_mark[0].ahead & !dut.g_mark[0].in_table & dut.g_mark[0].block_found) : (dut.g_mark[1].ahead & !dut.g_mark[1].in_table & dut.g_mark[1].block_found);
+                    events[lane][9] += (lane == 0) ? (dut.g_mark[0].ahead & !dut.g_mark[0].in_table & !dut.g_mark[0].block_found) : (dut.g_mark[1].ahead & !dut.g_mark[1].in_table & !dut.g_mark[1].block_found);
                 end
             end
 
@@ -431,6 +429,28 @@ module merger_start_tb #(parameter real CORE_PERIOD_NS = 10.0);
         repeat (4) @(negedge clk);
     endtask
 
+    // Lane 1 is silent while lane 0 writes more entries than the ring holds.
+    // Lane 0 then goes on, and lane 1's first MCP word comes with its hit a
+    // fixed number of lane 0's words back, more than eight spans behind lane
+    // 0's newest entry, followed by lane 1's words at the same lag with an
+    // MCP word every tenth. Every start must lie at or before its first
+    // younger entry, and none may be at the writer.
+    task automatic silence_late(input int stalled, input int lag);
+        longint clock;
+        put(1, 3'd1, 0);
+        clock = 0;
+        for (int word = 0; word < stalled + lag; word++) begin
+            clock += 5500;
+            put(0, 3'd1, clock);
+        end
+        for (int word = 0; word < 400; word++) begin
+            clock += 5500;
+            put(0, 3'd2, clock);
+            put(1, (word % 10 == 0) ? 3'd0 : 3'd3, clock - lag * 5500 + 1);
+        end
+        repeat (4) @(negedge clk);
+    endtask
+
     // Both lanes at full load, lane 0 ahead in time by a fixed number of
     // words, and an MCP word on lane 1 every tenth word
     task automatic steady_lag(input int lag, input int words);
@@ -458,6 +478,10 @@ module merger_start_tb #(parameter real CORE_PERIOD_NS = 10.0);
         void'($value$plusargs("epoch=%d", epoch_every));
         void'($value$plusargs("trace_from=%d", trace_from));
         void'($value$plusargs("trace_to=%d", trace_to));
+        if ($test$plusargs("needless")) begin
+            needless_fails = 1'b1;
+            report_limit   = 40;
+        end
         process::self().srandom(seed);
         lane_time[0] = 26'h3FF_0000 + 26'($urandom_range(65535));
         lane_time[1] = lane_time[0];
@@ -487,6 +511,12 @@ module merger_start_tb #(parameter real CORE_PERIOD_NS = 10.0);
             void'($value$plusargs("slot=%d", slot_bins));
             void'($value$plusargs("words=%d", lag_length));
             steady_lag(lag_words, lag_length);
+        end else if (test == "silence") begin
+            cycles         = 0;
+            needless_fails = 1'b1;
+            lag_words      = 36;
+            void'($value$plusargs("lag=%d", lag_words));
+            silence_late(700, lag_words);
         end else if (test == "overwrite_control") begin
             cycles         = 0;
             needless_fails = 1'b1;
@@ -531,8 +561,8 @@ module merger_start_tb #(parameter real CORE_PERIOD_NS = 10.0);
                  trail_max, (trail_count != 0) ? real'(trail_sum) / trail_count : 0.0,
                  trail_hist[0], trail_hist[1], trail_hist[2], trail_hist[3], trail_hist[4], trail_hist[5]);
         for (int lane = 0; lane < 2; lane++) begin
-            $display("lane %0d table: %0d writes, %0d slides, %0d far, %0d backstops set, %0d released, %0d passed; starts: %0d own, %0d slot, %0d backstop, %0d oldest slot",
-                     lane, events[lane][0], events[lane][1], events[lane][2], events[lane][3], events[lane][4],
+            $display("lane %0d table: %0d writes, %0d far, %0d block marks taken, %0d passed; starts: %0d own, %0d slot, %0d block mark, %0d oldest entry",
+                     lane, events[lane][0], events[lane][1], events[lane][2],
                      events[lane][5], events[lane][6], events[lane][7], events[lane][8], events[lane][9]);
         end
         if (errors == 0 && pushes > 0) begin
