@@ -219,9 +219,15 @@ module merger_start_tb #(parameter real CORE_PERIOD_NS = 10.0);
     // pointer, while the start follows the writer after an overwrite
     longint      chase_clock = -1;
 
+    // Whether the start of the last MCP word of each lane came from beyond
+    // the other lane's table
+    bit          start_source [0:1];
+    bit          source_now   [0:1];
+
     task automatic check_push();
         int          mcp_index;
         int          first_younger;
+        int          first_in_span;
         int          search_from;
         int          start_back;
         int          younger_back;
@@ -251,7 +257,14 @@ module merger_start_tb #(parameter real CORE_PERIOD_NS = 10.0);
         // the last 1024 writes finds the first one, or one that is already
         // overwritten.
         first_younger = -1;
+        first_in_span = -1;
         search_from   = (epoch_first > mcp_index - 1024) ? epoch_first : mcp_index - 1024;
+        for (int index = search_from; index < mcp_index; index++) begin
+            if (write_lane[index] != mcp_lane && write_clock[index] >= write_clock[mcp_index] - longint'(mcp_time[13:0])) begin
+                first_in_span = index;
+                break;
+            end
+        end
         for (int index = search_from; index < mcp_index; index++) begin
             if (write_clock[index] > write_clock[mcp_index]) begin
                 first_younger = index;
@@ -272,8 +285,10 @@ module merger_start_tb #(parameter real CORE_PERIOD_NS = 10.0);
                 if (needless_fails) begin
                     errors++;
                     if (errors <= report_limit) begin
-                        $display("ERROR cycle %0d: MCP lane %0d at ring %0d: start at the write pointer, first younger entry %0d back",
-                                 cycle_count, mcp_lane, mcp_address, (first_younger < 0) ? -1 : mcp_index - first_younger);
+                        $display("ERROR cycle %0d: MCP lane %0d at ring %0d: start at the write pointer, first younger entry %0d back, first entry of its span %0d back (%s)",
+                                 cycle_count, mcp_lane, mcp_address, (first_younger < 0) ? -1 : mcp_index - first_younger,
+                                 (first_in_span < 0) ? -1 : mcp_index - first_in_span,
+                                 start_source[mcp_lane] ? "beyond the table" : "table slot or own address");
                     end
                 end
             end
@@ -329,25 +344,34 @@ module merger_start_tb #(parameter real CORE_PERIOD_NS = 10.0);
             $write("%0d: we %0b wa %0d lane %0d ch %0d t %0d span %0d | pop %0b%0b | last0 %0d last1 %0d",
                 cycle_count, ring_we, ring_waddr, ring_wdata[31], ring_wdata[29:27], ring_wdata[25:0], ring_wdata[25:14], pop1, pop0,
                 dut.last0, dut.last1);
-            $write(" | t0 %0b n%0d m%0b/%0d :", dut.g_mark[0].spans_valid, dut.g_mark[0].newest_span,
+            $write(" | t0 %0b n%0d b%0b@%0d/%0d m%0b@%0d :", dut.g_mark[0].spans_valid, dut.g_mark[0].newest_span,
+                dut.g_mark[0].back_valid, dut.g_mark[0].back_addr, dut.g_mark[0].back_span,
                 dut.g_mark[0].block_found, dut.g_mark[0].block_start);
             for (int e = 0; e < 8; e++) $write(" %0d", dut.g_mark[0].span_addr[e]);
-            $write(" | t1 %0b n%0d m%0b/%0d :", dut.g_mark[1].spans_valid, dut.g_mark[1].newest_span,
+            $write(" | t1 %0b n%0d b%0b@%0d/%0d m%0b@%0d :", dut.g_mark[1].spans_valid, dut.g_mark[1].newest_span,
+                dut.g_mark[1].back_valid, dut.g_mark[1].back_addr, dut.g_mark[1].back_span,
                 dut.g_mark[1].block_found, dut.g_mark[1].block_start);
             for (int e = 0; e < 8; e++) $write(" %0d", dut.g_mark[1].span_addr[e]);
+            $write(" | n0 %0b@%0d/%0d n1 %0b@%0d/%0d", dut.g_mark[0].next_valid, dut.g_mark[0].next_addr, dut.g_mark[0].next_span, dut.g_mark[1].next_valid, dut.g_mark[1].next_addr, dut.g_mark[1].next_span);
             $write("\n");
         end
         if (rst_n) begin
             for (int lane = 0; lane < 2; lane++) begin
                 events[lane][0] += (lane == 0) ? dut.g_mark[0].own_write : dut.g_mark[1].own_write;
-                events[lane][1] += (lane == 0) ? (dut.g_mark[0].own_write & dut.g_mark[0].far) : (dut.g_mark[1].own_write & dut.g_mark[1].far);
-                events[lane][2] += dut.block_entry;
+                events[lane][1] += (lane == 0) ? dut.g_mark[0].slide     : dut.g_mark[1].slide;
+                events[lane][2] += (lane == 0) ? (dut.g_mark[0].slide & dut.g_mark[0].far) : (dut.g_mark[1].slide & dut.g_mark[1].far);
+                events[lane][3] += (lane == 0) ? dut.g_mark[0].backstop  : dut.g_mark[1].backstop;
+                events[lane][4] += (lane == 0) ? dut.g_mark[0].released  : dut.g_mark[1].released;
                 events[lane][5] += (lane == 0) ? (dut.g_mark[0].passed & dut.g_mark[0].spans_valid) : (dut.g_mark[1].passed & dut.g_mark[1].spans_valid);
                 if (ring_we && ring_wdata[29:27] == 3'd0 && ring_wdata[31] != 1'(lane)) begin
+                    source_now[1 - lane] = (lane == 0) ? (dut.g_mark[0].ahead & !dut.g_mark[0].in_table)
+                                                         : (dut.g_mark[1].ahead & !dut.g_mark[1].in_table);
                     events[lane][6] += (lane == 0) ? (!dut.g_mark[0].ahead) : (!dut.g_mark[1].ahead);
                     events[lane][7] += (lane == 0) ? (dut.g_mark[0].ahead & dut.g_mark[0].in_table) : (dut.g_mark[1].ahead & dut.g_mark[1].in_table);
-                    events[lane][8] += (lane == 0) ? (dut.g_mark[0].ahead & !dut.g_mark[0].in_table & dut.g_mark[0].block_found) : (dut.g_mark[1].ahead & !dut.g_mark[1].in_table & dut.g_mark[1].block_found);
-                    events[lane][9] += (lane == 0) ? (dut.g_mark[0].ahead & !dut.g_mark[0].in_table & !dut.g_mark[0].block_found) : (dut.g_mark[1].ahead & !dut.g_mark[1].in_table & !dut.g_mark[1].block_found);
+                    events[lane][8] += (lane == 0) ? (dut.g_mark[0].ahead & !dut.g_mark[0].in_table & (dut.g_mark[0].block_behind < dut.g_mark[0].back_behind))
+                                                   : (dut.g_mark[1].ahead & !dut.g_mark[1].in_table & (dut.g_mark[1].block_behind < dut.g_mark[1].back_behind));
+                    events[lane][9] += (lane == 0) ? (dut.g_mark[0].ahead & !dut.g_mark[0].in_table & !(dut.g_mark[0].block_behind < dut.g_mark[0].back_behind))
+                                                   : (dut.g_mark[1].ahead & !dut.g_mark[1].in_table & !(dut.g_mark[1].block_behind < dut.g_mark[1].back_behind));
                 end
             end
 
@@ -355,6 +379,7 @@ module merger_start_tb #(parameter real CORE_PERIOD_NS = 10.0);
             if (dut.push_pending && !epoch_start) begin
                 check_push();
             end
+            start_source = source_now;
             if (epoch_start) begin
                 epoch_first = write_time.size();
             end
@@ -561,8 +586,8 @@ module merger_start_tb #(parameter real CORE_PERIOD_NS = 10.0);
                  trail_max, (trail_count != 0) ? real'(trail_sum) / trail_count : 0.0,
                  trail_hist[0], trail_hist[1], trail_hist[2], trail_hist[3], trail_hist[4], trail_hist[5]);
         for (int lane = 0; lane < 2; lane++) begin
-            $display("lane %0d table: %0d writes, %0d far, %0d block marks taken, %0d passed; starts: %0d own, %0d slot, %0d block mark, %0d oldest entry",
-                     lane, events[lane][0], events[lane][1], events[lane][2],
+            $display("lane %0d table: %0d writes, %0d slides, %0d far, %0d backstops set, %0d released, %0d passed; starts: %0d own, %0d slot, %0d block mark, %0d backstop or oldest slot",
+                     lane, events[lane][0], events[lane][1], events[lane][2], events[lane][3], events[lane][4],
                      events[lane][5], events[lane][6], events[lane][7], events[lane][8], events[lane][9]);
         end
         if (errors == 0 && pushes > 0) begin
