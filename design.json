@@ -78,10 +78,10 @@
     "plusargs": [
       "+test=workload",
       "+test=worst",
-      "+test=dr1",
-      "+test=dr2",
+      "+test=dr1,lag",
+      "+test=dr2,wrap",
       "+test=dr3,shortreset",
-      "+test=dr4",
+      "+test=dr4,layercopy",
       "+test=dr5,ahbreset",
       "+test=regs,dr6,epoch",
       "+test=cases",

@@ -49,6 +49,10 @@ package kdl_bench_pkg;
     int          lane_mode[4];
     bit [31:0]   repeat_word[4];
     real         lane_skew[4];
+    // With swap set, a detector's MCP hits and its u1, u2 and v1 hits go on
+    // its second lane and v2, w1 and w2 on its first (particles and bare MCP
+    // hits of issue_event; the directed events keep the first lane).
+    bit          swap[2];
     longint      time_origin;
     bit [31:0]   layer_register[6];
     int          window_register;
@@ -68,6 +72,7 @@ package kdl_bench_pkg;
       window_register = 16'h8000;
       depth           = DEPTH;
       events_issued   = '{0, 0};
+      swap            = '{0, 0};
       centre          = '{15500, 16000, 16500, 15800, 16300, 15200};
       for (int lane = 0; lane < 4; lane++) begin
         last_sent[lane]   = 0;
@@ -104,9 +109,13 @@ package kdl_bench_pkg;
     function int lane_channel(int lane, int pick);
       int detector;
       detector = lane / 2;
-      if (lane % 2 == 0)
+      if (lane % 2 == int'(swap[detector]))
         return 8 * detector + 1 + pick % 3;
       return 8 * detector + 4 + pick % 3;
+    endfunction
+
+    function int mcp_lane(int detector);
+      return 2 * detector + int'(swap[detector]);
     endfunction
 
     function void next_item(realtime now, int lane, output raw_item item, output longint order,
@@ -215,7 +224,7 @@ package kdl_bench_pkg;
     endfunction
 
     function int end_lane(int detector, int end_index);
-      return 2 * detector + (end_index < 3 ? 0 : 1);
+      return 2 * detector + ((end_index < 3 ? 0 : 1) ^ int'(swap[detector]));
     endfunction
 
     // A sum near the map's expected sum with s = 2 mod 4, so that with a
@@ -259,9 +268,9 @@ package kdl_bench_pkg;
       for (int layer = 0; layer < 3; layer++)
         end_times(detector, layer, difference[layer], relative[2 * layer], relative[2 * layer + 1]);
 
-      if (lane_mode[2 * detector] != MODE_OFF)
-        queue_hit(2 * detector, t0, 8 * detector, optional,
-                  release_time > 0 ? release_time : moment_of(t0) + lane_skew[2 * detector]);
+      if (lane_mode[mcp_lane(detector)] != MODE_OFF)
+        queue_hit(mcp_lane(detector), t0, 8 * detector, optional,
+                  release_time > 0 ? release_time : moment_of(t0) + lane_skew[mcp_lane(detector)]);
       for (int end_index = 0; end_index < 6; end_index++) begin
         int lane;
         lane = end_lane(detector, end_index);
@@ -318,9 +327,9 @@ package kdl_bench_pkg;
           particle(detector, t0, difference, 6'b0, variant % 3, optional, 0);
         end
         default: begin
-          if (lane_mode[2 * detector] != MODE_OFF)
-            queue_hit(2 * detector, t0, 8 * detector, optional,
-                      moment_of(t0) + lane_skew[2 * detector]);
+          if (lane_mode[mcp_lane(detector)] != MODE_OFF)
+            queue_hit(mcp_lane(detector), t0, 8 * detector, optional,
+                      moment_of(t0) + lane_skew[mcp_lane(detector)]);
         end
       endcase
       events_issued[detector]++;
@@ -891,6 +900,9 @@ module kariba_dlr_tb;
   kdl_stimulus       stim;
   kdl_lane_model     lane_models[4];
   kdl_detector_model models[2];
+  // a second model of a detector under another configuration, fed the same
+  // words when set
+  kdl_detector_model shadow[2];
   longint            arrivals[2];
 
   // lane clocks, and the rising edges that carry beat 0 of a word
@@ -1043,6 +1055,8 @@ module kariba_dlr_tb;
 
       if (lane_models[lane].cycle(frame_rise, frame_fall, data_rise, data_fall, word)) begin
         models[lane / 2].add(lane % 2, word, item_order, arrivals[lane / 2], item_optional);
+        if (shadow[lane / 2] != null)
+          shadow[lane / 2].add(lane % 2, word, item_order, arrivals[lane / 2], item_optional);
         arrivals[lane / 2]++;
         last_word_end[lane] = $realtime;
       end
@@ -3725,6 +3739,202 @@ module kariba_dlr_tb;
   endtask
 
   //----------------------------------------------------------------------------
+  // lag: full lanes with each detector's MCP lane a fixed number of words
+  // behind its other lane (integration notes, 13.2: at least the rated 2.0 M
+  // MCP hits/s at a steady lag of up to 14 words at full lane load). In the
+  // first phase the ion detector carries its MCP, u1, u2 and v1 hits on its
+  // second lane, 8 words behind, so that its first lane's start table serves
+  // the gathers, and the electron detector carries them on its first lane,
+  // 14 words behind; in the second phase the detectors change roles. MCP hits
+  // are offered above 2.0 M/s. Every word is the model's, every MCP hit
+  // without a word is counted, no hit word is lost, and in each phase each
+  // detector resolves at least 2.0 M MCP hits/s.
+  //----------------------------------------------------------------------------
+  task automatic test_lag();
+    counter_set  start;
+    counter_set  finish;
+    int          words_lost;
+
+    start_up(2'b11, 2'b11);
+    read_counters(start);
+    clear_lane_models();
+
+    for (int phase = 0; phase < 2; phase++) begin
+      int          lag_words[2];
+      logic [31:0] resolved_start[2];
+      logic [31:0] resolved_end[2];
+      realtime     time_start[2];
+      realtime     time_end[2];
+
+      stim.swap = phase == 0 ? '{1, 0} : '{0, 1};
+      lag_words = phase == 0 ? '{8, 14} : '{14, 8};
+      for (int detector = 0; detector < 2; detector++) begin
+        int mcp;
+        mcp = stim.mcp_lane(detector);
+        stim.lane_skew[mcp]     = 20.0 + 2.0 * period_ns * lag_words[detector];
+        stim.lane_skew[mcp ^ 1] = 20.0;
+      end
+      set_lanes(MODE_FULL, MODE_FULL, MODE_FULL, MODE_FULL);
+      fork
+        event_stream(0, 300.0, 100000, KIND_MIXED, 0);
+        event_stream(1, 300.0, 100000, KIND_MIXED, 0);
+      join_none
+
+      #5000;
+      for (int detector = 0; detector < 2; detector++) begin
+        read_register(detector_counter(detector, EVENTS_RESOLVED), resolved_start[detector]);
+        time_start[detector] = $realtime;
+      end
+      #20000;
+      for (int detector = 0; detector < 2; detector++) begin
+        read_register(detector_counter(detector, EVENTS_RESOLVED), resolved_end[detector]);
+        time_end[detector] = $realtime;
+      end
+      finish_traffic();
+
+      for (int detector = 0; detector < 2; detector++) begin
+        int rate_khz;
+        rate_khz = int'(real'(resolved_end[detector] - resolved_start[detector]) * 1.0e6
+                        / (time_end[detector] - time_start[detector]));
+        $display("phase %0d, detector %0d: MCP lane %0d words behind on lane %0d, %0d kHz resolved",
+                 phase, detector, lag_words[detector], stim.mcp_lane(detector), rate_khz);
+        check(rate_khz >= 2000,
+              $sformatf("detector %0d: %0d kHz of MCP hits resolved with its MCP lane (lane %0d) %0d words behind",
+                        detector, rate_khz, stim.mcp_lane(detector), lag_words[detector]));
+      end
+    end
+
+    read_counters(finish);
+    for (int detector = 0; detector < 2; detector++)
+      void'(compare_stream(detector, start, finish, 1));
+    words_lost = check_lanes(start, finish, 1);
+    check(words_lost == 0, $sformatf("%0d hit words lost", words_lost));
+    check(stim.faults == 0, "bench could not build every event");
+  endtask
+
+  //----------------------------------------------------------------------------
+  // wrap: the ion detector's two lanes full of anode hits, with no MCP hit,
+  // until RING_WRITES has passed its 16-bit carry (interface, section 6.2:
+  // 32-bit counters). Every accepted word is written, and the counters read
+  // exact across the carry.
+  //----------------------------------------------------------------------------
+  task automatic test_wrap();
+    counter_set start;
+    counter_set finish;
+    int         words_lost;
+    int         written;
+
+    start_up(2'b01, 2'b01);
+    read_counters(start);
+    clear_lane_models();
+    set_lanes(MODE_FULL, MODE_FULL, MODE_OFF, MODE_OFF);
+    // two full lanes carry one word per core period
+    #(real'(32'h1_0000 + 512) * period_ns);
+    quiet_lanes(500);
+    read_counters(finish);
+    words_lost = check_lanes(start, finish, 1);
+    check(words_lost == 0, $sformatf("%0d hit words lost", words_lost));
+    written = count_delta(start, finish, 0, RING_WRITES);
+    $display("ion detector: RING_WRITES %0d, ACCEPTED %0d and %0d", finish.detector[0][RING_WRITES],
+             finish.lane[0][LANE_ACCEPTED], finish.lane[1][LANE_ACCEPTED]);
+    check(written > 32'h1_0000 && finish.detector[0][RING_WRITES] > 32'h1_0000,
+          $sformatf("RING_WRITES moved %0d, short of its 16-bit carry", written));
+    check(count_delta(start, finish, 0, MCP_HITS) == 0, "MCP_HITS moved with no MCP hit");
+  endtask
+
+  //----------------------------------------------------------------------------
+  // layercopy: OFFSET of the ion v layer written while events run (interface,
+  // section 6.1: an event uses the old or the new value; specification 3.4:
+  // each layer copies SHIFT and OFFSET when its search starts). Ion events
+  // follow each other 300 ns apart while OFFSET switches between 128 and 120
+  // at varied phases. Every map word k of the ion layers holds
+  // S = 32000 + 16 * (k - 128) and T = 12, and u = 600, v = 1152 and w = 552
+  // with SHIFT 8, so that every v pair's difference lies in the middle of one
+  // SHIFT step and each OFFSET gives one map word for the whole search. Each
+  // end of v has six candidates; the first pair searched has the sum of the
+  // word at OFFSET 120, the last pair that of the word at OFFSET 128, and no
+  // other pair matches either. Either copy then finds one v match and the same
+  // class 1 word, which the model predicts under both, and a search that took
+  // OFFSET 120 after its first lookup would find no v match.
+  //----------------------------------------------------------------------------
+  task automatic test_layercopy();
+    counter_set finish;
+    kdl_event   events[$];
+    kdl_event   alternate[$];
+    int         difference[3];
+    int         first_step[6];
+    int         second_step[6];
+    longint     first_t0;
+    realtime    first_release;
+
+    first_step  = '{0, 26, 29, 32, 35, 64};
+    second_step = '{0, 27, 30, 33, 36, 64};
+    difference  = '{600, 1152, 552};
+    for (int layer = 0; layer < 3; layer++)
+      for (int address = 0; address < 256; address++) begin
+        int sum;
+        sum = 32000 + 16 * (address - 128);
+        stim.map_table[layer][address] = {sum[16:0], 15'd12};
+      end
+    start_up(2'b01, 2'b01);
+    check(stim.depth >= 6, "bench: D below 6");
+    shadow[0] = new(0);
+    stim.apply(shadow[0], 0, tolerance_register);
+    shadow[0].config_now.offset[1] = 120;
+    clear_lane_models();
+
+    first_t0      = stim.time_at($realtime + 1000.0) & ~longint'(1);
+    first_release = $realtime + 1000.0;
+    for (int k = 0; k < 40; k++) begin
+      longint t0;
+      realtime release_at;
+      int sum_v;
+      t0      = first_t0 + k * 64'h1_8000;
+      release_at = first_release + 300.0 * k + 150.0;
+      stim.queue_hit(0, t0, 0, 0, release_at);
+      for (int layer = 0; layer < 3; layer += 2) begin
+        int sum;
+        sum = map_sum(stim.map_table[layer][map_address(difference[layer], 8, 128)]);
+        stim.queue_hit(stim.end_lane(0, 2 * layer), t0 + (sum + difference[layer]) / 2, 2 * layer + 1, 0, release_at);
+        stim.queue_hit(stim.end_lane(0, 2 * layer + 1), t0 + (sum - difference[layer]) / 2, 2 * layer + 2, 0,
+                       release_at);
+      end
+      sum_v = map_sum(stim.map_table[1][map_address(difference[1], 8, 120)]);
+      for (int index = 0; index < 6; index++) begin
+        stim.queue_hit(stim.end_lane(0, 2), t0 + (sum_v + difference[1]) / 2 + first_step[index], 3, 0, release_at);
+        stim.queue_hit(stim.end_lane(0, 3), t0 + (sum_v - difference[1]) / 2 + second_step[index], 4, 0, release_at);
+      end
+      stim.events_issued[0]++;
+    end
+
+    // OFFSET of v switches while the events run, at varied phases
+    for (int k = 0; k < 24; k++) begin
+      write_register(REG_LAYER + 16'h4, {6'd0, 10'd120, 12'd0, 4'd8});
+      #(period_ns * (k * 7 % 19));
+      write_register(REG_LAYER + 16'h4, {6'd0, 10'd128, 12'd0, 4'd8});
+      #(period_ns * (k * 11 % 23));
+    end
+    wait_lanes_empty();
+    wait_stream_quiet(3000.0);
+    read_counters(finish);
+
+    models[0].predict();
+    shadow[0].predict();
+    events    = models[0].events;
+    alternate = shadow[0].events;
+    check(events.size() == 40 && alternate.size() == 40,
+          $sformatf("bench: the models hold %0d and %0d events, 40 offered", events.size(), alternate.size()));
+    for (int index = 0; index < events.size() && index < alternate.size(); index++)
+      check(events[index].emits && class_code(events[index].word) == 1 && alternate[index].emits &&
+            alternate[index].word == events[index].word,
+            $sformatf("bench: event %0d differs between OFFSET 128 and 120 (%s)", index, events[index].describe()));
+    check(compare_stream(0, zero_counters(), finish, 1) == 0, "ion words missing");
+    check(received[0].size() == 40 && received[1].size() == 0,
+          $sformatf("%0d ion and %0d electron words, 40 ion words expected", received[0].size(), received[1].size()));
+    check(stim.faults == 0, "bench could not build every event");
+  endtask
+
+  //----------------------------------------------------------------------------
   // Main sequence
   //----------------------------------------------------------------------------
   // +test takes one test or several separated by commas. Several run one after
@@ -3742,6 +3952,7 @@ module kariba_dlr_tb;
     end
     for (int detector = 0; detector < 2; detector++) begin
       models[detector]   = new(detector);
+      shadow[detector]   = null;
       arrivals[detector] = 0;
       received[detector].delete();
     end
@@ -3828,6 +4039,9 @@ module kariba_dlr_tb;
         "stall":     test_stall();
         "heldlane":  test_heldlane();
         "stallcount": test_stallcount();
+        "lag":       test_lag();
+        "wrap":      test_wrap();
+        "layercopy": test_layercopy();
         default:     check(0, {"unknown test ", test_list[index]});
       endcase
       if (test_list.size() > 1)
