@@ -31,16 +31,18 @@ reason = "the 100 MHz grade drops into release 2.2's place in the chip floorplan
 # The lane lag at 8 words runs once more with the lanes' places swapped. LAYER
 # changes between events that leave each event's word as it was, a counter
 # read past its 16-bit carry, a late first MCP word after its lane was
-# silent through more writes of the other lane than the ring holds, and a
-# core reset falling in each cycle around a burst of expired queue entries,
-# after which every counter reads 0.
+# silent through more writes of the other lane than the ring holds, held
+# three slots and, on three seeds, 440 to 600 ns (more than eight spans)
+# behind filtered words, and a core reset falling in each cycle around a
+# burst of expired queue entries, after which every counter reads 0.
 [[extra_bench]]
 top      = "kariba_dlr_extra_tb"
 files    = ["model/kdl_model_pkg.sv", "tb/kariba_dlr_extra_tb.sv"]
 plusargs = ["+test=rescue", "+test=lag,lag=0", "+test=lag,lag=4", "+test=lag,lag=6", "+test=lag,lag=8",
             "+test=lag,lag=10,rate", "+test=lag,lag=14,rate", "+test=lag,lag=20,counted",
             "+test=lag,lag=30,counted", "+test=layercopy", "+test=wrap",
-            "+test=silent", "+test=lag,lag=8,swap", "+test=resetcut"]
+            "+test=silent", "+test=silent,late", "+test=silent,late,seed=2", "+test=silent,late,seed=3",
+            "+test=lag,lag=8,swap", "+test=resetcut"]
 
 #------------------------------------------------------------------------------
 # Faults

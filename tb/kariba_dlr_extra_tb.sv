@@ -948,10 +948,15 @@ module kariba_dlr_extra_tb;
   // 2 us apart. Three words of type 0 hold the first MCP word three slots
   // behind its hit, while its u1, a few ns after the hit, takes the next
   // stray slot and leaves at once, so the ring holds u1 ahead of the MCP word.
+  // With the late option, 22, 26 or 30 words of type 0 (seeds 1, 2 and 3,
+  // and so on) hold it 440 to 600 ns behind its hit, more than eight 50 ns
+  // spans behind lane 0's newest entry when it is written, while the
+  // particle's ends on lane 0 leave at once.
   localparam int     SILENT_EVENTS  = 20;
   localparam longint SILENT_SPACING = 64'd655360;
 
   int silent_strays;
+  bit silent_late;
 
   // u - v + w = 0 and every end in the window, as in lag_particle. With near
   // set, u1 lies 2.4 to 4.2 ns after the MCP hit, ahead of the other ends.
@@ -994,6 +999,7 @@ module kariba_dlr_extra_tb;
     int          dropped;
     int          expired;
     int          hits;
+    int          held;
 
     lag_maps      = 1;
     arrivals      = '{0, 0};
@@ -1034,6 +1040,7 @@ module kariba_dlr_extra_tb;
       silent_particle(particle_t0 + k * SILENT_SPACING, relative);
     end
 
+    held          = silent_late ? 22 + 4 * ((lag_seed - 1) % 3) : 3;
     first_release = $realtime + 2000.0;
     for (int lane = 0; lane < 2; lane++)
       for (int index = 0; index < period_hits[lane].size(); index++) begin
@@ -1047,7 +1054,7 @@ module kariba_dlr_extra_tb;
           anode_ready = ready;
         if (hit.period == 0 && lane == 1) begin
           mcp_ready = ready;
-          repeat (3)
+          repeat (held)
             queue_word(1, 32'h0, ready);
         end
         queue_word(lane, word, ready, hit.period);
@@ -1061,13 +1068,16 @@ module kariba_dlr_extra_tb;
     wait_stream_quiet(3000.0);
 
     // first particle as sent
-    $display("detector 0: first MCP word sent %0.1f ns after its hit and %0.1f ns after u1, u1 %0.1f ns after its hit",
-             period_sent[1][0] - mcp_ready, period_sent[1][0] - period_sent[0][0],
+    $display("detector 0: first MCP word sent %0.1f ns after its hit, behind %0d words of type 0, and %0.1f ns after u1, u1 %0.1f ns after its hit",
+             period_sent[1][0] - mcp_ready, held, period_sent[1][0] - period_sent[0][0],
              period_sent[0][0] - anode_ready);
-    check(period_seen[0][0] && period_seen[1][0] && period_sent[1][0] - mcp_ready >= 3.0 * slot_ns &&
+    check(period_seen[0][0] && period_seen[1][0] && period_sent[1][0] - mcp_ready >= held * slot_ns &&
           period_sent[0][0] - anode_ready < period_ns &&
           period_sent[1][0] - period_sent[0][0] > 4.0 * period_ns,
           "bench: the first MCP word does not trail an early u1");
+    if (silent_late)
+      check(period_sent[1][0] - mcp_ready > 8.0 * 50.0 + slot_ns,
+            "bench: the first MCP word is not more than eight spans late");
 
     check_lag_results(0, dropped, expired, hits);
     events  = models[0].events;
@@ -1381,6 +1391,7 @@ module kariba_dlr_extra_tb;
     lag_counted   = 0;
     lag_swap      = 0;
     silent_strays = 700;
+    silent_late   = 0;
 
     from = 0;
     for (int k = 0; k <= test_name.len(); k++)
@@ -1397,6 +1408,8 @@ module kariba_dlr_extra_tb;
         silent_strays = items[k].substr(7, items[k].len() - 1).atoi();
       else if (items[k] == "swap")
         lag_swap = 1;
+      else if (items[k] == "late")
+        silent_late = 1;
       else if (items[k] == "rate")
         lag_rate = 1;
       else if (items[k] == "counted") begin
