@@ -185,8 +185,9 @@ puts "macros: $channel_count channels under soft blockages"
 # At a map's south corners the west or east face pins meet the south face's
 # dout0, din0 and addr1 pins. At 10 ns the repaired logic there took every
 # track: global routing overflowed by one or two tracks at map0w's south
-# corners. A soft blockage of channel_mouth around each south corner leaves
-# those tracks to the pins' wires.
+# corners. A soft blockage of channel_mouth below each south corner,
+# reaching corner_reach along the south face, leaves those tracks to the
+# pins' wires.
 set corner_count 0
 dict for {role inst} $macro_inst {
     if {![string match map* $role]} {
@@ -195,8 +196,8 @@ dict for {role inst} $macro_inst {
     set box [$inst getBBox]
     set y0 [expr {[$box yMin] / double($dbu)}]
     foreach x [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]] {
-        set region [list [expr {max($x - $channel_mouth, $core_left)}] [expr {max($y0 - $channel_mouth, $core_bottom)}] \
-            [expr {min($x + $channel_mouth, $core_right)}] $y0]
+        set region [list [expr {max($x - $corner_reach, $core_left)}] [expr {max($y0 - $channel_mouth, $core_bottom)}] \
+            [expr {min($x + $corner_reach, $core_right)}] $y0]
         create_blockage -region $region -soft
         puts [format "corner blockage %-6s %.1f %.1f %.1f %.1f" $role {*}$region]
         incr corner_count

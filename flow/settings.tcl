@@ -103,6 +103,14 @@ set lane_clearance 140
 set macro_halo     4
 set channel_mouth  40
 
+# Reach of the south corner blockages along a map's south face. With 40 um,
+# release 3.4's placement overflowed global routing by one track under
+# map0w's south face 55 um west of its east corner, where release 3.3's
+# tightest area (114%) already lay; with 60 um and 80 um the tightest area
+# moved west and global routing ended without overflow, at 116% and 115%
+# (run 049).
+set corner_reach   80
+
 # Instance paths of the wrappers' macros: the detector and layer are read from
 # the first number after these words
 set detector_pattern {det[^0-9]*([0-9]+)}
