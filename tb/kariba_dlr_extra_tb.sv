@@ -561,7 +561,8 @@ module kariba_dlr_extra_tb;
   // slots behind the second for the whole run. Ahead of idle lanes, a burst
   // that ends 100 ns before the first MCP hit mostly drains before the event
   // and leaves no lasting lag. With swap the lanes change places, so the
-  // second lane carries the MCP hits and lags.
+  // second lane carries the MCP hits and lags. With expired=N, a detector's
+  // MCP_EXPIRED above N fails the run.
   typedef struct {
     longint at;
     int     channel;
@@ -575,6 +576,7 @@ module kariba_dlr_extra_tb;
   bit          lag_rate;
   bit          lag_counted;
   bit          lag_swap;
+  int          lag_expired;
   int          words_offered [2];
   int          mcp_offered [2];
 
@@ -840,6 +842,9 @@ module kariba_dlr_extra_tb;
     hits    = counter[MCP_HITS_OFFSET / 4];
     dropped = counter[DROPPED_OFFSET / 4];
     expired = counter[EXPIRED_OFFSET / 4];
+    if (lag_expired >= 0)
+      check(expired <= lag_expired,
+            $sformatf("detector %0d: MCP_EXPIRED %0d, more than %0d", detector, expired, lag_expired));
     $display("detector %0d: MCP_HITS %0d, MCP_DROPPED %0d, MCP_EXPIRED %0d, EVENTS_RESOLVED %0d",
              detector, hits, dropped, expired, counter[RESOLVED_OFFSET / 4]);
     $display("detector %0d: %0d words of %0d predicted, %0d missing, %0d differ, %0d unpredicted; CLASS1 %0d of %0d",
@@ -951,12 +956,15 @@ module kariba_dlr_extra_tb;
   // With the late option, 22, 26 or 30 words of type 0 (seeds 1, 2 and 3,
   // and so on) hold it 440 to 600 ns behind its hit, more than eight 50 ns
   // spans behind lane 0's newest entry when it is written, while the
-  // particle's ends on lane 0 leave at once.
+  // particle's ends on lane 0 leave at once. The held=N option holds it
+  // behind N words of type 0; at 300 (6 us) its younger entries lie more
+  // than four 64-entry blocks of the ring back.
   localparam int     SILENT_EVENTS  = 20;
   localparam longint SILENT_SPACING = 64'd655360;
 
   int silent_strays;
   bit silent_late;
+  int silent_held;
 
   // u - v + w = 0 and every end in the window, as in lag_particle. With near
   // set, u1 lies 2.4 to 4.2 ns after the MCP hit, ahead of the other ends.
@@ -1040,7 +1048,7 @@ module kariba_dlr_extra_tb;
       silent_particle(particle_t0 + k * SILENT_SPACING, relative);
     end
 
-    held          = silent_late ? 22 + 4 * ((lag_seed - 1) % 3) : 3;
+    held          = silent_held > 0 ? silent_held : silent_late ? 22 + 4 * ((lag_seed - 1) % 3) : 3;
     first_release = $realtime + 2000.0;
     for (int lane = 0; lane < 2; lane++)
       for (int index = 0; index < period_hits[lane].size(); index++) begin
@@ -1075,7 +1083,7 @@ module kariba_dlr_extra_tb;
           period_sent[0][0] - anode_ready < period_ns &&
           period_sent[1][0] - period_sent[0][0] > 4.0 * period_ns,
           "bench: the first MCP word does not trail an early u1");
-    if (silent_late)
+    if (silent_late || silent_held > 0)
       check(period_sent[1][0] - mcp_ready > 8.0 * 50.0 + slot_ns,
             "bench: the first MCP word is not more than eight spans late");
 
@@ -1392,6 +1400,8 @@ module kariba_dlr_extra_tb;
     lag_swap      = 0;
     silent_strays = 700;
     silent_late   = 0;
+    silent_held   = 0;
+    lag_expired   = -1;
 
     from = 0;
     for (int k = 0; k <= test_name.len(); k++)
@@ -1410,6 +1420,10 @@ module kariba_dlr_extra_tb;
         lag_swap = 1;
       else if (items[k] == "late")
         silent_late = 1;
+      else if (items[k].len() > 5 && items[k].substr(0, 4) == "held=")
+        silent_held = items[k].substr(5, items[k].len() - 1).atoi();
+      else if (items[k].len() > 8 && items[k].substr(0, 7) == "expired=")
+        lag_expired = items[k].substr(8, items[k].len() - 1).atoi();
       else if (items[k] == "rate")
         lag_rate = 1;
       else if (items[k] == "counted") begin
