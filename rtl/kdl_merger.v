@@ -201,29 +201,17 @@ module kdl_merger (
     // gather for an MCP word of the other lane starts at the slot of the MCP
     // hit's span, which lies at or before every younger entry of the lane, and
     // trails the first one only by the lane's entries of the same span and
-    // the other lane's entries written between them.
+    // the other lane's entries written between them. A slot that the writer
+    // reaches moves to the oldest entry left.
     //
-    // Spans that leave the table while some of their entries may still be
-    // later than the other lane's progress are covered by two backstop marks,
-    // each the address of the first span it took and the last span it took.
-    // The first is held until the other lane's progress passes its last span,
-    // and the second then takes its place. A slot or backstop that the
-    // writer reaches moves to the oldest entry left.
-    //
-    // Each lane also keeps a block mark for each 64-entry block of the ring:
-    // the span of the lane's newest entry written before the block's first
-    // address, taken when the writer reaches that address. The lane's
-    // entries ahead of a block whose mark lies further back than the MCP
-    // hit's span are all older than the hit, so the first address of the
-    // newest such block still in the ring lies at or before every younger
-    // entry, and with none the oldest entry of the epoch left in the ring
-    // does.
-    //
-    // An MCP hit more than eight spans behind the lane's newest entry starts
-    // at the newer of two such bounds: the first backstop (or the oldest slot
-    // when no backstop is held), and the block mark's. After a silence of the
-    // MCP hit's lane through more writes than the ring holds, the backstops
-    // lie at the writer and the block mark gives the start.
+    // For an MCP hit more than eight spans behind the lane's newest entry,
+    // the ring keeps a block mark for each of its eight 64-entry blocks: the
+    // later of the two lanes' newest spans written in the epoch before the
+    // block's first address, taken when the writer reaches that address.
+    // Every entry ahead of a block whose mark is earlier than the MCP hit's
+    // span is older than the hit, so the hit starts at the first address of
+    // the newest such block still in the ring, or with none at the oldest
+    // entry of the epoch left in the ring.
     localparam SLOTS  = 8;
     localparam BLOCKS = 8;
 
@@ -244,6 +232,7 @@ module kdl_merger (
     wire [25:0] last_other       [0:1];
     wire [1:0]  last_other_valid;
     wire [8:0]  lane_start       [0:1];
+    wire [11:0] lane_newest      [0:1];
 
     assign last_own[0]         = last0;
     assign last_own[1]         = last1;
@@ -257,22 +246,26 @@ module kdl_merger (
 
     wire [8:0] write_next = write_ptr + 9'd1;
 
-    // First address of the epoch, the oldest entry until the ring is full
-    reg [8:0] epoch_base;
+    // The oldest entry of the epoch left in the ring: fill entries back from
+    // the writer until the ring is full, then the next write's address
+    wire [8:0] oldest_entry = (fill == 10'd512) ? write_next : write_ptr - fill[8:0];
 
-    always @(posedge clk) begin
-        if (epoch_start) begin
-            epoch_base <= write_ptr;
-        end
-    end
-
-    wire [8:0] oldest_entry = (fill == 10'd512) ? write_next : epoch_base;
-
-    // The block marks change only when the writer takes a block's first
-    // address, so their clock runs only then
-    wire [2:0] write_block = write_ptr[8:6];
-    wire       block_entry = ring_we & (write_ptr[5:0] == 6'd0);
-    wire       mark_clk;
+    // -------------------------------------------------------------------------
+    // Block marks
+    // -------------------------------------------------------------------------
+    // The marks change only when the writer takes a block's first address, so
+    // their clock runs only then. A mark is of this epoch when its block's
+    // first address was written in the epoch, which fill tells.
+    wire [2:0]  write_block = write_ptr[8:6];
+    wire        block_entry = ring_we & (write_ptr[5:0] == 6'd0);
+    // Only the sign of the difference is read
+    // verilator lint_off UNUSEDSIGNAL
+    wire [11:0] newest_gap  = lane_newest[1] - lane_newest[0];
+    // verilator lint_on UNUSEDSIGNAL
+    wire [11:0] ring_newest = !last_addr_valid[1] ? lane_newest[0] :
+                              !last_addr_valid[0] ? lane_newest[1] :
+                              newest_gap[11]      ? lane_newest[0] : lane_newest[1];
+    wire        mark_clk;
 
     kdl_clock_gate u_mark_gate (
         .clk     (clk),
@@ -281,41 +274,73 @@ module kdl_merger (
         .gclk    (mark_clk)
     );
 
+    reg  [11:0]       mark_span [0:BLOCKS-1];
+    wire [BLOCKS-1:0] mark_before;
+    wire [BLOCKS-1:0] before_by_age;
+
     genvar x, s, b;
+    generate
+        for (b = 0; b < BLOCKS; b = b + 1) begin : g_block
+            wire [2:0]  block = b;
+            wire [8:0]  age   = write_ptr - {block, 6'd0};
+            wire [11:0] gap   = write_span - mark_span[b];
+
+            // The block's first address was written in this epoch and is
+            // not the one written now, and every entry ahead of it is earlier
+            // than the span of the MCP word written now. A mark 2,048 spans
+            // or more back reads as later, which only moves the start back.
+            assign mark_before[b] = (age != 9'd0) & ((fill == 10'd512) | ({1'b0, age} <= fill)) &
+                                    ~gap[11] & (gap != 12'd0);
+
+            // Block marks by age, the writer's own block first
+            assign before_by_age[b] = mark_before[write_block - block];
+
+            // With no entry of either lane ahead of the block, the block's
+            // first address is the epoch's first entry and any mark serves
+            always @(posedge mark_clk) begin
+                if (block_entry && write_block == block) begin
+                    mark_span[b] <= (last_addr_valid == 2'b00) ? write_span : ring_newest;
+                end
+            end
+        end
+    endgenerate
+
+    // The newest block that qualifies
+    reg       block_found;
+    reg [2:0] block_age;
+    integer   age_index;
+
+    always @(*) begin
+        block_found = 1'b0;
+        block_age   = 3'd0;
+        for (age_index = BLOCKS - 1; age_index >= 0; age_index = age_index - 1) begin
+            if (before_by_age[age_index]) begin
+                block_found = 1'b1;
+                block_age   = age_index[2:0];
+            end
+        end
+    end
+
+    wire [8:0] block_start = block_found ? {write_block - block_age, 6'd0} : oldest_entry;
+
+    // -------------------------------------------------------------------------
+    // Span tables
+    // -------------------------------------------------------------------------
     generate
         for (x = 0; x < 2; x = x + 1) begin : g_mark
             reg [8:0]  span_addr [0:SLOTS-1];
             reg        spans_valid;
             reg [11:0] newest_span;
-            reg        back_valid;
-            reg [8:0]  back_addr;
-            reg [11:0] back_span;
-            reg        next_valid;
-            reg [8:0]  next_addr;
-            reg [11:0] next_span;
 
             wire own_write = ring_we & (write_lane == x);
             wire passed    = last_other_valid[x] & ~later(last_own[x], last_other[x]);
 
             // Table moves
-            wire [11:0] advance    = write_span - newest_span;
-            wire        far        = ~spans_valid | (advance >= SLOTS);
-            wire        slide      = own_write & spans_valid & (advance != 12'd0);
-            wire [2:0]  oldest     = newest_span[2:0] + 3'd1;
-            wire [11:0] leave_span = far ? newest_span : write_span - SLOTS;
-            wire        leave_open = ~last_other_valid[x] | later({leave_span, 14'h3FFF}, last_other[x]);
-            wire        backstop   = slide & leave_open;
-            wire        released   = back_valid & last_other_valid[x] & ~later({back_span, 14'h3FFF}, last_other[x]);
+            wire [11:0] advance = write_span - newest_span;
+            wire        far     = ~spans_valid | (advance >= SLOTS);
 
             // Slot addresses after this edge's overwrite
             wire [8:0] span_next [0:SLOTS-1];
-            wire [8:0] back_now = (ring_we && back_addr == write_ptr) ? write_next : back_addr;
-            wire [8:0] next_now = (ring_we && next_addr == write_ptr) ? write_next : next_addr;
-
-            // Backstop moves
-            wire take_next = released & next_valid;
-            wire back_new  = backstop & (released ? ~next_valid : ~back_valid);
-            wire next_new  = backstop & (released ? next_valid : (back_valid & ~next_valid));
 
             for (s = 0; s < SLOTS; s = s + 1) begin : g_span
                 wire [2:0] index = s;
@@ -336,23 +361,10 @@ module kdl_merger (
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
                     spans_valid <= 1'b0;
-                    back_valid  <= 1'b0;
-                    next_valid  <= 1'b0;
                 end else if (epoch_start || passed) begin
                     spans_valid <= 1'b0;
-                    back_valid  <= 1'b0;
-                    next_valid  <= 1'b0;
-                end else begin
-                    if (own_write) begin
-                        spans_valid <= 1'b1;
-                    end
-                    if (released) begin
-                        back_valid <= next_valid | backstop;
-                        next_valid <= next_valid & backstop;
-                    end else if (backstop) begin
-                        back_valid <= 1'b1;
-                        next_valid <= back_valid;
-                    end
+                end else if (own_write) begin
+                    spans_valid <= 1'b1;
                 end
             end
 
@@ -360,100 +372,17 @@ module kdl_merger (
                 if (own_write) begin
                     newest_span <= write_span;
                 end
-                if (take_next) begin
-                    back_addr <= next_now;
-                    back_span <= next_span;
-                end else if (back_new) begin
-                    back_addr <= span_next[oldest];
-                    back_span <= leave_span;
-                end else begin
-                    back_addr <= back_now;
-                end
-                if (next_new) begin
-                    next_addr <= span_next[oldest];
-                end else begin
-                    next_addr <= next_now;
-                end
-                if (backstop && !back_new) begin
-                    next_span <= leave_span;
-                end
             end
 
-            // Spans back from the lane's newest entry to the MCP word's
-            wire [11:0] depth = newest_span - write_span;
-
-            // Block marks. A mark is valid once the writer has taken its
-            // block's first address in this epoch; mark_none says that the
-            // lane had written no entry in the epoch before that address.
-            reg [11:0]       mark_span [0:BLOCKS-1];
-            reg [BLOCKS-1:0] mark_none;
-            reg [BLOCKS-1:0] mark_valid;
-            wire [BLOCKS-1:0] mark_before;
-            wire [BLOCKS-1:0] before_by_age;
-
-            for (b = 0; b < BLOCKS; b = b + 1) begin : g_block
-                wire [2:0]  block = b;
-                wire        take  = block_entry & (write_block == block);
-                wire [11:0] gap   = write_span - mark_span[b];
-
-                // Every entry of the lane ahead of the block is earlier than
-                // the span of the MCP word written now. A mark more than half
-                // the span count back reads as later, which only moves the
-                // start back. The writer's own block counts only once this
-                // lap has taken its first address.
-                assign mark_before[b] = mark_valid[b] & (mark_none[b] | (~gap[11] & (gap != 12'd0))) &
-                                        ~(write_block == block && write_ptr[5:0] == 6'd0);
-
-                // Block marks by age, the writer's own block first
-                assign before_by_age[b] = mark_before[write_block - block];
-
-                always @(posedge mark_clk) begin
-                    if (take) begin
-                        mark_span[b] <= newest_span;
-                        mark_none[b] <= ~last_addr_valid[x];
-                    end
-                end
-
-                always @(posedge clk or negedge rst_n) begin
-                    if (!rst_n) begin
-                        mark_valid[b] <= 1'b0;
-                    end else if (epoch_start) begin
-                        mark_valid[b] <= 1'b0;
-                    end else if (take) begin
-                        mark_valid[b] <= 1'b1;
-                    end
-                end
-            end
-
-            // The newest block that qualifies
-            reg       block_found;
-            reg [2:0] block_age;
-            integer   age;
-
-            always @(*) begin
-                block_found = 1'b0;
-                block_age   = 3'd0;
-                for (age = BLOCKS - 1; age >= 0; age = age - 1) begin
-                    if (before_by_age[age]) begin
-                        block_found = 1'b1;
-                        block_age   = age[2:0];
-                    end
-                end
-            end
-
-            // The newer of the two bounds, by distance back from the writer
-            wire [8:0] back_start  = back_valid ? back_now : span_next[oldest];
-            wire [8:0] block_start = block_found ? {write_block - block_age, 6'd0} : oldest_entry;
-            wire [8:0] back_behind  = write_ptr - back_start;
-            wire [8:0] block_behind = write_ptr - block_start;
-            wire [8:0] far_start    = (block_behind < back_behind) ? block_start : back_start;
+            assign lane_newest[x] = newest_span;
 
             // Start for an MCP word of the other lane written now
+            wire [11:0] depth    = newest_span - write_span;
             wire        ahead    = spans_valid & ~passed & ~depth[11];
             wire        in_table = (depth < SLOTS);
 
             assign lane_start[x] = !ahead   ? write_ptr :
-                                   in_table ? span_next[write_span[2:0]] : far_start;
+                                   in_table ? span_next[write_span[2:0]] : block_start;
         end
     endgenerate
 

@@ -344,34 +344,28 @@ module merger_start_tb #(parameter real CORE_PERIOD_NS = 10.0);
             $write("%0d: we %0b wa %0d lane %0d ch %0d t %0d span %0d | pop %0b%0b | last0 %0d last1 %0d",
                 cycle_count, ring_we, ring_waddr, ring_wdata[31], ring_wdata[29:27], ring_wdata[25:0], ring_wdata[25:14], pop1, pop0,
                 dut.last0, dut.last1);
-            $write(" | t0 %0b n%0d b%0b@%0d/%0d m%0b@%0d :", dut.g_mark[0].spans_valid, dut.g_mark[0].newest_span,
-                dut.g_mark[0].back_valid, dut.g_mark[0].back_addr, dut.g_mark[0].back_span,
-                dut.g_mark[0].block_found, dut.g_mark[0].block_start);
+            $write(" | m%0b@%0d | t0 %0b n%0d :", dut.block_found, dut.block_start,
+                dut.g_mark[0].spans_valid, dut.g_mark[0].newest_span);
             for (int e = 0; e < 8; e++) $write(" %0d", dut.g_mark[0].span_addr[e]);
-            $write(" | t1 %0b n%0d b%0b@%0d/%0d m%0b@%0d :", dut.g_mark[1].spans_valid, dut.g_mark[1].newest_span,
-                dut.g_mark[1].back_valid, dut.g_mark[1].back_addr, dut.g_mark[1].back_span,
-                dut.g_mark[1].block_found, dut.g_mark[1].block_start);
+            $write(" | t1 %0b n%0d :", dut.g_mark[1].spans_valid, dut.g_mark[1].newest_span);
             for (int e = 0; e < 8; e++) $write(" %0d", dut.g_mark[1].span_addr[e]);
-            $write(" | n0 %0b@%0d/%0d n1 %0b@%0d/%0d", dut.g_mark[0].next_valid, dut.g_mark[0].next_addr, dut.g_mark[0].next_span, dut.g_mark[1].next_valid, dut.g_mark[1].next_addr, dut.g_mark[1].next_span);
             $write("\n");
         end
         if (rst_n) begin
             for (int lane = 0; lane < 2; lane++) begin
                 events[lane][0] += (lane == 0) ? dut.g_mark[0].own_write : dut.g_mark[1].own_write;
-                events[lane][1] += (lane == 0) ? dut.g_mark[0].slide     : dut.g_mark[1].slide;
-                events[lane][2] += (lane == 0) ? (dut.g_mark[0].slide & dut.g_mark[0].far) : (dut.g_mark[1].slide & dut.g_mark[1].far);
-                events[lane][3] += (lane == 0) ? dut.g_mark[0].backstop  : dut.g_mark[1].backstop;
-                events[lane][4] += (lane == 0) ? dut.g_mark[0].released  : dut.g_mark[1].released;
+                events[lane][1] += (lane == 0) ? (dut.g_mark[0].own_write & dut.g_mark[0].far) : (dut.g_mark[1].own_write & dut.g_mark[1].far);
+                events[lane][2] += dut.block_entry;
                 events[lane][5] += (lane == 0) ? (dut.g_mark[0].passed & dut.g_mark[0].spans_valid) : (dut.g_mark[1].passed & dut.g_mark[1].spans_valid);
                 if (ring_we && ring_wdata[29:27] == 3'd0 && ring_wdata[31] != 1'(lane)) begin
                     source_now[1 - lane] = (lane == 0) ? (dut.g_mark[0].ahead & !dut.g_mark[0].in_table)
                                                          : (dut.g_mark[1].ahead & !dut.g_mark[1].in_table);
                     events[lane][6] += (lane == 0) ? (!dut.g_mark[0].ahead) : (!dut.g_mark[1].ahead);
                     events[lane][7] += (lane == 0) ? (dut.g_mark[0].ahead & dut.g_mark[0].in_table) : (dut.g_mark[1].ahead & dut.g_mark[1].in_table);
-                    events[lane][8] += (lane == 0) ? (dut.g_mark[0].ahead & !dut.g_mark[0].in_table & (dut.g_mark[0].block_behind < dut.g_mark[0].back_behind))
-                                                   : (dut.g_mark[1].ahead & !dut.g_mark[1].in_table & (dut.g_mark[1].block_behind < dut.g_mark[1].back_behind));
-                    events[lane][9] += (lane == 0) ? (dut.g_mark[0].ahead & !dut.g_mark[0].in_table & !(dut.g_mark[0].block_behind < dut.g_mark[0].back_behind))
-                                                   : (dut.g_mark[1].ahead & !dut.g_mark[1].in_table & !(dut.g_mark[1].block_behind < dut.g_mark[1].back_behind));
+                    events[lane][8] += (lane == 0) ? (dut.g_mark[0].ahead & !dut.g_mark[0].in_table & dut.block_found)
+                                                   : (dut.g_mark[1].ahead & !dut.g_mark[1].in_table & dut.block_found);
+                    events[lane][9] += (lane == 0) ? (dut.g_mark[0].ahead & !dut.g_mark[0].in_table & !dut.block_found)
+                                                   : (dut.g_mark[1].ahead & !dut.g_mark[1].in_table & !dut.block_found);
                 end
             end
 
@@ -586,8 +580,8 @@ module merger_start_tb #(parameter real CORE_PERIOD_NS = 10.0);
                  trail_max, (trail_count != 0) ? real'(trail_sum) / trail_count : 0.0,
                  trail_hist[0], trail_hist[1], trail_hist[2], trail_hist[3], trail_hist[4], trail_hist[5]);
         for (int lane = 0; lane < 2; lane++) begin
-            $display("lane %0d table: %0d writes, %0d slides, %0d far, %0d backstops set, %0d released, %0d passed; starts: %0d own, %0d slot, %0d block mark, %0d backstop or oldest slot",
-                     lane, events[lane][0], events[lane][1], events[lane][2], events[lane][3], events[lane][4],
+            $display("lane %0d table: %0d writes, %0d far, %0d block marks taken, %0d passed; starts: %0d own, %0d slot, %0d block mark, %0d oldest entry",
+                     lane, events[lane][0], events[lane][1], events[lane][2],
                      events[lane][5], events[lane][6], events[lane][7], events[lane][8], events[lane][9]);
         end
         if (errors == 0 && pushes > 0) begin
