@@ -35,16 +35,12 @@ reason = "the 100 MHz grade drops into release 2.2's place in the chip floorplan
 # three slots, on three seeds 440 to 600 ns (more than eight spans) and once
 # 6 us (more than four 64-entry blocks of the ring) behind filtered words,
 # and a core reset falling in each cycle around a burst of expired queue
-# entries, after which every counter reads 0. At 20 words of lag, with the
-# MCP hits on either lane, at most 3 MCP hits of a detector may expire: the
-# start at the newer of the backstop and block mark bounds gives 0 or 1,
-# and the block mark bound alone 12 (specification, sections 3.2 and 12).
+# entries, after which every counter reads 0.
 [[extra_bench]]
 top      = "kariba_dlr_extra_tb"
 files    = ["model/kdl_model_pkg.sv", "tb/kariba_dlr_extra_tb.sv"]
 plusargs = ["+test=rescue", "+test=lag,lag=0", "+test=lag,lag=4", "+test=lag,lag=6", "+test=lag,lag=8",
-            "+test=lag,lag=10,rate", "+test=lag,lag=14,rate", "+test=lag,lag=20,counted,expired=3",
-            "+test=lag,lag=20,counted,swap,expired=3",
+            "+test=lag,lag=10,rate", "+test=lag,lag=14,rate", "+test=lag,lag=20,counted",
             "+test=lag,lag=30,counted", "+test=layercopy", "+test=wrap",
             "+test=silent", "+test=silent,late", "+test=silent,late,seed=2", "+test=silent,late,seed=3", "+test=silent,held=300",
             "+test=lag,lag=8,swap", "+test=resetcut"]

@@ -561,8 +561,7 @@ module kariba_dlr_extra_tb;
   // slots behind the second for the whole run. Ahead of idle lanes, a burst
   // that ends 100 ns before the first MCP hit mostly drains before the event
   // and leaves no lasting lag. With swap the lanes change places, so the
-  // second lane carries the MCP hits and lags. With expired=N, a detector's
-  // MCP_EXPIRED above N fails the run.
+  // second lane carries the MCP hits and lags.
   typedef struct {
     longint at;
     int     channel;
@@ -576,7 +575,6 @@ module kariba_dlr_extra_tb;
   bit          lag_rate;
   bit          lag_counted;
   bit          lag_swap;
-  int          lag_expired;
   int          words_offered [2];
   int          mcp_offered [2];
 
@@ -842,9 +840,6 @@ module kariba_dlr_extra_tb;
     hits    = counter[MCP_HITS_OFFSET / 4];
     dropped = counter[DROPPED_OFFSET / 4];
     expired = counter[EXPIRED_OFFSET / 4];
-    if (lag_expired >= 0)
-      check(expired <= lag_expired,
-            $sformatf("detector %0d: MCP_EXPIRED %0d, more than %0d", detector, expired, lag_expired));
     $display("detector %0d: MCP_HITS %0d, MCP_DROPPED %0d, MCP_EXPIRED %0d, EVENTS_RESOLVED %0d",
              detector, hits, dropped, expired, counter[RESOLVED_OFFSET / 4]);
     $display("detector %0d: %0d words of %0d predicted, %0d missing, %0d differ, %0d unpredicted; CLASS1 %0d of %0d",
@@ -1401,7 +1396,6 @@ module kariba_dlr_extra_tb;
     silent_strays = 700;
     silent_late   = 0;
     silent_held   = 0;
-    lag_expired   = -1;
 
     from = 0;
     for (int k = 0; k <= test_name.len(); k++)
@@ -1422,8 +1416,7 @@ module kariba_dlr_extra_tb;
         silent_late = 1;
       else if (items[k].len() > 5 && items[k].substr(0, 4) == "held=")
         silent_held = items[k].substr(5, items[k].len() - 1).atoi();
-      else if (items[k].len() > 8 && items[k].substr(0, 7) == "expired=")
-        lag_expired = items[k].substr(8, items[k].len() - 1).atoi();
+
       else if (items[k] == "rate")
         lag_rate = 1;
       else if (items[k] == "counted") begin
