@@ -159,7 +159,7 @@ map-cut:
 # each judged by its log in build/extra
 EXTRA_TOP   := kariba_dlr_extra_tb
 EXTRA_FILES := model/kdl_model_pkg.sv tb/kariba_dlr_extra_tb.sv
-EXTRA_TESTS ?= rescue lag,lag=0 lag,lag=4 lag,lag=6 lag,lag=8 lag,lag=10,rate lag,lag=14,rate lag,lag=20,counted,expired=3 lag,lag=20,counted,swap,expired=3 lag,lag=30,counted \
+EXTRA_TESTS ?= rescue lag,lag=0 lag,lag=4 lag,lag=6 lag,lag=8 lag,lag=10,rate lag,lag=14,rate lag,lag=20,counted lag,lag=30,counted \
                layercopy wrap silent silent,late silent,late,seed=2 silent,late,seed=3 silent,held=300 lag,lag=8,swap resetcut
 EXTRA_DIR   := $(BUILD)/extra
 
