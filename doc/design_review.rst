@@ -960,7 +960,11 @@ compares every queued start with a shadow of the ring (merger_start_tb). The
 defect and the findings are listed below. Release 3.3 replaces the list by
 the start table of the specification, section 3.2, which has not had such
 a review; the same random checker and the extra testbench's lane lag and
-silent MCP lane runs judge it (record of runs 044 to 047).
+silent MCP lane runs judge it (record of runs 044 to 047). Release 3.4 puts
+the block marks of the same section in place of the table's backstop
+marks, also without such a review; the random checker, its silence case and the
+extra testbench's late silent MCP lane runs judge them (record of runs 049
+and 050).
 
 .. list-table::
    :header-rows: 1

@@ -727,12 +727,13 @@ hclk           1.284 ns, 0.021 ns      0.495 ns, 0.012 ns
 
 Release 3.3 is release 3.2 with the merger's start marks kept by a table of
 each lane's last eight 50 ns spans (Kariba-DLR block specification, section
-3.2), laid out again on the same outline, pins, pin order and ports. At the
-ports, an MCP hit whose younger entries of the other lane are still in the
-ring is gathered whatever either lane sent before it, also after a lane was
-silent through more writes of the other than the ring holds. Each detector
-resolves at least its rated 2.0 M MCP hits/s at a steady lag of its MCP lane
-of up to 14 words at full lane load. Nothing else changes for the chip.
+3.2), laid out again on the same outline, pins, pin order and ports. After a
+lane was silent through more writes of the other than the ring holds, its
+first MCP hit could still expire when its word came more than eight spans
+behind the other lane's newest entry; release 3.4 corrects this (section
+13.4). Each detector resolves at least its rated 2.0 M MCP hits/s at a
+steady lag of its MCP lane of up to 14 words at full lane load. Nothing else
+changes for the chip.
 
 Every view must be taken again with ``make views``, because the placement,
 trees and routing are new. The final DEF has the sha256 prefix
@@ -747,8 +748,45 @@ lane_clk0..3   0.991 to 1.035 ns       0.385 to 0.401 ns
 hclk           1.607 ns, 0.039 ns      0.612 ns, 0.015 ns
 =============  ======================  ======================
 
+13.4  Release 3.4
+-----------------
+
+Release 3.4 is release 3.3 with a mark for each 64-entry block of the ring
+in place of the start table's backstop marks (Kariba-DLR block
+specification, section 3.2), laid out again on the same outline, pins, pin
+order and ports. At the ports, an MCP hit is gathered at any lag between
+the lanes and whatever either lane sent before it, also after a lane was
+silent through more writes of the other than the ring holds, unless the
+other lane's first entry in the hit's 50 ns span or a later one has left
+the ring or, with the hit more than eight spans behind that lane, lies
+among the ring's 64 oldest entries, or the hit waits in a backed-up queue
+until the writer reaches its start; such a hit is counted in MCP_EXPIRED.
+Each detector resolves at least its rated 2.0 M MCP hits/s at a steady lag
+of its MCP lane of up to 14 words at full lane load. Nothing else changes
+for the chip.
+
+Every view must be taken again with ``make views``, because the placement,
+trees and routing are new. The final DEF has the sha256 prefix
+cd3f0213e45f (run 049). The clock figures of release 3.4 are listed below,
+from the clock report of run 049 with extracted parasitics.
+
+=============  ======================  ======================
+Clock          Insertion, skew at ss   Insertion, skew at ff
+=============  ======================  ======================
+core_clk       3.207 ns, 0.464 ns      1.174 ns, 0.177 ns
+lane_clk0..3   0.992 to 1.054 ns       0.387 to 0.408 ns
+hclk           1.296 ns, 0.028 ns      0.493 ns, 0.012 ns
+=============  ======================  ======================
+
 14  Open items
 ==============
+
+Release 3.4 is signed off by run 049, the whole run of ``make signoff``
+from a clean clone of commit d586342, which ended ``SIGNOFF PASS`` with
+every project check passed, and by the sign-off release run of commit
+9075256 (run 050), which ended ``SIGNOFF PASS`` (README, section 1). Its
+power on the workload is 116.292 mW, and its worst static IR drop 0.408%
+(VPWR).
 
 Release 3.3 passes ``make signoff``: run 046, the whole run from a clean
 clone of commit 2fd4c77, ended ``SIGNOFF PASS`` with every project check

@@ -149,46 +149,52 @@ is 16,384 TDC bins (time bits 25:14, 50 ns).
   writes its address into the slots of every span from the one after the old
   newest span up to its own, or into all eight slots when it lies eight or
   more spans on, and its span becomes the newest.
-* The spans that leave the table at such a write are covered by two backstop
-  marks when the last bin of the last of them is later than the other lane's
-  progress. A free first mark takes the address held by the oldest slot and
-  that last span. With the first mark held, a free second mark takes them,
-  and a held second mark takes only the newer last span. The first mark is
-  released once the last bin of its last span is not later than the other
-  lane's progress, and the second mark then takes its place.
+* The ring is divided into eight blocks of 64 addresses, each with a block
+  mark. When the writer takes a block's first address, the mark takes the
+  later of the two lanes' newest spans in the epoch, so every entry written
+  before that address lies in the mark's span or an earlier one. A mark is
+  of the epoch when its block's first address was written in the epoch.
 * An MCP word of the other lane at time T starts at the slot of T's span
   when that span lies in the table. When the lane's newest span is eight or
-  more spans after T's, it starts at the first backstop mark, or at the
-  oldest slot when no mark is held. When the lane has no entry in T's span
-  or a later one, or its progress is not later than T, it starts at its own
-  address a.
-* The table and marks are cleared at an epoch start and when the other
-  lane's progress reaches the lane's own. A slot or mark whose entry the
-  writer overwrites moves to the oldest entry left.
+  more spans after T's, it starts at the first address of the newest block,
+  counted back from the writer, whose mark is of the epoch and a span
+  before T's, leaving out the block whose first address the writer is
+  taking; with no such block it starts at the oldest entry of the epoch
+  left in the ring. A mark 2,048 or more spans before T's reads as later,
+  which only moves the start back. When the lane has no entry in T's span
+  or a later one, or its progress is not later than T, the word starts at
+  its own address a.
+* The table is cleared at an epoch start and when the other lane's progress
+  reaches the lane's own. A slot whose entry the writer overwrites moves to
+  the oldest entry left.
 
-The start therefore lies at or before the first younger entry whenever that
-entry is still in the ring, at any lag between the lanes and whatever the
-lane wrote before. Within eight spans, it trails that entry only by the
-lane's entries of the MCP hit's span that are not later than it and by the
-other lane's entries written among them. Beyond eight spans it trails by
-more, since a backstop covers every span that left the table after it. The
-trail in the merger start
-testbench (``merger_start_tb``), at full lane load with both lanes' words
-spaced at random, is listed below in entries: the mean and, in brackets, the
-largest, over 3,000 words at each lag (run 044).
+The start therefore lies at or before the first younger entry at any lag
+between the lanes and whatever either lane wrote before, also after a lane
+was silent through more writes of the other than the ring holds. It lies at
+the writer, where the entry is marked expired at the next ring write, only
+when the lane's first entry in T's span or a later one is no longer in the
+ring or, for a start beyond the table, lies among the ring's 64 oldest
+entries, in the part of the writer's block not yet overwritten. Within
+eight spans, the start trails the first younger entry only by the lane's
+entries of T's span that are not later than T and by the other lane's
+entries written among them. Beyond eight spans it trails by up to a block
+more. The trail in the merger start testbench (``merger_start_tb``), at
+full lane load with both lanes' words spaced at random, is listed below in
+entries: the mean and, in brackets, the largest, over 3,000 words at lags up
+to 40 words and over 10,000 words beyond (run 049).
 
-====================  ========  ========  ========  ========  =========
-Lag (words)           4         10        14        20        40
-====================  ========  ========  ========  ========  =========
-Trail                 3.1 (8)   2.9 (10)  3.0 (8)   2.9 (10)  19 (44)
-====================  ========  ========  ========  ========  =========
+====================  =======  ========  =======  ========  =========  =========  =========  =========
+Lag (words)           4        10        14       20        40         60         100        200
+====================  =======  ========  =======  ========  =========  =========  =========  =========
+Trail                 3.1 (8)  2.9 (10)  3.0 (8)  2.9 (10)  34.8 (69)  34.3 (71)  34.9 (69)  34.7 (71)
+====================  =======  ========  =======  ========  =========  =========  =========  =========
 
-Over 10,000 words at a steady lag (the same testbench, run 044), the trail
-averages 3, 20, 40 and 49 entries at lags of 20, 40, 60 and 70 words, and
-no start reaches the writer. The writer reaches a start 512 ring
-writes after it, and at full lane load the younger entries alone lie twice
-the lag back, so at large lags a queued entry can expire before its gather
-and is counted in MCP_EXPIRED.
+No start reaches the writer at these lags, nor in the testbench's silence
+case, where lane 1 is silent through 700 writes of lane 0 and then sends
+MCP words 36 or 50 words behind it (trail 36.6 and 35.4 on average, 67 and 69 at most). The writer
+reaches a start 512 ring writes after it, and at full lane load the younger
+entries alone lie twice the lag back, so when the queue is backed up a
+queued entry can expire before its gather and is counted in MCP_EXPIRED.
 
 3.3  Gatherer
 -------------
@@ -672,7 +678,8 @@ core_clk the other fifteen. Core chains hold at most 1,100 flops each and are
 balanced within 10%. The limit was 1,000 until the RTL changes after the
 freeze (section 13) raised the core flops to 15,623, which is 1,042 a chain,
 because the 20 scan ports of the RTL fix the chain count. Release 2.0 has
-15,680 core flops, 1,045 or 1,046 a chain. Chains are stitched by location after the first global
+15,680 core flops, 1,045 or 1,046 a chain, and release 3.4 16,475, 1,098 or
+1,099 a chain, which leaves room for 25 more. Chains are stitched by location after the first global
 placement. Until then the scan outputs are tied low.
 
 In release 2.2 the twelve spare flops of the metal-only fix (section 9.6)
@@ -1212,11 +1219,16 @@ Run (``+test=``)                    Tests
 ==================================  ==============================================================
 ``workload``                        Sustained workload and the figures of the limits
 ``worst``                           Worst event on every MCP hit, 48 cycles apart
-``dr1``                             Merger with late, skewed and stopped lanes
-``dr2``                             Stream held low for 10 us at full lane rate, overrun counts
+``dr1,lag``                         Merger with late, skewed and stopped lanes, then all four
+                                    lanes full with each detector's MCP lane 8 or 14 words
+                                    behind, on either lane, at least 2.0 M MCP hits/s resolved
+``dr2,wrap``                        Stream held low for 10 us at full lane rate, overrun counts,
+                                    then the ion lanes full until RING_WRITES passes its 16-bit
+                                    carry
 ``dr3,shortreset``                  Low rate and stale ring entries, then a reset pulse shorter
                                     than a clock period in test mode
-``dr4``                             Rescues on each layer, overlapped and hidden rescuers
+``dr4,layercopy``                   Rescues on each layer, overlapped and hidden rescuers, then
+                                    OFFSET of the ion v layer switched while 40 events run
 ``dr5,ahbreset``                    Each reset alone in each crossing phase, then the AHB-Lite
                                     port through hresetn and core_rst_n in traffic
 ``regs,dr6,epoch``                  Registers, maps and counters, map writes after disable and
@@ -1230,7 +1242,8 @@ Run (``+test=``)                    Tests
 ==================================  ==============================================================
 
 All twelve runs pass in the sign-off's bench check of run 007 (20 of 20
-items, 74 s). The Kariba-DLR design review names the run that covers each
+items, 74 s); the lag, wrap and layercopy tests joined the dr1, dr2 and dr4
+runs in release 3.4, and the twelve runs passed in run 049. The Kariba-DLR design review names the run that covers each
 finding. The ``stall`` test holds lane 0's frame at 1 from 200 core cycles
 before the event, sends all seven hits of one ion event on lane 1 and
 expects the model's word within 110 core cycles of the last hit's last beat,
@@ -1384,20 +1397,33 @@ The block as built has these limitations:
   edges. The margin of each layer's address register over map_look and we0
   at the accept edge is timed by ``make addr-margin`` (section 12.1). It is
   positive on the final layout only because of the delay cells that the ECO
-  stage puts ahead of the address enables, and it is smallest at ff, 0.140
-  ns in the ion w layer, where a DE pin of addr0 sets it (run 046).
+  stage puts ahead of the address enables, and it is smallest at ff, 0.133
+  ns in the ion w layer, where a DE pin of addr0 sets it (run 049).
 * Within eight spans of lag, a gather's start trails its first younger entry
   by the lane's entries of the MCP hit's span that are not later than it and
   by the other lane's entries among them: about 3 entries on average and up
   to 10 at full lane load in the merger start testbench (section 3.2), each
   costing a read. Beyond eight spans (400 ns, 20 words at full lane load) a
-  backstop holds the start back further, 19 entries on average at a lag of
-  40 words and 49 at 70, and from about 60 words the writer can reach a
-  start before its gather, so the event is counted in MCP_EXPIRED.
+  64-entry block mark holds the start back further, about 35 entries on
+  average at lags of 40 to 200 words and up to 73 (run 049), against 20 at
+  40 words with release 3.3's backstop marks.
+  When the queue is backed up, the writer can reach a start before its
+  gather, and the event is counted in MCP_EXPIRED: on the extra testbench's
+  lane lag input 24 of 359 MCP hits expired at 20 words and 94 at 30 (run
+  049), against 2 and 75 with release 3.3's backstop marks, which trailed
+  less at these lags.
+* A start lies at the write pointer, and its MCP hit expires, when the
+  other lane's first entry in the hit's span or a later one is no longer in
+  the ring or, beyond eight spans, lies among the ring's 64 oldest entries,
+  even if a younger entry of that lane lies nearer the writer. In the merger
+  start testbench's random runs, whose lane times have no bound against the
+  writes, this left 37, 17 and 10 starts at the writer on seeds 1 to 3 with
+  a younger entry less than 496 entries back (run 049).
 * On the lane lag input of the extra testbench, with 1.5 MCP hits per 50
   cycles, not every MCP hit is resolved from a lag of 8 words: 14 of 384
   were dropped at 8 words on its third seed, and at 10 words 16 of 359, 29
-  of 364 and 46 of 384 on its first three seeds (run 044's RTL). The gathers
+  of 364 and 46 of 384 on its first three seeds (run 044's RTL, and the
+  same with run 049's). The gathers
   need about 36 cycles each at 10 words, which these inputs do not leave,
   while each detector still resolves at least 2.75 M MCP hits/s at 10 words
   and 2.36 M at 14.
@@ -1436,11 +1462,10 @@ The block as built has these limitations:
 * In the functional mode the scan inputs of lanes 2 and 3 are timed with
   2.5 ns of input delay, 25% of 10 ns, to the first falling-edge flop of
   their chain beside the notch, about 2.9 mm from their pins on the north
-  edge. Scan input paths to the lanes' first chain flops set the block's
-  worst setup slack at tt and ff (lane 3's at both in run 046), although
-  they carry nothing in that mode (design review, finding T-2). At ss a
-  path inside the electron detector's combiner, from a prediction register
-  to a distance register, sets it in release 3.3.
+  edge. Lane 3's scan input path to its first chain flop sets the block's
+  worst setup slack at ss, tt and ff (+0.085, +1.032 and +1.442 ns in run
+  049), although it carries nothing in that mode (design review, finding
+  T-2).
 * The macros' slow-corner factors of section 6.1 rest on a related macro's
   views and on the standard cells, not on a characterization of the eight
   macros. Every macro timing figure is an estimate.
@@ -1485,22 +1510,20 @@ negative margin, on a register of the layer that samples map_req and that it
 does not know, on a gate copy of addr0 that map_req does not reach, and on a
 net of a timed path without parasitics. It is seen to fail on release 3.0's
 earlier layout, on a planted late delay into map_look and on a SPEF without
-one delay cell's net (run 031). The worst pair of each layer in run 046 is
+one delay cell's net (run 031). The worst pair of each layer in run 049 is
 listed below (the check's det0 and det1 are the ion and electron
-detectors). At ff the ion layers' worst pair is we0 against a DE pin of
-addr0 and the electron layers' we0 against the engine gate copy that
-clocks addr0. At ss the engine gate copy sets it in the ion w layer and
-every electron layer.
+detectors). In every layer and at both corners it is we0 against a DE pin
+of addr0.
 
 ==============  ==========  ==========
 Layer           ss (ns)     ff (ns)
 ==============  ==========  ==========
-Ion u           +0.547      +0.190
-Ion v           +0.442      +0.158
-Ion w           +0.420      +0.140
-Electron u      +0.547      +0.207
-Electron v      +0.508      +0.159
-Electron w      +0.397      +0.147
+Ion u           +1.044      +0.368
+Ion v           +0.615      +0.214
+Ion w           +0.424      +0.133
+Electron u      +0.865      +0.307
+Electron v      +0.656      +0.223
+Electron w      +0.692      +0.224
 ==============  ==========  ==========
 
 On the layout of runs 029 to 031, without the delay cells, every layer
@@ -1508,8 +1531,7 @@ failed, by -0.098 to -0.626 ns at ss and -0.022 to -0.208 ns at ff, each at
 a DE pin, because addr0's clock comes about 0.5 ns after we0's through the
 engine gate. The ECO stage puts one dlygate4sd3_1 (about 1.4 ns at ss and
 0.4 ns at ff) ahead of each group of DE pins that share a net, seven cells in
-the layout of run 046, whose paths sign-off times with the rest of the block. The engine gate
-copies set most of the remaining margins, and no cell of the ECO moves them. Loading the
+the layout of run 049, whose paths sign-off times with the rest of the block. Loading the
 address whenever no lookup uses the port (design review, finding C-3), or a
 delay on those gate copies' enables, would raise it. Only ss and ff are
 timed. Estimates at tt_025C_1v80, ff_100C_1v95 and ss_n40C_1v60 on
@@ -1595,7 +1617,7 @@ a review finding names. The path record named none, since synthesis at
 due count above. The freeze holds again from release 3.0's first whole
 sign-off run.
 
-14  Speed grade of 100 MHz (releases 3.0 to 3.3)
+14  Speed grade of 100 MHz (releases 3.0 to 3.4)
 =================================================
 
 Release 3.0 runs core_clk and the lane clocks at 10 ns with 0.3 ns of setup
@@ -1685,6 +1707,27 @@ Power on the workload, tt_025C_1v80      <= 126 mW            117.194 mW
 Static IR drop, VPWR / VGND              3%                   0.406% / 0.364%
 Macro paths at the slow-corner factor    >= 0                 +1.823 ns setup, +0.645 ns hold
 Map address margin, ss / ff              >= 0                 +0.397 / +0.140 ns
+=======================================  ===================  ====================================
+
+Release 3.4 is release 3.3 with the block marks of section 3.2 in place
+of the backstop marks, on a new layout of the same outline, rows, macro
+places, pins and pin order, built by the same flow with the maps' south
+corner blockages reaching 80 um along the south face. Its final DEF (sha256
+prefix cd3f0213e45f) is built by run 049, and the release run 050 used the
+same DEF. The figures of run 049 are listed below.
+
+=======================================  ===================  ====================================
+Figure                                   Limit                Run 049
+=======================================  ===================  ====================================
+Setup, func, ss / tt / ff                >= 0                 +0.085 / +1.032 / +1.442 ns
+Hold, func, ss / tt / ff                 >= 0                 +0.474 / +0.230 / +0.104 ns
+core_clk insertion / skew, ss and ff     3.5 / 0.6 ns         3.207 / 0.464 ns, 1.174 / 0.177 ns
+Latency, last beat to ring write         100 ns               78.509 ns
+MCP rate, workload / worst events        >= 2000 kHz          5208 / 2083 kHz
+Power on the workload, tt_025C_1v80      <= 126 mW            116.292 mW
+Static IR drop, VPWR / VGND              3%                   0.408% / 0.367%
+Macro paths at the slow-corner factor    >= 0                 +1.523 ns setup, +0.709 ns hold
+Map address margin, ss / ff              >= 0                 +0.424 / +0.133 ns
 =======================================  ===================  ====================================
 
 No simulation with back-annotated delays and no pattern generator were run.
