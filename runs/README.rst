@@ -59,6 +59,8 @@ Run  What                         Stage      WNS      TNS     Hold     Overflow 
 046  whole sign-off, release 3.3  sign-off   +0.238   0.00    +0.100   0         0          55,566 + 1,716 + 7
 047  release run of 00acfc0       sign-off   +0.238   0.00    +0.100   0         0          55,566 + 1,716 + 7
 048  reset cut test, whole run    sign-off   +0.238   0.00    +0.100   0         0          55,566 + 1,716 + 7
+049  whole sign-off, release 3.4  sign-off   +0.085   0.00    +0.104   0         0          55,297 + 1,716 + 7
+050  release run of 9075256       sign-off   +0.085   0.00    +0.104   0         0          55,297 + 1,716 + 7
 ===  ===========================  =========  =======  ======  =======  ========  =========  ==================
 
 \* synthesis's own layout estimate, not a placed figure.
