@@ -5,12 +5,12 @@
 Runs 049 and 050: release 3.4
 =============================
 
-Release 3.4 is release 3.3 with a block mark per lane for each 64-entry
-block of the ring beside the start table's backstop marks (specification,
-section 3.2), the locked top-level testbench with its three new tests, and
-a new layout of the same outline, pins, pin order and ports. This record
-gives the defect, the two steps of the RTL, the measurements, the layout,
-the whole run and the release run.
+Release 3.4 is release 3.3 with one mark for each 64-entry block of the
+ring, shared by both lanes, in place of the start table's backstop marks
+(specification, section 3.2), the locked top-level testbench with its
+three new tests, and a new layout of the same outline, pins, pin order
+and ports. This record gives the defect, the two steps of the RTL, the
+measurements, the layout, the whole run and the release run.
 
 1  Defect of release 3.3
 ------------------------
