@@ -79,10 +79,9 @@ module kdl_gatherer #(
     // Lane condition of the queue head
     //--------------------------------------------------------------------------
 
-    // The head's window end and lane tests take two cycles after the head
-    // changes, so a launch waits until head_settle reaches 2.
+    // The head's lane tests are registered, and a launch waits until
+    // head_settle reaches 2, two cycles after the head changes.
     reg [1:0]  head_settle;
-    reg [25:0] window_end;
     reg        passed0;
     reg        passed1;
 
@@ -90,6 +89,7 @@ module kdl_gatherer #(
     wire [16:0] end_low      = {1'b0, q_time[15:0]} + {1'b0, q_window};
     wire [9:0]  end_high     = q_time[25:16];
     wire [9:0]  end_high_inc = q_time[25:16] + 10'd1;
+    wire [25:0] window_end   = {end_low[16] ? end_high_inc : end_high, end_low[15:0]};
 
     wire [25:0] lead0 = time_diff(last0, window_end);
     wire [25:0] lead1 = time_diff(last1, window_end);
@@ -105,9 +105,8 @@ module kdl_gatherer #(
     end
 
     always @(posedge clk) begin
-        window_end <= {end_low[16] ? end_high_inc : end_high, end_low[15:0]};
-        passed0    <= last0_valid && (lead0 != 26'd0) && !lead0[25];
-        passed1    <= last1_valid && (lead1 != 26'd0) && !lead1[25];
+        passed0 <= last0_valid && (lead0 != 26'd0) && !lead0[25];
+        passed1 <= last1_valid && (lead1 != 26'd0) && !lead1[25];
     end
 
     wire lanes_ready = (passed0 || quiet0) && (passed1 || quiet1);
@@ -237,7 +236,6 @@ module kdl_gatherer #(
     reg        read_lane;
     reg [2:0]  read_channel;
     reg [25:0] read_time;
-    reg [25:0] data_time;
     reg        rel_valid;
     reg        rel_half;
     reg [1:0]  macro_end;
@@ -278,15 +276,15 @@ module kdl_gatherer #(
             read_lane    <= ring_rdata[31];
             read_channel <= ring_rdata[29:27];
             read_time    <= ring_rdata[25:0];
-            data_time    <= half_time[macro_half];
         end
     end
 
-    // Relative time
+    // Relative time. A half's MCP time stays put while any read of the half
+    // is in flight, because a half is launched again only when none is.
     always @(posedge clk) begin
         rel_lane    <= read_lane;
         rel_channel <= read_channel;
-        rel_time    <= time_diff(read_time, data_time);
+        rel_time    <= time_diff(read_time, half_time[data_half]);
     end
 
     wire [1:0] in_flight;

@@ -266,18 +266,19 @@ module gather_lag_tb #(parameter real CORE_PERIOD_NS = 10.0);
         half_reads       = '{0, 0};
     endtask
 
-    // Pushes, against the ring writes of the epoch
+    // Pushes, against the ring writes of the epoch, in the cycle after the
+    // MCP write, when its start reaches the queue
     always @(posedge clk) begin
-        if (rst_n && dut.u_merger.u_queue.push) begin
+        if (rst_n && dut.u_merger.push_pending) begin
             int          newest;
             int          back;
             int          need;
             logic [25:0] mcp;
 
             newest = ring_log.size() - 1;
-            back   = 9'(mcp_addr - dut.u_merger.u_queue.push_start);
+            back   = 9'(mcp_addr - dut.u_merger.push_start);
             need   = 0;
-            mcp    = dut.u_merger.u_queue.push_time;
+            mcp    = ring_log[newest][25:0];
             for (int k = 1; k < 512 && newest - k >= 0; k++) begin
                 if (later(ring_log[newest - k][25:0], mcp))
                     need = k;
@@ -297,11 +298,11 @@ module gather_lag_tb #(parameter real CORE_PERIOD_NS = 10.0);
                 fail($sformatf("MCP %0d starts %0d entries back, younger entry %0d back, slack %0d",
                                mcp, back, need, start_slack));
 
-            if (dut.ring_we && dut.ring_waddr == dut.u_merger.u_queue.push_start) begin
+            if (dut.ring_we && dut.ring_waddr == dut.u_merger.push_start) begin
                 push_cuts++;
                 cut_start.push_back(mcp);
             end
-            if (dut.u_merger.u_queue.push_accept)
+            if (!dut.u_merger.cnt_mcp_dropped)
                 pending.push_back(mcp);
             if (pending.size() > pending_max)
                 pending_max = pending.size();

@@ -229,6 +229,7 @@ module lane_merger_tb #(parameter real CORE_PERIOD_NS = 10.0);
         logic [15:0] window;
         longint      due;
         logic        expired;
+        longint      pushed;
     } entry_t;
 
     int          errors         = 0;
@@ -239,6 +240,11 @@ module lane_merger_tb #(parameter real CORE_PERIOD_NS = 10.0);
     logic [25:0] epoch_log      [$];
     logic [8:0]  wp_model       = 9'd0;
     int          fill_model     = 0;
+    int          period_writes  = 0;
+    int          full_pushes    = 0;
+    logic        queue_full;
+    logic        period_pops    [2] = '{1'b0, 1'b0};
+    longint      period_last    = -1;
     logic [25:0] last_model     [2];
     logic        last_valid_model [2];
     logic [31:0] ring           [0:511];
@@ -286,21 +292,27 @@ module lane_merger_tb #(parameter real CORE_PERIOD_NS = 10.0);
         if (q_valid !== (queue_model.size() != 0)) begin
             fail($sformatf("q_valid %0d with %0d entries modelled", q_valid, queue_model.size()));
         end else if (q_valid) begin
-            entry_t head = queue_model[0];
-            logic   due  = (cycle >= head.due);
-            int     back = int'(9'(head.address - q_start));
+            entry_t     head    = queue_model[0];
+            logic       due     = (cycle >= head.due);
+            int         back    = int'(9'(head.address - q_start));
+            logic       landed  = (cycle > head.pushed + 1);
+            logic [8:0] start_out;
+
+            // The start reaches the entry one cycle after the push
+            start_out = landed ? q_start : head.start;
 
             // A bounded start is checked once, then followed for expiry
-            if (!head.exact) begin
+            if (landed && !head.exact) begin
                 if (back < head.reach || back > head.limit) begin
                     fail($sformatf("queue head start %0d writes back, expected %0d to %0d",
                                    back, head.reach, head.limit));
                 end
                 queue_model[0].start = q_start;
                 queue_model[0].exact = 1'b1;
-                head = queue_model[0];
+                head      = queue_model[0];
+                start_out = q_start;
             end
-            if (q_start !== head.start || q_time !== head.time_bins || q_due !== due
+            if (start_out !== head.start || q_time !== head.time_bins || q_due !== due
                 || q_expired !== head.expired || q_window !== head.window) begin
                 fail($sformatf("queue head %0d %h due %0d expired %0d window %h, expected %0d %h %0d %0d %h",
                                q_start, q_time, q_due, q_expired, q_window,
@@ -402,6 +414,7 @@ module lane_merger_tb #(parameter real CORE_PERIOD_NS = 10.0);
             pending.window    = cfg_window;
             pending.due       = cycle + (longint'(cfg_window) * 5 + 16383) / 16384 + 10;
             pending.expired   = 1'b0;
+            pending.pushed    = cycle;
             pending_valid     = 1'b1;
             mcp_hits++;
         end
@@ -416,8 +429,9 @@ module lane_merger_tb #(parameter real CORE_PERIOD_NS = 10.0);
         ring_address_log.push_back(wp_model);
         beat_log.push_back(beat_time);
         epoch_log.push_back(ring_wdata[25:0]);
-        wp_model   = wp_model + 9'd1;
-        fill_model = (fill_model == 512) ? 512 : fill_model + 1;
+        wp_model      = wp_model + 9'd1;
+        fill_model    = (fill_model == 512) ? 512 : fill_model + 1;
+        period_writes = (period_writes == 512) ? 512 : period_writes + 1;
         writes++;
     endtask
 
@@ -431,6 +445,9 @@ module lane_merger_tb #(parameter real CORE_PERIOD_NS = 10.0);
             pending_valid = 1'b0;
             wp_model      = 9'd0;
             fill_model    = 0;
+            period_writes = 0;
+            period_pops   = '{1'b0, 1'b0};
+            period_last   = -1;
             last_valid_model[0] = 1'b0;
             last_valid_model[1] = 1'b0;
             since_pop_model[0]  = 0;
@@ -439,32 +456,43 @@ module lane_merger_tb #(parameter real CORE_PERIOD_NS = 10.0);
             check_outputs();
             track_stall();
 
+            // Periods of 1,024 cycles: a lane's progress is dropped after a
+            // period without a pop, and fill falls to the period's writes
+            if (dut.period_end) begin
+                if (period_last >= 0 && cycle - period_last != 1024) begin
+                    fail($sformatf("period of %0d cycles", cycle - period_last));
+                end
+                period_last = cycle;
+            end
+
             if (pop0) begin
                 last_model[0]       = head_word0[25:0];
                 last_valid_model[0] = 1'b1;
-            end else if (epoch_start) begin
+            end else if (epoch_start || (dut.period_end && !period_pops[0])) begin
                 last_valid_model[0] = 1'b0;
             end
             if (pop1) begin
                 last_model[1]       = head_word1[25:0];
                 last_valid_model[1] = 1'b1;
-            end else if (epoch_start) begin
+            end else if (epoch_start || (dut.period_end && !period_pops[1])) begin
                 last_valid_model[1] = 1'b0;
+            end
+            period_pops[0] = pop0 || (period_pops[0] && !dut.period_end);
+            period_pops[1] = pop1 || (period_pops[1] && !dut.period_end);
+            if (dut.period_end) begin
+                if (period_writes < fill_model) begin
+                    fill_model = period_writes;
+                end
+                period_writes = 0;
             end
 
             if (cnt_mcp_hit !== pending_valid) begin
                 fail("MCP count does not follow the MCP write");
             end
+            pending_valid = 1'b0;
+            queue_full    = (queue_model.size() == 8);
             if (q_pop) begin
                 void'(queue_model.pop_front());
-            end
-            if (pending_valid) begin
-                if (queue_model.size() < 8) begin
-                    queue_model.push_back(pending);
-                end else begin
-                    dropped_model++;
-                end
-                pending_valid = 1'b0;
             end
             if (epoch_start) begin
                 for (int i = 0; i < queue_model.size(); i++) begin
@@ -475,8 +503,17 @@ module lane_merger_tb #(parameter real CORE_PERIOD_NS = 10.0);
                 epochs++;
             end
 
+            // An MCP write pushes its entry in the same cycle
             if (ring_we) begin
                 record_write();
+                if (pending_valid) begin
+                    full_pushes += int'(queue_full && q_pop);
+                    if (queue_model.size() < 8) begin
+                        queue_model.push_back(pending);
+                    end else begin
+                        dropped_model++;
+                    end
+                end
             end
             discards += int'(cnt_discarded);
             dropped  += int'(cnt_mcp_dropped);
@@ -780,14 +817,15 @@ module lane_merger_tb #(parameter real CORE_PERIOD_NS = 10.0);
         if (dropped != 1 || dropped_model != 1 || !q_valid) begin
             fail($sformatf("%0d MCP hits dropped, model %0d, expected 1", dropped, dropped_model));
         end
-        hits_before = mcp_hits;
+        // The pop of the MCP word comes a cycle ahead of its write and push,
+        // so gathering starts right after that edge.
         u_driver0.send_word(hit(0, base + 7 * SLOT_BINS));
-        wait (mcp_hits == hits_before + 1);
-        @(negedge clk);
-        gather_enable = 1'b1;
+        @(posedge clk iff (pop0 === 1'b1 && head_word0[29:27] == 3'd0));
+        #1 gather_enable = 1'b1;
         cycles(20);
-        if (dropped != 1) begin
-            fail($sformatf("%0d MCP hits dropped, expected 1", dropped));
+        if (dropped != 1 || full_pushes != 1) begin
+            fail($sformatf("%0d MCP hits dropped, expected 1, %0d pushes in the cycle of a pop from the full queue",
+                           dropped, full_pushes));
         end
         check_drained("queue-full");
 

@@ -246,7 +246,8 @@ module merger_start_tb #(parameter real CORE_PERIOD_NS = 10.0);
         start       = dut.push_start;
         pushes++;
 
-        if (dut.newest_time !== mcp_time) begin
+        // The entry pushed in the write cycle holds the MCP time
+        if (dut.u_queue.start_pending && dut.u_queue.entry_time[dut.u_queue.start_slot] !== mcp_time) begin
             errors++;
             $display("ERROR cycle %0d: push of ring address %0d does not match the last write", cycle_count, mcp_address);
             return;
