@@ -545,11 +545,11 @@ module gather_lag_tb #(parameter real CORE_PERIOD_NS = 10.0);
         lag_case(4, 600, 2);
         lag_case(10, 600, 2);
 
-        // Beyond the eight spans of a lane's table, a block mark lets the
-        // start trail by up to a 64-entry block more
+        // Beyond the eight spans of a lane's table, the backstops let the
+        // start trail by more as the lag grows
         lag_case(14, 600, 4);
         lag_case(20, 600, 8);
-        lag_case(40, 800, 8 + 64);
+        lag_case(40, 800, 32);
 
         hold_case(600);
         rel0_case(3, 1'b1);
