@@ -357,12 +357,20 @@ package kdl_model_pkg;
           if (ring[position - back].order > ring[position].order)
             start = position - back;
 
+      // Times compare modulo 2^26, so the unwrapped order decides for an
+      // entry half a wrap or more from the MCP hit. One before the hit is
+      // skipped, and one after it lies past the window.
       seen[0] = 0;
       seen[1] = 0;
       for (int index = start; index < ring.size(); index++) begin
         bit [25:0] relative;
+        longint    distance;
         relative = ring[index].time_bins - event_record.mcp_time;
-        if (relative >= TIME_HALF || relative == 0) begin
+        distance = ring[index].order - ring[position].order;
+        if (distance <= -longint'(TIME_HALF)) begin
+        end else if (distance >= longint'(TIME_HALF)) begin
+          seen[ring[index].lane] = 1;
+        end else if (relative >= TIME_HALF || relative == 0) begin
         end else if (relative > setting.window[15:0]) begin
           seen[ring[index].lane] = 1;
         end else if (ring[index].channel == 0) begin
