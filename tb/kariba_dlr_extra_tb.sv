@@ -575,6 +575,7 @@ module kariba_dlr_extra_tb;
   bit          lag_rate;
   bit          lag_counted;
   bit          lag_swap;
+  int          lag_resolved;
   int          words_offered [2];
   int          mcp_offered [2];
 
@@ -761,11 +762,12 @@ module kariba_dlr_extra_tb;
   // hits may be dropped or expire: every word must still be a predicted one,
   // every MCP hit is resolved or counted, and each detector resolves at least
   // 2.0 M MCP hits/s. With lag_counted set the rate is not held, for lags
-  // beyond the rated throughput.
+  // beyond the rated throughput. With resolved=N the two detectors together
+  // must resolve at least N MCP hits.
   localparam real MIN_RATE_KHZ = 2000.0;
 
   task automatic check_lag_results(int detector, output int dropped, output int expired,
-                                   output int hits);
+                                   output int hits, output int resolved);
     kdl_event    events[$];
     logic [31:0] counter [12];
     logic [31:0] accepted;
@@ -837,9 +839,10 @@ module kariba_dlr_extra_tb;
 
     for (int offset = 0; offset < 12; offset++)
       read_register(detector_register(detector, 4 * offset), counter[offset]);
-    hits    = counter[MCP_HITS_OFFSET / 4];
-    dropped = counter[DROPPED_OFFSET / 4];
-    expired = counter[EXPIRED_OFFSET / 4];
+    hits     = counter[MCP_HITS_OFFSET / 4];
+    dropped  = counter[DROPPED_OFFSET / 4];
+    expired  = counter[EXPIRED_OFFSET / 4];
+    resolved = counter[RESOLVED_OFFSET / 4];
     $display("detector %0d: MCP_HITS %0d, MCP_DROPPED %0d, MCP_EXPIRED %0d, EVENTS_RESOLVED %0d",
              detector, hits, dropped, expired, counter[RESOLVED_OFFSET / 4]);
     $display("detector %0d: %0d words of %0d predicted, %0d missing, %0d differ, %0d unpredicted; CLASS1 %0d of %0d",
@@ -907,6 +910,7 @@ module kariba_dlr_extra_tb;
     int          dropped[2];
     int          expired[2];
     int          hits[2];
+    int          resolved[2];
 
     lag_maps      = 1;
     arrivals      = '{0, 0};
@@ -932,10 +936,16 @@ module kariba_dlr_extra_tb;
 
     for (int detector = 0; detector < 2; detector++) begin
       check_lanes(detector, slot_ns, LAG_EVENTS);
-      check_lag_results(detector, dropped[detector], expired[detector], hits[detector]);
+      check_lag_results(detector, dropped[detector], expired[detector], hits[detector],
+                        resolved[detector]);
     end
-    $display("lag %0d words: %0d MCP hits, %0d dropped, %0d expired", lag_words,
-             hits[0] + hits[1], dropped[0] + dropped[1], expired[0] + expired[1]);
+    $display("lag %0d words: %0d MCP hits, %0d dropped, %0d expired, %0d resolved", lag_words,
+             hits[0] + hits[1], dropped[0] + dropped[1], expired[0] + expired[1],
+             resolved[0] + resolved[1]);
+    if (lag_resolved >= 0)
+      check(resolved[0] + resolved[1] >= lag_resolved,
+            $sformatf("%0d MCP hits resolved on both detectors, at least %0d required",
+                      resolved[0] + resolved[1], lag_resolved));
   endtask
 
   //----------------------------------------------------------------------------
@@ -1002,6 +1012,7 @@ module kariba_dlr_extra_tb;
     int          dropped;
     int          expired;
     int          hits;
+    int          resolved;
     int          held;
 
     lag_maps      = 1;
@@ -1082,7 +1093,7 @@ module kariba_dlr_extra_tb;
       check(period_sent[1][0] - mcp_ready > 8.0 * 50.0 + slot_ns,
             "bench: the first MCP word is not more than eight spans late");
 
-    check_lag_results(0, dropped, expired, hits);
+    check_lag_results(0, dropped, expired, hits, resolved);
     events  = models[0].events;
     emitted = 0;
     foreach (events[index])
@@ -1393,6 +1404,7 @@ module kariba_dlr_extra_tb;
     lag_rate      = 0;
     lag_counted   = 0;
     lag_swap      = 0;
+    lag_resolved  = -1;
     silent_strays = 700;
     silent_late   = 0;
     silent_held   = 0;
@@ -1417,6 +1429,8 @@ module kariba_dlr_extra_tb;
       else if (items[k].len() > 5 && items[k].substr(0, 4) == "held=")
         silent_held = items[k].substr(5, items[k].len() - 1).atoi();
 
+      else if (items[k].len() > 9 && items[k].substr(0, 8) == "resolved=")
+        lag_resolved = items[k].substr(9, items[k].len() - 1).atoi();
       else if (items[k] == "rate")
         lag_rate = 1;
       else if (items[k] == "counted") begin
