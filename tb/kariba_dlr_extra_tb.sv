@@ -135,6 +135,7 @@ module kariba_dlr_extra_tb;
   int        checks   = 0;
   int        failures = 0;
   bit        started  = 0;
+  int        watchdog_us;
 
   // A lane word waits in its queue until its ready time. period marks the
   // first word of an event period, for the lag measurement.
@@ -147,6 +148,11 @@ module kariba_dlr_extra_tb;
   lane_item  lane_words [4][$];
   bit [31:0] layer_register [6];
   bit        lag_maps = 0;
+
+  // Directed maps: every word holds S 0x1FFFF and T 0, which no sum reaches,
+  // except the words set for a test, keyed by 256 * layer + address.
+  bit        directed_maps = 0;
+  bit [31:0] directed_words [int];
 
   // lane slot record
   bit        lane_busy [4];
@@ -332,8 +338,11 @@ module kariba_dlr_extra_tb;
   //----------------------------------------------------------------------------
   // Map and layer settings
   //----------------------------------------------------------------------------
-  function automatic bit [31:0] map_word(int address);
+  function automatic bit [31:0] map_word(int address, int layer = 0);
     int sum;
+    if (directed_maps)
+      return directed_words.exists(256 * layer + address) ? directed_words[256 * layer + address]
+                                                          : {17'h1FFFF, 15'd0};
     if (lag_maps) begin
       sum = LAG_SUM_BASE + LAG_SUM_STEP * (address - 128);
       return {sum[16:0], 15'(LAG_WINDOW_T)};
@@ -393,7 +402,7 @@ module kariba_dlr_extra_tb;
       models[detector].config_now.tolerance = TOL_VALUE;
       for (int layer = 0; layer < 3; layer++)
         for (int address = 0; address < 256; address++)
-          models[detector].config_now.map[layer][address] = map_word(address);
+          models[detector].config_now.map[layer][address] = map_word(address, layer);
     end
 
     write_register(REG_COMBINE, TOL_VALUE);
@@ -401,7 +410,7 @@ module kariba_dlr_extra_tb;
       set_layer(table_layer, 8, 128);
     for (int table_layer = 0; table_layer < map_layers; table_layer++)
       for (int address = first_word; address <= last_word; address++)
-        write_register(REG_MAP + 16'(table_layer * 16'h400 + address * 4), map_word(address));
+        write_register(REG_MAP + 16'(table_layer * 16'h400 + address * 4), map_word(address, table_layer % 3));
     write_register(REG_CTRL, control);
   endtask
 
@@ -1384,6 +1393,419 @@ module kariba_dlr_extra_tb;
   endtask
 
   //----------------------------------------------------------------------------
+  // Hits half a wrap and more before an MCP hit
+  //----------------------------------------------------------------------------
+  // Times wrap every 2^26 bins (204.8 us) and are compared modulo 2^26, so an
+  // entry 2^25 to 2^26 bins before an MCP hit reads as later than it. Such an
+  // entry must neither end the hit's gather nor be loaded into it. The gap
+  // and wrapgap tests use directed maps, in which only the words set for the
+  // test can match, at SHIFT 8 and OFFSET 128 as start_up sets them.
+  localparam real    HIT_DELAY_NS = 20.0;
+  localparam longint TIME_WRAP    = 64'h400_0000;
+  localparam longint SPAN_BINS    = 64'd16384;
+
+  localparam int FIRST_X  = 9000;
+  localparam int FIRST_Y  = -6351;
+  localparam int SECOND_X = 4000;
+  localparam int SECOND_Y = 0;
+
+  longint  hit_origin;
+  realtime release_origin;
+
+  function automatic void set_directed(int layer, int difference, int sum, int tolerance);
+    directed_words[256 * layer + map_address(difference, 8, 128)] = {17'(sum), 15'(tolerance)};
+  endfunction
+
+  // A hit leaves its lane HIT_DELAY_NS after its time, where hit_origin is the
+  // time at release_origin. Each lane's hits must be sent in time order.
+  function automatic void send_hit(int detector, int lane, longint at, int channel);
+    bit [31:0] word;
+    word = hit_word(8 * detector + channel, at[25:0]);
+    queue_word(2 * detector + lane, word,
+               release_origin + real'(at - hit_origin) / BINS_PER_NS + HIT_DELAY_NS);
+    models[detector].add(lane, word, at, arrivals[detector]++, 0);
+    words_offered[detector]++;
+    if (channel == 0)
+      mcp_offered[detector]++;
+  endfunction
+
+  function automatic bit [63:0] class_one_word(int detector, int x, int y, longint at);
+    return {detector[0], 2'(CLASS_THREE), 1'b0, 2'(PAIR_UV), x[15:0], y[15:0], at[25:0]};
+  endfunction
+
+  function automatic string word_text(bit [63:0] word);
+    return $sformatf("class %0d pair %0d x %0d y %0d", word[62:61], word[59:58],
+                     16'(signed'(word[57:42])), 16'(signed'(word[41:26])));
+  endfunction
+
+  // The model must predict exactly the directed words
+  function automatic void check_model(int detector, bit [63:0] directed[$], string label);
+    kdl_event events[$];
+    models[detector].predict();
+    events = models[detector].events;
+    check(events.size() == directed.size(),
+          $sformatf("bench: %s: the model has %0d events, %0d directed", label, events.size(),
+                    directed.size()));
+    foreach (events[k])
+      if (k < directed.size())
+        check(events[k].emits && events[k].word == directed[k],
+              $sformatf("bench: %s: the model predicts %h (%s), directed %h (%s)", label,
+                        events[k].word, events[k].describe(), directed[k], word_text(directed[k])));
+  endfunction
+
+  // Each directed word must arrive once, matched by its MCP time. Returns the
+  // number that arrived as directed.
+  function automatic int check_directed(int detector, bit [63:0] directed[$], string label);
+    int right;
+    right = 0;
+    foreach (directed[k]) begin
+      int found;
+      found = -1;
+      for (int index = 0; index < received[detector].size(); index++)
+        if (found < 0 && received[detector][index][25:0] == directed[k][25:0])
+          found = index;
+      if (found < 0) begin
+        check(0, $sformatf("%s: no word for MCP time %07h, expected %s", label, directed[k][25:0],
+                           word_text(directed[k])));
+      end else if (received[detector][found] != directed[k]) begin
+        check(0, $sformatf("%s: word %h (%s), expected %h (%s)", label, received[detector][found],
+                           word_text(received[detector][found]), directed[k],
+                           word_text(directed[k])));
+      end else begin
+        right++;
+      end
+    end
+    check(received[detector].size() == directed.size(),
+          $sformatf("%s: %0d words, %0d expected", label, received[detector].size(), directed.size()));
+    return right;
+  endfunction
+
+  // Six identical ion events 110 to 190 us apart, so that each event's hits
+  // lie between 2^25 and 2^26 bins before the next MCP hit. In bins after
+  // the hit, one lane carries MCP 0, u2 2000, w1 10000, u1 20000 and a stray
+  // u2 28000, the other v1 25000, v2 27000 and w2 30000, and even seeds swap
+  // the two. With T 0 only u 18000, v -2000 and w -20000 match, so every
+  // event is class 1 at x 9000, y -6351.
+  localparam int GAP_EVENTS = 6;
+
+  task automatic test_gap();
+    logic [31:0] counter [12];
+    bit [63:0]   directed[$];
+    longint      t0;
+    int          mcp_lane;
+    int          right;
+    string       gaps;
+
+    directed_maps = 1;
+    directed_words.delete();
+    set_directed(0, 18000, 22000, 0);
+    set_directed(1, -2000, 52000, 0);
+    set_directed(2, -20000, 40000, 0);
+    arrivals      = '{0, 0};
+    words_offered = '{0, 0};
+    mcp_offered   = '{0, 0};
+    start_up(3, 0, 255, 32'h1);
+
+    random_state   = 32'h9E37_79B9 ^ (lag_seed * 32'h0101_0101);
+    mcp_lane       = lag_seed % 2 == 0 ? 1 : 0;
+    hit_origin     = 64'h10_0000;
+    release_origin = $realtime + 2000.0;
+    t0             = hit_origin;
+    gaps           = "";
+    for (int k = 0; k < GAP_EVENTS; k++) begin
+      if (k > 0) begin
+        longint gap;
+        gap = longint'(random_range(int'(110.0e3 * BINS_PER_NS), int'(190.0e3 * BINS_PER_NS)));
+        t0 += gap;
+        gaps = {gaps, $sformatf(" %0.1f", real'(gap) / BINS_PER_NS / 1000.0)};
+      end
+      send_hit(0, mcp_lane, t0, 0);
+      send_hit(0, mcp_lane, t0 + 2000, 2);
+      send_hit(0, mcp_lane, t0 + 10000, 5);
+      send_hit(0, mcp_lane, t0 + 20000, 1);
+      send_hit(0, mcp_lane, t0 + 28000, 2);
+      send_hit(0, 1 - mcp_lane, t0 + 25000, 3);
+      send_hit(0, 1 - mcp_lane, t0 + 27000, 4);
+      send_hit(0, 1 - mcp_lane, t0 + 30000, 6);
+      directed.push_back(class_one_word(0, FIRST_X, FIRST_Y, t0));
+    end
+
+    wait (lane_words[0].size() == 0 && lane_words[1].size() == 0);
+    wait_stream_quiet(3000.0);
+
+    check_model(0, directed, "gap");
+    right = check_directed(0, directed, "gap");
+    check(received[1].size() == 0, $sformatf("%0d electron words", received[1].size()));
+    for (int offset = 0; offset < 12; offset++)
+      read_register(detector_register(0, 4 * offset), counter[offset]);
+    check(counter[MCP_HITS_OFFSET / 4] == GAP_EVENTS && counter[RESOLVED_OFFSET / 4] == GAP_EVENTS &&
+          counter[CLASS1_OFFSET / 4] == GAP_EVENTS,
+          $sformatf("MCP_HITS %0d, EVENTS_RESOLVED %0d, CLASS1 %0d, %0d events",
+                    counter[MCP_HITS_OFFSET / 4], counter[RESOLVED_OFFSET / 4],
+                    counter[CLASS1_OFFSET / 4], GAP_EVENTS));
+    check(counter[NO_POSITION_OFFSET / 4] == 0,
+          $sformatf("NO_POSITION %0d", counter[NO_POSITION_OFFSET / 4]));
+    $display("gap: seed %0d, MCP on lane %0d, gaps%s us, %0d of %0d words right, NO_POSITION %0d",
+             lag_seed, mcp_lane, gaps, right, GAP_EVENTS, counter[NO_POSITION_OFFSET / 4]);
+  endtask
+
+  // Event B comes a whole wrap and 100 to 700 bins after event A, whose MCP
+  // hit lies 200 to 8,200 bins into a 50 ns span, so both MCP times fall in
+  // one span modulo 2^26 and A's ends read as in B's window. The MCP hits
+  // take one lane and the ends the other, the lanes changing places from
+  // trial to trial, and each trial starts an epoch. Each layer has two
+  // matching words with T 1500, one for each event, so that A's ends give
+  // x 9000, y -6351 and B's give x 4000, y 0. A's ends, shifted by up to 700
+  // bins, still match, so a gather of B that loads them finds A's position
+  // first.
+  localparam int WRAP_TRIALS = 4;
+
+  task automatic test_wrapgap();
+    int first_ends[6][2];
+    int second_ends[6][2];
+    int first_right;
+    int second_right;
+
+    directed_maps = 1;
+    directed_words.delete();
+    set_directed(0, 18000, 22000, 1500);
+    set_directed(0, 8000, 20000, 1500);
+    set_directed(1, -2000, 52000, 1500);
+    set_directed(1, 4000, 28000, 1500);
+    set_directed(2, -20000, 40000, 1500);
+    set_directed(2, -4000, 26000, 1500);
+    start_up(3, 0, 255, 32'h1);
+
+    // bins after the MCP hit and channel, in time order
+    first_ends  = '{'{2000, 2}, '{10000, 5}, '{20000, 1}, '{25000, 3}, '{27000, 4}, '{30000, 6}};
+    second_ends = '{'{6000, 2}, '{11000, 5}, '{12000, 4}, '{14000, 1}, '{15000, 6}, '{16000, 3}};
+
+    random_state   = 32'h9E37_79B9 ^ (lag_seed * 32'h0101_0101);
+    hit_origin     = 64'h10_0000;
+    release_origin = $realtime;
+    first_right    = 0;
+    second_right   = 0;
+    for (int trial = 0; trial < WRAP_TRIALS; trial++) begin
+      bit [63:0] directed[$];
+      longint    now_bins;
+      longint    first_t0;
+      longint    second_t0;
+      int        mcp_lane;
+      int        right;
+      string     label;
+
+      write_register(REG_CTRL, 32'h0);
+      write_register(REG_CTRL, 32'h1);
+      models[0].restart();
+      arrivals[0]  = 0;
+      received[0].delete();
+
+      // hit times follow the bench's time, from 1 us on
+      now_bins  = hit_origin + longint'(($realtime + 1000.0 - release_origin) * BINS_PER_NS);
+      first_t0  = (now_bins / SPAN_BINS + 1) * SPAN_BINS + random_range(200, 8200);
+      second_t0 = first_t0 + TIME_WRAP + random_range(100, 700);
+      mcp_lane  = trial % 2;
+      send_hit(0, mcp_lane, first_t0, 0);
+      send_hit(0, mcp_lane, second_t0, 0);
+      for (int k = 0; k < 6; k++)
+        send_hit(0, 1 - mcp_lane, first_t0 + first_ends[k][0], first_ends[k][1]);
+      for (int k = 0; k < 6; k++)
+        send_hit(0, 1 - mcp_lane, second_t0 + second_ends[k][0], second_ends[k][1]);
+      directed.push_back(class_one_word(0, FIRST_X, FIRST_Y, first_t0));
+      directed.push_back(class_one_word(0, SECOND_X, SECOND_Y, second_t0));
+
+      wait (lane_words[0].size() == 0 && lane_words[1].size() == 0);
+      wait_stream_quiet(3000.0);
+
+      // each event gathers its own six ends alone
+      label = $sformatf("trial %0d", trial);
+      check_model(0, directed, label);
+      foreach (models[0].events[k]) begin
+        bit single;
+        single = 1;
+        for (int end_index = 0; end_index < 6; end_index++)
+          if (models[0].events[k].candidate_count[end_index] != 1)
+            single = 0;
+        check(single, $sformatf("bench: %s: the model loads %s", label, models[0].events[k].describe()));
+      end
+      right = check_directed(0, directed, label);
+      if (received[0].size() == 2 && received[0][0] == directed[0])
+        first_right++;
+      if (received[0].size() == 2 && received[0][1] == directed[1])
+        second_right++;
+      $display("trial %0d: MCP on lane %0d, A %0d bins into its span, B a wrap and %0d bins later, %0d words: %s",
+               trial, mcp_lane, first_t0 % SPAN_BINS, second_t0 - first_t0 - TIME_WRAP,
+               received[0].size(), received[0].size() > 0 ? word_text(received[0][received[0].size() - 1]) : "none");
+    end
+    check(received[1].size() == 0, $sformatf("%0d electron words", received[1].size()));
+    $display("wrapgap: seed %0d, %0d trials, A right in %0d, B right in %0d", lag_seed, WRAP_TRIALS,
+             first_right, second_right);
+  endtask
+
+  // Both detectors carry the TDC's channel assignment, MCP, u1, u2 and v1 on
+  // the first lane and v2, w1 and w2 on the second, with the lag test's maps.
+  // Particles come at random, at least 20 us and on average 250 us apart,
+  // for 3 ms, so that many gaps lie between 2^25 and 2^26 bins modulo 2^26.
+  // Every particle must give exactly the word that the model predicts.
+  localparam real LOW_RATE_RUN_NS  = 3.0e6;
+  localparam real LOW_RATE_MIN_NS  = 20.0e3;
+  localparam real LOW_RATE_MEAN_NS = 250.0e3;
+
+  function automatic real low_rate_gap_ns();
+    real uniform;
+    uniform = (real'(random32()) + 1.0) / 4294967296.0;
+    return LOW_RATE_MIN_NS - (LOW_RATE_MEAN_NS - LOW_RATE_MIN_NS) * $ln(uniform);
+  endfunction
+
+  // u - v + w = 0 and sums within T of the map, as in lag_particle
+  function automatic void low_rate_particle(int detector, longint t0);
+    int difference[3];
+
+    do begin
+      difference[0] = 4 * random_range(-5000, 5000);
+      difference[1] = 4 * random_range(-5000, 5000);
+      difference[2] = difference[1] - difference[0];
+    end while (difference[2] > 28000 || difference[2] < -28000);
+
+    place_hit(0, t0, 0);
+    for (int layer = 0; layer < 3; layer++) begin
+      int sum;
+      sum = map_sum(map_word(layer_address(3 * detector + layer, difference[layer])))
+          + 4 * random_range(-3, 2) + 2;
+      place_hit(2 * layer + 1 <= 3 ? 0 : 1, t0 + (sum + difference[layer]) / 2, 2 * layer + 1);
+      place_hit(2 * layer + 2 <= 3 ? 0 : 1, t0 + (sum - difference[layer]) / 2, 2 * layer + 2);
+    end
+  endfunction
+
+  task automatic test_lowrate();
+    logic [31:0] counter [12];
+    int          particles[2];
+    int          halfwrap[2];
+    int          total_particles;
+    int          total_right;
+    int          total_missing;
+    int          total_wrong;
+    int          total_unknown;
+
+    lag_maps      = 1;
+    arrivals      = '{0, 0};
+    words_offered = '{0, 0};
+    mcp_offered   = '{0, 0};
+    start_up();
+
+    random_state   = 32'h9E37_79B9 ^ (lag_seed * 32'h0101_0101);
+    hit_origin     = 64'h10_0000;
+    release_origin = $realtime + 2000.0;
+    for (int detector = 0; detector < 2; detector++) begin
+      real    at_ns;
+      longint previous;
+      period_hits[0].delete();
+      period_hits[1].delete();
+      particles[detector] = 0;
+      halfwrap[detector]  = 0;
+      previous = -1;
+      at_ns    = real'(random_range(1000, 20000));
+      while (at_ns < LOW_RATE_RUN_NS) begin
+        longint t0;
+        t0 = hit_origin + (longint'(at_ns * BINS_PER_NS) & ~longint'(1));
+        if (previous >= 0 && (t0 - previous) % TIME_WRAP >= TIME_WRAP / 2)
+          halfwrap[detector]++;
+        low_rate_particle(detector, t0);
+        particles[detector]++;
+        previous = t0;
+        at_ns += low_rate_gap_ns();
+      end
+      for (int lane = 0; lane < 2; lane++)
+        for (int index = 0; index < period_hits[lane].size(); index++)
+          send_hit(detector, lane, period_hits[lane][index].at, period_hits[lane][index].channel);
+    end
+
+    for (int lane = 0; lane < 4; lane++)
+      wait (lane_words[lane].size() == 0);
+    wait_stream_quiet(3000.0);
+
+    total_particles = 0;
+    total_right     = 0;
+    total_missing   = 0;
+    total_wrong     = 0;
+    total_unknown   = 0;
+    for (int detector = 0; detector < 2; detector++) begin
+      kdl_event events[$];
+      int       next;
+      int       right;
+      int       missing;
+      int       wrong;
+      int       unknown;
+
+      models[detector].predict();
+      events = models[detector].events;
+      check(events.size() == particles[detector],
+            $sformatf("bench: detector %0d: the model has %0d events, %0d particles", detector,
+                      events.size(), particles[detector]));
+      foreach (events[index])
+        check(events[index].emits && events[index].class_code == CLASS_THREE,
+              $sformatf("bench: detector %0d: the model predicts %s", detector, events[index].describe()));
+
+      // received words in order against the predicted ones, by MCP time
+      next    = 0;
+      right   = 0;
+      missing = 0;
+      wrong   = 0;
+      unknown = 0;
+      for (int k = 0; k < received[detector].size(); k++) begin
+        int found;
+        found = -1;
+        for (int index = next; index < events.size() && found < 0; index++)
+          if (events[index].mcp_time == received[detector][k][25:0])
+            found = index;
+        if (found < 0) begin
+          unknown++;
+          check(0, $sformatf("detector %0d word %h (%s) fits no predicted event", detector,
+                             received[detector][k], word_text(received[detector][k])));
+          continue;
+        end
+        for (int index = next; index < found; index++) begin
+          missing++;
+          check(0, $sformatf("detector %0d missing word %h (%s)", detector, events[index].word,
+                             events[index].describe()));
+        end
+        if (received[detector][k] == events[found].word) begin
+          right++;
+        end else begin
+          wrong++;
+          check(0, $sformatf("detector %0d word %h, expected %h (%s)", detector,
+                             received[detector][k], events[found].word, events[found].describe()));
+        end
+        next = found + 1;
+      end
+      for (int index = next; index < events.size(); index++) begin
+        missing++;
+        check(0, $sformatf("detector %0d missing word %h (%s)", detector, events[index].word,
+                           events[index].describe()));
+      end
+
+      for (int offset = 0; offset < 12; offset++)
+        read_register(detector_register(detector, 4 * offset), counter[offset]);
+      check(counter[MCP_HITS_OFFSET / 4] == particles[detector] &&
+            counter[RESOLVED_OFFSET / 4] == particles[detector] &&
+            counter[NO_POSITION_OFFSET / 4] == 0,
+            $sformatf("detector %0d: MCP_HITS %0d, EVENTS_RESOLVED %0d, NO_POSITION %0d, %0d particles",
+                      detector, counter[MCP_HITS_OFFSET / 4], counter[RESOLVED_OFFSET / 4],
+                      counter[NO_POSITION_OFFSET / 4], particles[detector]));
+      $display("detector %0d: %0d particles, %0d gaps of half a wrap to a wrap modulo 2^26, %0d words as predicted, NO_POSITION %0d",
+               detector, particles[detector], halfwrap[detector], right,
+               counter[NO_POSITION_OFFSET / 4]);
+      total_particles += particles[detector];
+      total_right     += right;
+      total_missing   += missing;
+      total_wrong     += wrong;
+      total_unknown   += unknown;
+    end
+    $display("lowrate: seed %0d, %0d particles, %0d words as predicted, %0d missing, %0d differ, %0d unpredicted",
+             lag_seed, total_particles, total_right, total_missing, total_wrong, total_unknown);
+  endtask
+
+  //----------------------------------------------------------------------------
   // Run
   //----------------------------------------------------------------------------
   // +test=NAME,OPTION=VALUE,...
@@ -1440,6 +1862,12 @@ module kariba_dlr_extra_tb;
       else
         check(0, {"unknown option ", items[k]});
     end
+    // the runs past the first wrap of the time field take longer
+    case (items[0])
+      "gap", "wrapgap": watchdog_us = 2000;
+      "lowrate":        watchdog_us = 5000;
+      default:          watchdog_us = 1000;
+    endcase
     started = 1;
 
     case (items[0])
@@ -1449,6 +1877,9 @@ module kariba_dlr_extra_tb;
       "layercopy": test_layercopy();
       "silent":    test_silent();
       "resetcut":  test_resetcut();
+      "gap":       test_gap();
+      "wrapgap":   test_wrapgap();
+      "lowrate":   test_lowrate();
       default:     check(0, {"unknown test ", items[0]});
     endcase
     end_run();
@@ -1456,7 +1887,7 @@ module kariba_dlr_extra_tb;
 
   initial begin
     wait (started);
-    #1ms;
+    #(real'(watchdog_us) * 1000.0);
     check(0, "watchdog: the run did not finish");
     end_run();
   end
