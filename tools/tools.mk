@@ -159,8 +159,11 @@ map-cut:
 # each judged by its log in build/extra
 EXTRA_TOP   := kariba_dlr_extra_tb
 EXTRA_FILES := model/kdl_model_pkg.sv tb/kariba_dlr_extra_tb.sv
-EXTRA_TESTS ?= rescue lag,lag=0 lag,lag=4 lag,lag=6 lag,lag=8 lag,lag=10,rate lag,lag=14,rate lag,lag=20,counted lag,lag=30,counted \
-               layercopy wrap silent silent,late silent,late,seed=2 silent,late,seed=3 silent,held=300 lag,lag=8,swap resetcut
+EXTRA_TESTS ?= rescue lag,lag=0 lag,lag=4 lag,lag=6 lag,lag=8 lag,lag=10,rate lag,lag=14,rate \
+               lag,lag=20,counted,resolved=227 lag,lag=20,counted,resolved=226,seed=2 \
+               lag,lag=30,counted,resolved=152 lag,lag=30,counted,resolved=153,seed=2 \
+               layercopy wrap silent silent,late silent,late,seed=2 silent,late,seed=3 silent,held=300 lag,lag=8,swap resetcut \
+               gap gap,seed=2 gap,seed=3 gap,seed=4 wrapgap lowrate lowrate,seed=2 lowrate,seed=3 lowrate,seed=4
 EXTRA_DIR   := $(BUILD)/extra
 
 .PHONY: extra
@@ -171,7 +174,7 @@ extra:
 	    $(SIM_TOOL) sim --threads 4 --top $(EXTRA_TOP) --timescale 1ns/1ps $(SIM_CELLS) \
 	        $(wildcard tb/models/*.v) $(RTL_FILES) $(EXTRA_FILES) +test=$$test +period_ns=$(CORE_PERIOD_NS) \
 	        > $(EXTRA_DIR)/$$test.log 2>&1; \
-	    grep -hE '^(lag |silent:|resetcut:)' $(EXTRA_DIR)/$$test.log; \
+	    grep -hE '^(lag |silent:|resetcut:|gap:|wrapgap:|lowrate:)' $(EXTRA_DIR)/$$test.log; \
 	    if grep -q '^BENCH PASS' $(EXTRA_DIR)/$$test.log && ! grep -q 'BENCH FAIL' $(EXTRA_DIR)/$$test.log; \
 	    then echo "PASS  $$test"; \
 	    else echo "FAIL  $$test (see $(EXTRA_DIR)/$$test.log)"; failed="$$failed $$test"; fi; \
