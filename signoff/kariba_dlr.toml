@@ -27,7 +27,8 @@ reason = "the 100 MHz grade drops into release 2.2's place in the chip floorplan
 # rescue address, and both lanes of each detector full with the MCP lane a
 # fixed number of words behind: every MCP hit resolved up to 8 words, at
 # least 2.0 M MCP hits/s resolved at 10 and 14, and beyond the start
-# tables' eight spans every word predicted and every lost MCP hit counted.
+# tables' eight spans every word predicted, every lost MCP hit counted and
+# on two seeds at least release 3.3's MCP hits resolved at 20 and 30 words.
 # The lane lag at 8 words runs once more with the lanes' places swapped. LAYER
 # changes between events that leave each event's word as it was, a counter
 # read past its 16-bit carry, a late first MCP word after its lane was
@@ -35,15 +36,22 @@ reason = "the 100 MHz grade drops into release 2.2's place in the chip floorplan
 # three slots, on three seeds 440 to 600 ns (more than eight spans) and once
 # 6 us (more than four 64-entry blocks of the ring) behind filtered words,
 # and a core reset falling in each cycle around a burst of expired queue
-# entries, after which every counter reads 0.
+# entries, after which every counter reads 0. Events 110 to 190 us apart on
+# four seeds, an event a whole wrap of the time field after another in four
+# epochs, and particles 20 us or more apart for 3 ms on four seeds, each
+# giving its own word.
 [[extra_bench]]
 top      = "kariba_dlr_extra_tb"
 files    = ["model/kdl_model_pkg.sv", "tb/kariba_dlr_extra_tb.sv"]
 plusargs = ["+test=rescue", "+test=lag,lag=0", "+test=lag,lag=4", "+test=lag,lag=6", "+test=lag,lag=8",
-            "+test=lag,lag=10,rate", "+test=lag,lag=14,rate", "+test=lag,lag=20,counted",
-            "+test=lag,lag=30,counted", "+test=layercopy", "+test=wrap",
+            "+test=lag,lag=10,rate", "+test=lag,lag=14,rate",
+            "+test=lag,lag=20,counted,resolved=227", "+test=lag,lag=20,counted,resolved=226,seed=2",
+            "+test=lag,lag=30,counted,resolved=152", "+test=lag,lag=30,counted,resolved=153,seed=2",
+            "+test=layercopy", "+test=wrap",
             "+test=silent", "+test=silent,late", "+test=silent,late,seed=2", "+test=silent,late,seed=3", "+test=silent,held=300",
-            "+test=lag,lag=8,swap", "+test=resetcut"]
+            "+test=lag,lag=8,swap", "+test=resetcut",
+            "+test=gap", "+test=gap,seed=2", "+test=gap,seed=3", "+test=gap,seed=4", "+test=wrapgap",
+            "+test=lowrate", "+test=lowrate,seed=2", "+test=lowrate,seed=3", "+test=lowrate,seed=4"]
 
 #------------------------------------------------------------------------------
 # Faults
