@@ -106,8 +106,10 @@ proc draw_stub {net candidate} {
 }
 
 # Stub nets to move, from the router checker's markers. Where a marker
-# names stubs alone, the first of them stays, so that two neighbours that
-# only meet each other do not move in step for ever.
+# names stubs alone, one of them stays, so that two neighbours that only
+# meet each other do not move in step for ever: a stub of the list first if
+# one is named, else the first by name.
+set first {}
 proc marked_stubs {report} {
     set marked [dict create]
     if {![file exists $report]} {
@@ -130,7 +132,14 @@ proc marked_stubs {report} {
         }
         set stubs [lsort -unique $stubs]
         if {$others == 0 && [llength $stubs] > 1} {
-            set stubs [lrange $stubs 1 end]
+            set kept [lindex $stubs 0]
+            foreach name $stubs {
+                if {$name in $::first} {
+                    set kept $name
+                    break
+                }
+            }
+            set stubs [lsearch -all -inline -not -exact $stubs $kept]
         }
         foreach name $stubs {
             dict set marked $name 1
@@ -150,61 +159,121 @@ proc marker_count {report} {
     return $count
 }
 
+# A stub counts once its net holds wiring. The router can leave a net under
+# two pins with an empty wire, which the database does not keep.
+proc stub_missing {net} {
+    set wire [$net getWire]
+    return [expr {$wire eq "NULL" || [$wire length] == 0}]
+}
+
+# Each round draws the next candidate of every stub that is still marked,
+# then checks the whole block again. The stubs left without a clean
+# candidate are returned.
+proc place_clean {nets} {
+    set choice [dict create]
+    set crowded {}
+    set pending $nets
+    while {[llength $pending] > 0} {
+        set drawn 0
+        foreach net_name $pending {
+            set net [$::block findNet $net_name]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            set index [expr {[dict exists $choice $net_name] ? [dict get $choice $net_name] + 1 : 0}]
+            dict set choice $net_name $index
+            set candidate [lindex [dict get $::candidates $net_name] $index]
+            if {$candidate eq ""} {
+                lappend crowded $net_name
+                continue
+            }
+            draw_stub $net $candidate
+            incr drawn
+        }
+        if {$drawn == 0} {
+            break
+        }
+        incr ::round
+        drt::check_drc -output_file $::drc_report
+        set marked [marked_stubs $::drc_report]
+        puts "spare stubs: round $::round, $drawn stubs drawn, [dict size $marked] marked"
+        set pending [dict keys $marked]
+    }
+    return $crowded
+}
+
+# Stubs within 2 um of the given ones, by their preferred contacts
+proc stub_neighbours {nets} {
+    set found {}
+    set reach [expr {2 * $::dbu}]
+    foreach net_name $nets {
+        lassign [lindex [dict get $::candidates $net_name] 0] x y
+        dict for {other list} $::candidates {
+            if {$other in $nets || $other in $found} {
+                continue
+            }
+            lassign [lindex $list 0] other_x other_y
+            if {abs($other_x - $x) <= $reach && abs($other_y - $y) <= $reach} {
+                lappend found $other
+            }
+        }
+    }
+    return $found
+}
+
+# A stub left without a clean candidate tries again beside its neighbours,
+# now staying where it meets only them, so that they move instead.
+proc place_stubs {nets} {
+    set crowded [place_clean $nets]
+    if {[llength $crowded] > 0} {
+        set ::first $crowded
+        set crowded [place_clean [concat $crowded [stub_neighbours $crowded]]]
+        set ::first {}
+    }
+    return $crowded
+}
+
 #------------------------------------------------------------------------------
 # Placing the stubs
 #------------------------------------------------------------------------------
 # Stubs go first where the router's checker finds them clean, so that no
-# other wire moves. Each round draws the next candidate of every stub that
-# is still marked, then checks the whole block again.
+# other wire moves.
 set drc_report [stage_file $stub_stage drc]
 drt::check_drc -output_file $drc_report
 set markers_before [marker_count $drc_report]
 
-set choice [dict create]
-set pending [dict keys $candidates]
-set crowded {}
-set round 0
-while {[llength $pending] > 0} {
-    set drawn 0
-    foreach net_name $pending {
-        set net [$block findNet $net_name]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        set index [expr {[dict exists $choice $net_name] ? [dict get $choice $net_name] + 1 : 0}]
-        dict set choice $net_name $index
-        set candidate [lindex [dict get $candidates $net_name] $index]
-        if {$candidate eq ""} {
-            lappend crowded $net_name
-            continue
-        }
-        draw_stub $net $candidate
-        incr drawn
-    }
-    if {$drawn == 0} {
-        break
-    }
-    incr round
-    drt::check_drc -output_file $drc_report
-    set marked [marked_stubs $drc_report]
-    puts "spare stubs: round $round, $drawn stubs drawn, [dict size $marked] marked"
-    set pending [dict keys $marked]
-}
+set round   0
+set crowded [place_stubs [dict keys $candidates]]
 
 # An output with no clean candidate takes its preferred stub, and the router
-# moves the other wires aside. It keeps the wire of a net under two pins as
-# it is. Antennas of the moved wires are repaired by layer jumps alone, so
-# that no cell is added.
+# moves the other wires aside. Antennas of the moved wires are repaired by
+# layer jumps alone, so that no cell is added. A stub that the router left
+# empty is placed again by rounds among the moved wires, and up to three
+# passes go to the router.
 set cell_count [llength [$block getInsts]]
-foreach net_name $crowded {
-    draw_stub [$block findNet $net_name] [lindex [dict get $candidates $net_name] 0]
-}
-if {[llength $crowded] > 0} {
+set by_router  [dict create]
+set pass       0
+while {[llength $crowded] > 0 && $pass < 3} {
+    incr pass
+    foreach net_name $crowded {
+        draw_stub [$block findNet $net_name] [lindex [dict get $candidates $net_name] 0]
+        dict set by_router $net_name 1
+    }
     detailed_route -output_drc $drc_report -verbose 1
     if {[check_antennas] > 0} {
         repair_antennas $diode_cell -jumper_only
         detailed_route -output_drc $drc_report -verbose 1
     }
+    set emptied {}
+    foreach iterm $outputs {
+        set net [$iterm getNet]
+        if {[stub_missing $net]} {
+            lappend emptied [$net getName]
+            dict unset by_router [$net getName]
+        }
+    }
+    puts "spare stubs: router pass $pass, [llength $crowded] stubs drawn, [llength $emptied] left empty"
+    set crowded [place_stubs $emptied]
 }
 
 foreach iterm $outputs {
@@ -222,14 +291,16 @@ set antenna_nets [check_antennas]
 set missing {}
 foreach iterm $outputs {
     set net [$iterm getNet]
-    if {[$net getWire] eq "NULL"} {
+    if {[stub_missing $net]} {
         lappend missing [$net getName]
     }
 }
+set routed [dict size $by_router]
 set line [format "spare stubs: %d of %d spare outputs with contact and stub, %d placed clean in %d rounds\
-    and %d by the router, %d router DRC markers before and %d after, %d antenna nets" \
-    [expr {[llength $outputs] - [llength $missing]}] [llength $outputs] [expr {[llength $outputs] - [llength $crowded]}] \
-    $round [llength $crowded] $markers_before $markers_after $antenna_nets]
+    and %d by the router in %d passes, %d router DRC markers before and %d after, %d antenna nets" \
+    [expr {[llength $outputs] - [llength $missing]}] [llength $outputs] \
+    [expr {[llength $outputs] - [llength $missing] - $routed}] $round $routed $pass \
+    $markers_before $markers_after $antenna_nets]
 puts $line
 set report [stage_file $stub_stage rpt]
 set handle [open $report w]
