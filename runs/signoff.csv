@@ -3,19 +3,19 @@ kariba_dlr,bench_lane_slots_pct,100
 kariba_dlr,bench_mcp_rate_khz,5208
 kariba_dlr,bench_mcp_rate_worst_khz,2083
 kariba_dlr,bench_words_lost,0
-kariba_dlr,cell_area_um2,1.01256e+06
+kariba_dlr,cell_area_um2,1.03335e+06
 kariba_dlr,core_area_um2,6.63798e+06
 kariba_dlr,die_area_um2,6.85707e+06
 kariba_dlr,excepted_endpoints,7212
 kariba_dlr,exceptions,34
-kariba_dlr,hold_slack_ns,0.103932
+kariba_dlr,hold_slack_ns,0.101335
 kariba_dlr,max_delays_ns,15
 kariba_dlr,period_ns,10
-kariba_dlr,power_mw,116.292
-kariba_dlr,setup_slack_ns,0.085277
-kariba_dlr,synth_cells,55297
-kariba_dlr,timed_endpoints,95418
-kariba_dlr,wire_length_um,4.32981e+06
+kariba_dlr,power_mw,117.174
+kariba_dlr,setup_slack_ns,0.060871
+kariba_dlr,synth_cells,58492
+kariba_dlr,timed_endpoints,95468
+kariba_dlr,wire_length_um,4.42212e+06
 kariba_dlr_eco1,bench_lane_slots_pct,100
 kariba_dlr_eco1,bench_mcp_rate_khz,4489
 kariba_dlr_eco1,bench_mcp_rate_worst_khz,1662
