@@ -964,7 +964,12 @@ silent MCP lane runs judge it (record of runs 044 to 047). Release 3.4 puts
 the block marks of the same section in place of the table's backstop
 marks, also without such a review; the random checker, its silence case and the
 extra testbench's late silent MCP lane runs judge them (record of runs 049
-and 050).
+and 050). Release 3.5 keeps the block marks, brings the backstop marks back
+beside them and holds every gather within the entries written in the last
+two periods of 1,024 core cycles, again without such a review; the random
+checker, the lane merger testbench's model of the periods and the extra
+testbench's gap, wrap gap, low rate and lane lag runs judge them (record of
+runs 051 to 053).
 
 .. list-table::
    :header-rows: 1

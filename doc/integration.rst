@@ -754,16 +754,15 @@ hclk           1.607 ns, 0.039 ns      0.612 ns, 0.015 ns
 Release 3.4 is release 3.3 with a mark for each 64-entry block of the ring
 in place of the start table's backstop marks (Kariba-DLR block
 specification, section 3.2), laid out again on the same outline, pins, pin
-order and ports. At the ports, an MCP hit is gathered at any lag between
-the lanes and whatever either lane sent before it, also after a lane was
-silent through more writes of the other than the ring holds, unless the
-other lane's first entry in the hit's 50 ns span or a later one has left
-the ring or, with the hit more than eight spans behind that lane, lies
-among the ring's 64 oldest entries, or the hit waits in a backed-up queue
-until the writer reaches its start; such a hit is counted in MCP_EXPIRED.
-Each detector resolves at least its rated 2.0 M MCP hits/s at a steady lag
-of its MCP lane of up to 14 words at full lane load. Nothing else changes
-for the chip.
+order and ports. At the ports, an MCP hit is gathered after a lane was
+silent through more writes of the other than the ring holds. An entry
+2^25 bins (102.4 us) or more before an MCP hit can still end its gather or
+be loaded into it, so events far apart in time can lose their word or take
+the previous event's position, and beyond eight spans of lag fewer MCP hits
+are resolved than in release 3.3; release 3.5 corrects both (section
+13.5). Each detector resolves at least its rated 2.0 M MCP hits/s at a
+steady lag of its MCP lane of up to 14 words at full lane load. Nothing
+else changes for the chip.
 
 Every view must be taken again with ``make views``, because the placement,
 trees and routing are new. The final DEF has the sha256 prefix
@@ -778,8 +777,52 @@ lane_clk0..3   0.992 to 1.054 ns       0.387 to 0.408 ns
 hclk           1.296 ns, 0.028 ns      0.493 ns, 0.012 ns
 =============  ======================  ======================
 
+13.5  Release 3.5
+-----------------
+
+Release 3.5 is release 3.4 with two repairs of the merger (Kariba-DLR block
+specification, sections 3.1 and 3.2), laid out again on the same outline,
+pins, pin order and ports. The chip sees these changes at the ports:
+
+* A gather reads only the ring entries written since the start of the
+  period of 1,024 core cycles before the current one. Events any time apart
+  are reconstructed from their own hits, where up to release 3.4 an entry
+  2^25 bins (102.4 us) or more before an MCP hit could end its gather or be
+  loaded into it. The words of a detector's two lanes must reach the block
+  within 1,024 core cycles (10.24 us at 10 ns) of each other's words of the
+  same time.
+* An MCP hit more than eight 50 ns spans behind the other lane starts at
+  the newer of a backstop mark and a block mark, so at lags of 20 and 30
+  words at full lane load as many MCP hits are resolved as in release 3.3
+  (227 and 152 of 359 on the extra testbench's first seed, against 209 and
+  136 in release 3.4).
+
+Each detector resolves at least its rated 2.0 M MCP hits/s at a steady lag
+of its MCP lane of up to 14 words at full lane load. Nothing else changes
+for the chip.
+
+Every view must be taken again with ``make views``, because the placement,
+trees and routing are new. The final DEF has the sha256 prefix
+60a5f448e941 (run 052). The clock figures of release 3.5 are listed below,
+from the clock report of run 052 with extracted parasitics.
+
+=============  ======================  ======================
+Clock          Insertion, skew at ss   Insertion, skew at ff
+=============  ======================  ======================
+core_clk       3.241 ns, 0.430 ns      1.198 ns, 0.182 ns
+lane_clk0..3   1.003 to 1.058 ns       0.391 to 0.412 ns
+hclk           1.545 ns, 0.041 ns      0.585 ns, 0.023 ns
+=============  ======================  ======================
+
 14  Open items
 ==============
+
+Release 3.5 is signed off by run 052, the whole run of ``make signoff``
+from a clean clone of commit f459bc6, which ended ``SIGNOFF PASS`` with
+every project check passed, and by the sign-off release run of commit
+23b66cc (run 053), which ended ``SIGNOFF PASS`` (README, section 1). Its
+power on the workload is 117.174 mW, and its worst static IR drop 0.410%
+(VPWR).
 
 Release 3.4 is signed off by run 049, the whole run of ``make signoff``
 from a clean clone of commit d586342, which ended ``SIGNOFF PASS`` with

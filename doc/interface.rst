@@ -316,9 +316,10 @@ Offset  Name              Counts
 The first four are lane counters and the rest detector counters. STALL_PASS
 counts each gather that the gatherer takes from the queue (step 1 of the
 Kariba-DLR block specification, section 3.3) while at least one of its lanes
-has not popped a word past the window's end and is not quiet by the 4-cycle
-rule, so that only the 64-cycle rule of section 3.1 of that specification let
-it pass. A gather counts once, also when both lanes passed this way, and a
+has no progress past the window's end and is not quiet by the 4-cycle rule,
+so that only the 64-cycle rule of section 3.1 of that specification let it
+pass. A lane's progress is the last time it popped, dropped after a period of
+1,024 core cycles without a pop (same section). A gather counts once, also when both lanes passed this way, and a
 gather that is aborted at once because its start address is being written is
 counted too. STALL_PASS was added by ECO 1 in release 1.2. Release 1.1 leaves
 offset 0x2C unmapped and answers an access to it with ERROR. Lane events

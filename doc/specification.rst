@@ -94,8 +94,23 @@ exceeds A. While its detector is disabled the merger pops by the same rule and
 discards the words. Each reset and each rising edge of enable starts an epoch,
 and no ring read goes below the epoch's first entry.
 
+Times are compared modulo 2^26 (Kariba-DLR interface, section 3), so an entry
+2^25 bins (102.4 us) or more before an MCP hit would compare as later than
+it. The merger therefore counts core cycles in periods of 1,024 from the core
+reset and keeps a fill count of the entries that a gather may read: those
+written in the epoch since the start of the period before the current one,
+at most 512. An entry written less than 1,024 core cycles before an MCP word
+is within fill when the word is written, and one written 2,048 or more
+before is not. At a core period of 12.5 ns or less two periods last at most
+25.6 us. As long as each lane's words reach the ring within 1,024 core
+cycles of the other lane's words of the same time, a gather therefore reads
+every entry of its MCP hit's event and none 2^25 bins or more before the
+hit, whatever the gap between events.
+
 Per lane, the merger keeps the time of the last word or time-only entry
-popped in the epoch (the lane's progress) and a quiet flag. A lane is quiet
+popped in the epoch (the lane's progress) and a quiet flag. A lane's
+progress is dropped at the end of a period in which the lane popped
+nothing, so a progress kept is less than two periods old. A lane is quiet
 when for 4 core cycles neither its synchronized write pointer nor its
 synchronized counts of filtered words and framing errors have moved, and its
 FIFO and head register are empty. Every slot that is not empty completes an
@@ -115,17 +130,18 @@ is busy but carries no time.
 3.2  MCP queue
 --------------
 
-An MCP word written at ring address a pushes an entry with a start address,
-the MCP time, WINDOW, a due cycle and an expired flag onto the detector's
-queue. WINDOW is taken in the cycle of the ring write, and the due cycle, the
-gatherer's lane test and every window test of the event use this copy.
+An MCP word written at ring address a pushes an entry with the MCP time,
+WINDOW, a due cycle, an expired flag and a start address onto the detector's
+queue. The push and WINDOW are taken in the cycle of the ring write, and the
+start reaches the entry one cycle later. The due cycle, the gatherer's lane
+test and every window test of the event use this copy of WINDOW.
 
-* The start lies at or before the earliest entry of the epoch, written before
-  a, that is later than the MCP hit, at any distance back. Such entries come
-  from the other lane only, because each lane is in time order. The merger
-  keeps a table of start addresses per lane, and the start is taken from
-  the other lane's table when the MCP word is written, or is a when that
-  lane has no entry in or after the MCP hit's span. Entries between the
+* The start lies within fill, at or before the earliest entry within fill,
+  written before a, that is later than the MCP hit. Such entries come from
+  the other lane only, because each lane is in time order. The merger keeps
+  a table of start addresses per lane, and the start is taken from the other
+  lane's table when the MCP word is written, or is a when that lane has no
+  entry within fill in or after the MCP hit's span. Entries between the
   start and the first younger one are not later than the MCP hit, so the
   gather skips them and the loaded candidates do not depend on the start.
 * The entry is due (ceil(5 * WINDOW / 16384) + 10) core cycles after the MCP
@@ -133,8 +149,8 @@ gatherer's lane test and every window test of the event use this copy.
   12.5 ns / 4096, so the first term is the window's length in cycles, at most
   20. Releases 1.x and 2.x, at 12.5 ns, use ceil(WINDOW / 4096).
 * When the merger writes the ring at a queued entry's start address, also in
-  the cycle of the push, that entry is marked expired. An epoch start marks
-  all queued entries expired.
+  the cycle in which the start reaches the entry, that entry is marked
+  expired. An epoch start marks all queued entries expired.
 
 An MCP hit that finds the queue full is counted and not queued, but it is
 still written to the ring. An expired head entry is dropped without a gather.
@@ -148,63 +164,81 @@ is 16,384 TDC bins (time bits 25:14, 50 ns).
 * An entry in the newest span changes nothing. An entry in a later span
   writes its address into the slots of every span from the one after the old
   newest span up to its own, or into all eight slots when it lies eight or
-  more spans on, and its span becomes the newest.
+  more spans on or the lane's newest entry has left fill, and its span
+  becomes the newest.
+* The spans that leave the table at such a write are covered by two backstop
+  marks when the last bin of the last of them is later than the other lane's
+  progress. A free first mark takes the address held by the oldest slot and
+  that last span. With the first mark held, a free second mark takes them,
+  and a held second mark takes only the newer last span. The first mark is
+  released once the last bin of its last span is not later than the other
+  lane's progress, and the second mark then takes its place.
 * The ring is divided into eight blocks of 64 addresses, each with a block
   mark. When the writer takes a block's first address, the mark takes the
-  later of the two lanes' newest spans in the epoch, so every entry written
-  before that address lies in the mark's span or an earlier one. A mark is
-  of the epoch when its block's first address was written in the epoch.
+  later of the newest spans of the lanes whose newest entry lies within
+  fill, so every entry within fill written before that address lies in the
+  mark's span or an earlier one. A mark counts while its block's first
+  address lies within fill.
 * An MCP word of the other lane at time T starts at the slot of T's span
   when that span lies in the table. When the lane's newest span is eight or
-  more spans after T's, it starts at the first address of the newest block,
-  counted back from the writer, whose mark is of the epoch and a span
-  before T's, leaving out the block whose first address the writer is
-  taking; with no such block it starts at the oldest entry of the epoch
-  left in the ring. A mark 2,048 or more spans before T's reads as later,
-  which only moves the start back. When the lane has no entry in T's span
+  more spans after T's, it starts at the newer of two addresses: the first
+  backstop mark, if one is held, and the first address of the newest block,
+  counted back from the writer, whose mark counts and is a span before
+  T's, leaving out the block whose first address the writer is taking, or
+  with no such block the oldest entry within fill. A mark 2,048 or more
+  spans before T's reads as later, which only moves the start back. When
+  the lane's newest entry has left fill, the lane has no entry in T's span
   or a later one, or its progress is not later than T, the word starts at
   its own address a.
-* The table is cleared at an epoch start and when the other lane's progress
-  reaches the lane's own. A slot whose entry the writer overwrites moves to
-  the oldest entry left.
+* The table and backstop marks are cleared at an epoch start and when the
+  other lane's progress reaches the lane's own, and the backstop marks also
+  at a write of the lane after its newest entry left fill. A slot or
+  backstop mark whose entry the writer overwrites moves to the oldest entry
+  left.
 
-The start therefore lies at or before the first younger entry at any lag
-between the lanes and whatever either lane wrote before, also after a lane
-was silent through more writes of the other than the ring holds. It lies at
-the writer, where the entry is marked expired at the next ring write, only
-when the lane's first entry in T's span or a later one is no longer in the
-ring or, for a start beyond the table, lies among the ring's 64 oldest
-entries, in the part of the writer's block not yet overwritten. Within
-eight spans, the start trails the first younger entry only by the lane's
-entries of T's span that are not later than T and by the other lane's
-entries written among them. Beyond eight spans it trails by up to a block
-more. The trail in the merger start testbench (``merger_start_tb``), at
-full lane load with both lanes' words spaced at random, is listed below in
-entries: the mean and, in brackets, the largest, over 3,000 words at lags up
-to 40 words and over 10,000 words beyond (run 049).
+A backstop mark is taken only when it is newer than the block's address,
+which lies within fill, so no start beyond the table leaves fill. A slot
+that a start takes holds an entry within eight spans of the lane's newest
+entry, which lies within fill, so under the bound of section 3.1 on the
+lanes' skew that start lies within fill too. The start therefore lies
+at or before the first younger entry within fill at any lag between the
+lanes and whatever either lane wrote before, also after a lane was silent
+through more writes of the other than the ring holds. It lies at the
+writer, where the entry is marked expired at the next ring write, only when
+the lane's first entry in T's span or a later one is no longer in the ring
+or, for a start beyond the table with no backstop mark newer than the
+block's address, lies among the ring's 64 oldest entries, in the part of
+the writer's block not yet overwritten. Within eight spans, the start
+trails the first younger entry only by the lane's entries of T's span that
+are not later than T and by the other lane's entries written among them.
+Beyond eight spans it trails by more, up to a block. The trail in the
+merger start testbench (``merger_start_tb``), at full lane load with both
+lanes' words spaced at random, is listed below in entries: the mean and, in
+brackets, the largest, over 3,000 words at lags up to 40 words and over
+10,000 words beyond (run 051).
 
 ====================  =======  ========  =======  ========  =========  =========  =========  =========
 Lag (words)           4        10        14       20        40         60         100        200
 ====================  =======  ========  =======  ========  =========  =========  =========  =========
-Trail                 3.1 (8)  2.9 (10)  3.0 (8)  2.9 (10)  34.8 (69)  34.3 (71)  34.9 (69)  34.7 (71)
+Trail                 3.1 (8)  2.9 (10)  3.0 (8)  2.9 (10)  16.2 (40)  25.0 (71)  30.4 (69)  32.5 (71)
 ====================  =======  ========  =======  ========  =========  =========  =========  =========
 
 No start reaches the writer at these lags, nor in the testbench's silence
 case, where lane 1 is silent through 700 writes of lane 0 and then sends
-MCP words 36 or 50 words behind it (trail 36.6 and 35.4 on average, 67 and 69 at most). The writer
-reaches a start 512 ring writes after it, and at full lane load the younger
-entries alone lie twice the lag back, so when the queue is backed up a
-queued entry can expire before its gather and is counted in MCP_EXPIRED.
+MCP words 36 or 50 words behind it (trail 14.8 on average, 62 at most). The
+writer reaches a start 512 ring writes after it, and at full lane load the
+younger entries alone lie twice the lag back, so when the queue is backed up
+a queued entry can expire before its gather and is counted in MCP_EXPIRED.
 
 3.3  Gatherer
 -------------
 
 The gatherer takes the head entry once it is due, in the steps below.
 
-1. It waits until each of its two lanes has either popped a word later than
-   T_end = MCP time + WINDOW (the lane is needed) or is quiet (not needed), and
-   until a candidate half is free. An accepted word and a time-only entry
-   both count as popped words.
+1. It waits until each of its two lanes either has a progress (section 3.1)
+   later than T_end = MCP time + WINDOW (the lane is needed) or is quiet (not
+   needed), and until a candidate half is free. An accepted word and a
+   time-only entry both count as popped words.
 2. It captures the write pointer as cap, and for each lane the address of
    the lane's newest ring entry if that lies between the start and cap.
 3. It reads the ring on port 1 from the start upward, one read a cycle, until
@@ -217,9 +251,11 @@ The gatherer takes the head entry once it is due, in the steps below.
    candidate overflow otherwise. A lane is done with once it has been seen or
    the read of its newest entry from step 2 has been issued, a lane without
    such an entry is done with from the start, and the stop condition is met
-   when both lanes are done with. Each lane is in time
-   order, and every in-window word of a lane that passed T_end or is quiet
-   was written by step 2, so no in-window word lies beyond either point.
+   when both lanes are done with. The start lies within fill (section 3.1),
+   so no word read lies 2^25 bins or more before the MCP hit. Each lane is
+   in time order, and every in-window word of a lane that passed T_end or is
+   quiet was written by step 2, so no in-window word lies beyond either
+   point.
 5. It hands the half to the search with the MCP time. The next gather may read
    in the following cycle, and reads issued past a stop are discarded.
 
@@ -678,9 +714,10 @@ core_clk the other fifteen. Core chains hold at most 1,100 flops each and are
 balanced within 10%. The limit was 1,000 until the RTL changes after the
 freeze (section 13) raised the core flops to 15,623, which is 1,042 a chain,
 because the 20 scan ports of the RTL fix the chain count. Release 2.0 has
-15,680 core flops, 1,045 or 1,046 a chain, and release 3.4 16,475, 1,098 or
-1,099 a chain, which leaves room for 25 more. Chains are stitched by location after the first global
-placement. Until then the scan outputs are tied low.
+15,680 core flops, 1,045 or 1,046 a chain, and release 3.5 16,489, 1,099 or
+1,100 a chain, which leaves room for 11 more. Chains are stitched by
+location after the first global placement. Until then the scan outputs are
+tied low.
 
 In release 2.2 the twelve spare flops of the metal-only fix (section 9.6)
 are off the chains, with their scan inputs and enables tied low. Each
@@ -1243,8 +1280,8 @@ Run (``+test=``)                    Tests
 
 All twelve runs pass in the sign-off's bench check of run 007 (20 of 20
 items, 74 s); the lag, wrap and layercopy tests joined the dr1, dr2 and dr4
-runs in release 3.4, and the twelve runs passed in run 049. The Kariba-DLR design review names the run that covers each
-finding. The ``stall`` test holds lane 0's frame at 1 from 200 core cycles
+runs in release 3.4, and the twelve runs passed in run 052. The Kariba-DLR
+design review names the run that covers each finding. The ``stall`` test holds lane 0's frame at 1 from 200 core cycles
 before the event, sends all seven hits of one ion event on lane 1 and
 expects the model's word within 110 core cycles of the last hit's last beat,
 STATUS bit 0 within 200 core cycles of CTRL = 0 and an OKAY map write, with
@@ -1397,36 +1434,44 @@ The block as built has these limitations:
   edges. The margin of each layer's address register over map_look and we0
   at the accept edge is timed by ``make addr-margin`` (section 12.1). It is
   positive on the final layout only because of the delay cells that the ECO
-  stage puts ahead of the address enables, and it is smallest at ff, 0.133
-  ns in the ion w layer, where a DE pin of addr0 sets it (run 049).
+  stage puts ahead of the address enables, and it is smallest at ff, 0.161
+  ns in the ion w layer, where a DE pin of addr0 sets it (run 052).
+* A gather reads only the entries within fill (section 3.1), those written
+  since the start of the period of 1,024 core cycles before the current
+  one. A lane whose words reach the ring 1,024 core cycles (10.24 us at
+  10 ns) or more after the other lane's words of the same time can
+  therefore have its MCP hits gathered without those words, or, if the
+  ring was written 512 times or more in the period, counted in MCP_EXPIRED
+  once they leave the ring.
 * Within eight spans of lag, a gather's start trails its first younger entry
   by the lane's entries of the MCP hit's span that are not later than it and
   by the other lane's entries among them: about 3 entries on average and up
   to 10 at full lane load in the merger start testbench (section 3.2), each
-  costing a read. Beyond eight spans (400 ns, 20 words at full lane load) a
-  64-entry block mark holds the start back further, about 35 entries on
-  average at lags of 40 to 200 words and up to 73 (run 049), against 20 at
-  40 words with release 3.3's backstop marks.
+  costing a read. Beyond eight spans (400 ns, 20 words at full lane load)
+  the start trails further, 16 entries on average at 40 words and 25 to 33
+  at 60 to 200 words, up to 71 (run 051).
   When the queue is backed up, the writer can reach a start before its
   gather, and the event is counted in MCP_EXPIRED: on the extra testbench's
-  lane lag input 24 of 359 MCP hits expired at 20 words and 94 at 30 (run
-  049), against 2 and 75 with release 3.3's backstop marks, which trailed
-  less at these lags.
+  lane lag input 2 of 359 MCP hits expired at 20 words and 73 at 30 (run
+  051).
 * A start lies at the write pointer, and its MCP hit expires, when the
   other lane's first entry in the hit's span or a later one is no longer in
-  the ring or, beyond eight spans, lies among the ring's 64 oldest entries,
-  even if a younger entry of that lane lies nearer the writer. In the merger
-  start testbench's random runs, whose lane times have no bound against the
-  writes, this left 37, 17 and 10 starts at the writer on seeds 1 to 3 with
-  a younger entry less than 496 entries back (run 049).
+  the ring or, beyond eight spans with no backstop mark newer than the
+  block's address, lies among the ring's 64 oldest entries, even if a
+  younger entry of that lane lies nearer the writer. In the merger start
+  testbench's random runs, whose lane times have no bound against the
+  writes, this left 5, 96 and 58 starts at the writer on seeds 1 to 3 with
+  a younger entry less than 496 entries back (run 051; release 3.4: 37, 17
+  and 10). The testbench draws its queue pops from the same random
+  sequence as its input, and the entry now reaches the queue a cycle
+  earlier, so the two releases' runs do not see the same input.
 * On the lane lag input of the extra testbench, with 1.5 MCP hits per 50
   cycles, not every MCP hit is resolved from a lag of 8 words: 14 of 384
   were dropped at 8 words on its third seed, and at 10 words 16 of 359, 29
   of 364 and 46 of 384 on its first three seeds (run 044's RTL, and the
-  same with run 049's). The gathers
-  need about 36 cycles each at 10 words, which these inputs do not leave,
-  while each detector still resolves at least 2.75 M MCP hits/s at 10 words
-  and 2.36 M at 14.
+  same with runs 049 and 051). The gathers need about 36 cycles each at 10
+  words, which these inputs do not leave, while each detector still
+  resolves at least 2.75 M MCP hits/s at 10 words and 2.36 M at 14.
 * The reset path check (section 7) lists 15 exceptions, each with its
   reason, and those reasons rest on reading the RTL, not on a proof. A core
   reset that falls at the very edge that raises the acknowledge can leave
@@ -1462,9 +1507,9 @@ The block as built has these limitations:
 * In the functional mode the scan inputs of lanes 2 and 3 are timed with
   2.5 ns of input delay, 25% of 10 ns, to the first falling-edge flop of
   their chain beside the notch, about 2.9 mm from their pins on the north
-  edge. Lane 3's scan input path to its first chain flop sets the block's
-  worst setup slack at ss, tt and ff (+0.085, +1.032 and +1.442 ns in run
-  049), although it carries nothing in that mode (design review, finding
+  edge. Lane 2's scan input path to its first chain flop sets the block's
+  worst setup slack at ss, tt and ff (+0.061, +1.032 and +1.439 ns in run
+  052), although it carries nothing in that mode (design review, finding
   T-2).
 * The macros' slow-corner factors of section 6.1 rest on a related macro's
   views and on the standard cells, not on a characterization of the eight
@@ -1510,28 +1555,29 @@ negative margin, on a register of the layer that samples map_req and that it
 does not know, on a gate copy of addr0 that map_req does not reach, and on a
 net of a timed path without parasitics. It is seen to fail on release 3.0's
 earlier layout, on a planted late delay into map_look and on a SPEF without
-one delay cell's net (run 031). The worst pair of each layer in run 049 is
+one delay cell's net (run 031). The worst pair of each layer in run 052 is
 listed below (the check's det0 and det1 are the ion and electron
-detectors). In every layer and at both corners it is we0 against a DE pin
-of addr0.
+detectors). At both corners it is we0 against a DE pin of addr0, except in
+the electron v layer, where it is we0 against the GATE pin of a copy of the
+layer's clock gate that drives addr0.
 
 ==============  ==========  ==========
 Layer           ss (ns)     ff (ns)
 ==============  ==========  ==========
-Ion u           +1.044      +0.368
-Ion v           +0.615      +0.214
-Ion w           +0.424      +0.133
-Electron u      +0.865      +0.307
-Electron v      +0.656      +0.223
-Electron w      +0.692      +0.224
+Ion u           +1.002      +0.341
+Ion v           +0.518      +0.171
+Ion w           +0.488      +0.161
+Electron u      +0.704      +0.245
+Electron v      +0.963      +0.307
+Electron w      +0.575      +0.209
 ==============  ==========  ==========
 
 On the layout of runs 029 to 031, without the delay cells, every layer
 failed, by -0.098 to -0.626 ns at ss and -0.022 to -0.208 ns at ff, each at
 a DE pin, because addr0's clock comes about 0.5 ns after we0's through the
 engine gate. The ECO stage puts one dlygate4sd3_1 (about 1.4 ns at ss and
-0.4 ns at ff) ahead of each group of DE pins that share a net, seven cells in
-the layout of run 049, whose paths sign-off times with the rest of the block. Loading the
+0.4 ns at ff) ahead of each group of DE pins that share a net, six cells in
+the layout of run 052, whose paths sign-off times with the rest of the block. Loading the
 address whenever no lookup uses the port (design review, finding C-3), or a
 delay on those gate copies' enables, would raise it. Only ss and ff are
 timed. Estimates at tt_025C_1v80, ff_100C_1v95 and ss_n40C_1v60 on
@@ -1617,7 +1663,7 @@ a review finding names. The path record named none, since synthesis at
 due count above. The freeze holds again from release 3.0's first whole
 sign-off run.
 
-14  Speed grade of 100 MHz (releases 3.0 to 3.4)
+14  Speed grade of 100 MHz (releases 3.0 to 3.5)
 =================================================
 
 Release 3.0 runs core_clk and the lane clocks at 10 ns with 0.3 ns of setup
@@ -1728,6 +1774,27 @@ Power on the workload, tt_025C_1v80      <= 126 mW            116.292 mW
 Static IR drop, VPWR / VGND              3%                   0.408% / 0.367%
 Macro paths at the slow-corner factor    >= 0                 +1.523 ns setup, +0.709 ns hold
 Map address margin, ss / ff              >= 0                 +0.424 / +0.133 ns
+=======================================  ===================  ====================================
+
+Release 3.5 is release 3.4 with the periods of section 3.1 and the
+backstop marks of section 3.2 beside the block marks, on a new layout of the
+same outline, rows, macro places, pins and pin order, built by the same
+flow with the spare stub stage's repair of run 051. Its final DEF (sha256
+prefix 60a5f448e941) is built by run 052, and the release run 053 used the
+same DEF. The figures of run 052 are listed below.
+
+=======================================  ===================  ====================================
+Figure                                   Limit                Run 052
+=======================================  ===================  ====================================
+Setup, func, ss / tt / ff                >= 0                 +0.061 / +1.032 / +1.439 ns
+Hold, func, ss / tt / ff                 >= 0                 +0.464 / +0.225 / +0.101 ns
+core_clk insertion / skew, ss and ff     3.5 / 0.6 ns         3.241 / 0.430 ns, 1.198 / 0.182 ns
+Latency, last beat to ring write         100 ns               78.437 ns
+MCP rate, workload / worst events        >= 2000 kHz          5208 / 2083 kHz
+Power on the workload, tt_025C_1v80      <= 126 mW            117.174 mW
+Static IR drop, VPWR / VGND              3%                   0.410% / 0.367%
+Macro paths at the slow-corner factor    >= 0                 +1.748 ns setup, +0.852 ns hold
+Map address margin, ss / ff              >= 0                 +0.488 / +0.161 ns
 =======================================  ===================  ====================================
 
 No simulation with back-annotated delays and no pattern generator were run.

@@ -61,6 +61,9 @@ Run  What                         Stage      WNS      TNS     Hold     Overflow 
 048  reset cut test, whole run    sign-off   +0.238   0.00    +0.100   0         0          55,566 + 1,716 + 7
 049  whole sign-off, release 3.4  sign-off   +0.085   0.00    +0.104   0         0          55,297 + 1,716 + 7
 050  release run of 9075256       sign-off   +0.085   0.00    +0.104   0         0          55,297 + 1,716 + 7
+051  whole run, spare report      sign-off   +0.061   0.00    +0.101   0         0          58,492 + 1,716 + 6
+052  whole sign-off, release 3.5  sign-off   +0.061   0.00    +0.101   0         0          58,492 + 1,716 + 6
+053  release run of 23b66cc       sign-off   +0.061   0.00    +0.101   0         0          58,492 + 1,716 + 6
 ===  ===========================  =========  =======  ======  =======  ========  =========  ==================
 
 \* synthesis's own layout estimate, not a placed figure.
