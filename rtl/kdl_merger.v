@@ -110,8 +110,8 @@ module kdl_merger (
     // Core cycles are counted in periods of 1,024. At the end of each period
     // fill falls to the writes of the period that ends, so fill holds the
     // entries written in the epoch since the start of the period before the
-    // current one. Every older entry, written 1,024 cycles or more before,
-    // lies outside fill and is never read. Without this an entry 2^25 bins
+    // current one. An entry written 2,048 cycles or more before lies
+    // outside fill and is never read. Without this an entry 2^25 bins
     // or more before an MCP hit compares as later than it.
     reg  [9:0] cycle_count;
     reg  [9:0] period_writes;
